@@ -1,0 +1,133 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, from the requirements and the plan alone.
+Each row is a fault they showed with a failing case, the fix now in the specification, and the test or run that exercises it.
+A second pass over the plan raised the cases in the last table.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Four channels hopping at one superframe edge saw their dwell-start strobes 4 to 11 cycles late after a table read and a crossing, so the NCO was loaded about 27 cycles after the hop, against 16.
+     - serious
+     - Descriptors are sent ahead of time and the strobe is the channel's own event at the start sample.
+     - RTL assertion in the channel that the NCO holds its new values by sample S + 16; bench run ``test=workload`` with simultaneous hops, totals compared with the model.
+   * - R2
+     - An asynchronous strobe landed one or two samples apart in different superframes, so totals at one lag mixed dwells with different timing and the model could not predict them.
+     - serious
+     - A free-running sample timebase, aligned once by the superframe mark.
+     - Bench run ``test=superframe_phase``: one beam over several superframes at different clock phase offsets, totals compared with the model.
+   * - R3
+     - A strobe mid-segment mixed two beams' samples into both beams' totals, and the throughput figures could not both hold.
+     - serious
+     - A dwell is 16 guard samples and whole segments, and the figures count samples per kcycle and updates per complete segment.
+     - Bench run ``test=workload``: back-to-back dwells of different beams against the model, and the two FIGURE lines against the goals.
+   * - R4
+     - Per-segment reports filled the 256-entry log in 30 us, and 64-bit entries could be read torn.
+     - serious
+     - One report per dwell, a full log drops and counts new reports, and a low-word read latches the high word.
+     - Bench run ``test=ahb``: log filled, drop count, entry read while the merge writes.
+   * - R5
+     - The stop hold cleared the crossing endpoints, which logged phantom or zeroed reports and lost or replayed dwell starts.
+     - serious
+     - Endpoints are reset only by their own domain's reset, and the root gate freezes them during a stop.
+     - Bench run ``test=stop_restart``, with stops placed in each phase of each handshake.
+   * - R6
+     - After ``fab_rst_n`` alone a channel saw a toggle edge and started a dwell for beam 0; after ``chN_rst_n`` alone the channel ran on zeroed configuration.
+     - serious
+     - Four-phase handshakes started only by a request's rising edge, held payloads without reset, and a configuration master copy replayed after every reset and restart.
+     - Bench runs ``test=reset_each`` and ``test=reset_min``.
+   * - R7
+     - The stop controller had no defined state when its clock stopped or when ``chN_rst_n`` asserted during a stop, and opened the gate on a starting clock.
+     - serious
+     - The controller resets into the stopped state and leaves it only after sampling ``chN_stop_req`` low on a running clock.
+     - Bench run ``test=reset_stopped``, with the SRAMs compared before and after.
+   * - R8
+     - The first AHB-Lite access after ``fab_rst_n`` was accepted while a reset synchronizer still held the slave in reset.
+     - serious
+     - Every reset port is released synchronously by the system and timed as an input on its clock, with no synchronizer and no exception.
+     - Bench run ``test=reset_each`` (access in the first cycle after each reset); ``signoff`` recovery and removal.
+   * - R9
+     - In shift mode the stop hold, itself a scan flop, reset the channel's datapath on every other shift cycle.
+     - serious
+     - The hold is gated off by ``test_mode``.
+     - Scan shift simulation through every chain with a 0101 pattern (after chain stitching).
+   * - R10
+     - Wide parallel crossings put about 250 to 290 nets across the cut beside the top region, against 128 to 190 usable tracks.
+     - serious
+     - 16-bit message crossings, channels 2 and 3 mirrored, and the south strip sized from the counted nets at 60% track use.
+     - Global routing of the top with no overflow; floorplan check in CI.
+   * - R11
+     - The first-cut sizes did not follow from 52% utilization and ignored the growth from the clock tree, repair and hold chains.
+     - serious
+     - One cell area for both levels, free area sized as 1.2 times the synthesized area plus hold chains over 0.52, partition and die derived together.
+     - Utilization measured on the final layout by the floorplan check.
+   * - m1
+     - The detector's state write met the prediction on the single-port 64x64.
+     - minor
+     - The prediction has priority and the detector's write waits in a one-word buffer.
+     - Bench run ``test=state`` (back-to-back dwells of one beam).
+   * - m2
+     - Configuration read-back across a crossing could not be zero-wait, and a write raced a dwell start.
+     - minor
+     - Reads return the master copy, and configuration applies from the next dwell start.
+     - Bench run ``test=ahb`` (threshold written just before a dwell start).
+   * - m3
+     - An AHB-Lite write to the dwell table met the sequencer's fetch.
+     - minor
+     - Table writes get ERROR while the sequencer is enabled.
+     - Bench run ``test=ahb``.
+   * - m4
+     - Rotated SRAM supply bars run parallel to the Metal5 straps, so a crossing macro grid makes no via.
+     - minor
+     - Straps laid over the bars, or stacked vias from TopMetal1.
+     - ``signoff`` macros and grid checks on the first routed partition.
+   * - m5
+     - Sample-input hold is checked at slow as well as fast.
+     - minor
+     - The delay chains cover the insertion at both corners.
+     - ``signoff`` hold at both corners.
+   * - m6
+     - The SRAM data-input hold is about 1.05 ns at slow, not 0.85.
+     - minor
+     - Budget corrected.
+     - ``signoff`` hold at slow.
+   * - m7
+     - Saturation of totals and peak ties were undefined, and a withdrawn stop request had no outcome.
+     - minor
+     - Saturation at 16 bits, the lowest lag wins a tie, and a withdrawn request completes the stop and then restarts.
+     - Bench runs ``test=state`` and ``test=stop_restart``.
+   * - m8
+     - The 64-cycle restart had no defined starting cycle.
+     - minor
+     - It counts from the first cycle of a stable clock, in which ``chN_stop_req`` falls.
+     - Bench run ``test=stop_restart`` measures it from that cycle.
+
+Second pass
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Beam totals were never cleared and nothing loaded a beam's first frequency and rate. After a detection at lag 3, a signal that disappears left the total near the threshold, so every later dwell reported falsely; a lasting signal saturated and hid timing changes; the first prediction after power-up used random state.
+     - serious
+     - A beam's totals restart (the first segment of its next dwell overwrites) after each detection and after a ``BEAM_INIT`` command, which writes the beam's initial state word; a beam not initialized since reset runs from a zero word and starts fresh.
+     - Bench run ``test=state`` (signal that disappears, uninitialized beam).

@@ -1,0 +1,598 @@
+==========================
+Plumbago-BHS interface
+==========================
+
+This document gives what is seen at the ports and registers of ``bhs_top`` and ``bhs_channel``, fully enough to verify from.
+The structure and arithmetic behind it are in the specification (*Plumbago-BHS specification*).
+
+Top ports
+=========
+
+``N`` is the channel number, 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``ch_clkN``
+     - in
+     - 1
+     -
+     - channel clock, 137.5 MHz, may stop while the channel is stopped
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - fabric clock, 100 MHz
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - ``fab_clk``
+     - active-low reset of the fabric domain, asserted at any time, released synchronously
+   * - ``chN_rst_n``
+     - in
+     - 1
+     - ``ch_clkN``
+     - active-low reset of channel N, asserted at any time, released synchronously
+   * - ``chN_axis_tdata``
+     - in
+     - 16
+     - ``ch_clkN``
+     - sample, ``[7:0]`` I and ``[15:8]`` Q, two's complement
+   * - ``chN_axis_tvalid``
+     - in
+     - 1
+     - ``ch_clkN``
+     - sample valid, no backpressure
+   * - ``chN_stop_req``
+     - in
+     - 1
+     - ``ch_clkN``
+     - stop request from the payload controller
+   * - ``chN_stop_ack``
+     - out
+     - 1
+     - ``ch_clkN``
+     - stop acknowledge
+   * - ``superframe_pulse``
+     - in
+     - 1
+     - ``fab_clk``
+     - start of superframe, rising edge taken
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - ``fab_clk``
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     -
+     - ``fab_clk``
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan shift enable and test mode, 0 in functional use
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - 20
+     -
+     - chains ``4N`` to ``4N + 3`` belong to channel N (``ch_clkN``), chains 16 to 19 to the top (``fab_clk``)
+
+Channel ports
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``ch_clk``
+     - in
+     - 1
+     - channel clock, before the root gate
+   * - ``rst_n``
+     - in
+     - 1
+     - channel reset, from ``chN_rst_n``
+   * - ``axis_tdata``, ``axis_tvalid``
+     - in
+     - 16, 1
+     - samples
+   * - ``clk_en``
+     - in
+     - 1
+     - enable of the root clock gate, from the stop controller
+   * - ``hold``
+     - in
+     - 1
+     - datapath reset from the stop controller, gated off by ``test_mode``
+   * - ``stop``
+     - in
+     - 1
+     - stop request from the stop controller
+   * - ``idle``
+     - out
+     - 1
+     - the channel has stopped, see *Stop and restart*
+   * - ``msg_in_req``, ``msg_in_type[2:0]``, ``msg_in_data[15:0]``
+     - in
+     -
+     - command crossing from ``fab_clk``
+   * - ``msg_in_ack``
+     - out
+     - 1
+     - command acknowledge
+   * - ``msg_out_req``, ``msg_out_type[2:0]``, ``msg_out_data[15:0]``
+     - out
+     -
+     - report crossing to ``fab_clk``
+   * - ``msg_out_ack``
+     - in
+     - 1
+     - report acknowledge
+   * - ``sf_mark``
+     - in
+     - 1
+     - superframe mark level from ``fab_clk``
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     -
+     - scan
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+     - What it leaves
+   * - ``fab_rst_n``
+     - 8 ``fab_clk`` cycles
+     - every ``fab_clk`` register: the register file and master copy, sequencer (disabled), merge, log count and drop count, the fab ends of all crossings
+     - the channels, the dwell table and log SRAM contents
+   * - ``chN_rst_n``
+     - 8 ``ch_clkN`` cycles
+     - every register of channel N and its stop controller, which resets into the stopped state
+     - the other channels, the top's ``fab_clk`` logic, channel N's SRAM contents
+
+The minimum lengths cover every pipeline and handshake a reset must clear.
+A four-phase transfer cut by a reset of either end has its request or acknowledge seen by the other end within three of that end's cycles, and 8 cycles of the slower ``fab_clk`` (80 ns) or of ``ch_clkN`` (58 ns) cover three cycles of the other clock with margin.
+The superframe mark level, eight ``fab_clk`` cycles long, is cleared by ``fab_rst_n``.
+
+No port accepts a transfer while the logic behind it is in reset.
+While ``fab_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low, and transfers are ignored.
+An AHB-Lite transfer whose address phase is in the first cycle after ``fab_rst_n`` rises is served.
+Samples are ignored while ``chN_rst_n`` is low.
+
+A reset of one domain alone has these outcomes:
+
+- ``fab_rst_n`` alone: the master copy returns to its reset values, which disable every channel, and the top replays it to every running channel as after a restart. A report in flight is delivered whole or dropped, never logged torn. Running channels finish their current dwell.
+- ``chN_rst_n`` alone: channel N and its controller reset, ``chN_stop_ack`` rises and stays high until the controller samples ``chN_stop_req`` low, and the channel then restarts as after a stop, with configuration replay. A command in flight is delivered whole or dropped.
+
+Stop and restart
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Seen at the ports
+   * - ``chN_stop_req`` rises
+     - the channel finishes its segment in progress, starts no new segment or dwell, and sends every message it holds
+   * - channel idle
+     - ``chN_stop_ack`` rises; ``ch_clkN`` may then stop
+   * - ``chN_stop_req`` falls in the first cycle of a stable ``ch_clkN``
+     - the channel restarts; ``chN_stop_ack`` falls within 64 cycles of that cycle, one cycle after the first derotated sample
+   * - after the restart
+     - the top replays the configuration; the channel starts no dwell before the next superframe mark
+
+A request withdrawn before the acknowledge still completes the stop, and the channel then restarts at once.
+The SRAMs, the configuration mirror, the ``fresh`` and initialized flags, the status counters and the crossing endpoints keep their state through a stop.
+A dwell cut short by a stop keeps the totals of its completed segments and makes no report.
+The other channels keep running.
+
+Register map
+============
+
+Every register is 32 bits wide and takes only word accesses.
+Registers answer with zero wait states, and windows with wait states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x4248_5301
+     - block identifier
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``SEQ_ENABLE``: the sequencer walks the dwell table
+   * - 0x0008
+     - ``TABLE_LEN``
+     - RW
+     - 0
+     - bits 8:0, number of dwell table entries in use, 0 to 256
+   * - 0x000C
+     - ``STATUS``
+     - R
+     - 0
+     - bits 3:0 run state of channels 0 to 3, bits 7:4 configuration replay or update pending for channels 0 to 3
+   * - 0x0010
+     - ``LOG_COUNT``
+     - R
+     - 0
+     - bits 8:0, entries in the log, 0 to 256
+   * - 0x0014
+     - ``LOG_DROPPED``
+     - R
+     - 0
+     - reports dropped since the last clear because the log was full
+   * - 0x0018
+     - ``LOG_CLEAR``
+     - W
+     -
+     - writing any value empties the log and clears ``LOG_DROPPED``
+   * - 0x001C
+     - ``SF_COUNT``
+     - R
+     - 0
+     - superframe pulses seen, 32-bit wrapping
+   * - 0x0020
+     - ``BEAM_INIT``
+     - W
+     -
+     - bits 4:0 beam, bits 9:8 channel: initialize the beam from the channel's ``INIT_LO`` and ``INIT_HI``
+   * - 0x0100 + 0x40 N + 4 i
+     - channel N configuration register ``i``
+     - RW
+     - 0
+     - see the table below
+   * - 0x1000 + 4 e
+     - dwell table entry ``e``, 0 to 255
+     - RW
+     - undefined
+     - see *Dwell table*
+   * - 0x2000 + 8 e
+     - log entry ``e``, low word
+     - R
+     -
+     - reading latches the entry's high word
+   * - 0x2004 + 8 e
+     - log entry ``e``, high word
+     - R
+     -
+     - the high word latched by the last low-word read of any entry
+   * - 0x4000 + 0x1000 N + 4 a
+     - channel N read window, word ``a`` (0 to 1023)
+     - R
+     -
+     - see *Channel read window*
+
+Channel configuration registers
+-------------------------------
+
+The register file holds the master copy of every channel's configuration.
+Writes always land there, reads return it, and the top keeps each channel's mirror in step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``i``
+     - Name
+     - Bits
+     - Function
+     - Takes effect in the channel
+   * - 0
+     - ``CH_CTRL``
+     - 0 ``ENABLE``
+     - 1 arms the timebase alignment and lets dwells start; 0 drops the alignment and the held descriptor, and a running dwell completes
+     - on receipt
+   * - 1
+     - ``SF_LEN``
+     - 19:0
+     - superframe length in samples; the timebase wraps after ``SF_LEN - 1``
+     - on receipt
+   * - 2
+     - ``THRESHOLD``
+     - 16:0
+     - detection threshold on ``|TI| + |TQ|``
+     - at the next dwell start
+   * - 3
+     - ``DET_CFG``
+     - 2:0 ``SCALE``, 7:4 ``GAIN``
+     - segment shift, frequency correction gain
+     - at the next dwell start
+   * - 4, 5
+     - ``SOF_REF_LO``, ``SOF_REF_HI``
+     - 31:0
+     - start-of-superframe chips 0 to 31 and 32 to 63
+     - at the next dwell start
+   * - 6, 7
+     - ``HDR_REF_LO``, ``HDR_REF_HI``
+     - 31:0
+     - header chips 0 to 31 and 32 to 63
+     - at the next dwell start
+   * - 8, 9
+     - ``INIT_LO``, ``INIT_HI``
+     - 31:0
+     - state word for ``BEAM_INIT``, bits 31:0 and 63:32
+     - at the ``BEAM_INIT`` command
+
+Unlisted bits read 0 and ignore writes.
+Any write to a channel's registers marks that register for sending, and the top sends marked registers in increasing ``i``.
+After a channel's run state rises (after ``chN_rst_n``, a stop, or ``fab_rst_n``), the top sends all ten registers, ending with ``CH_CTRL``, before any other command to that channel.
+``STATUS`` bit ``4 + N`` is high while any register of channel N is still to be sent.
+
+Dwell table
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 19:0
+     - start sample
+   * - 24:20
+     - beam
+   * - 26:25
+     - channel
+   * - 31:27
+     - segments, 1 to 31; 0 makes the entry a skip
+
+While ``SEQ_ENABLE`` is 1 the sequencer keeps one cursor per channel.
+Each cursor walks entries 0 to ``TABLE_LEN - 1`` and wraps, and sends its channel the next entry that names it, as soon as the channel has taken the previous descriptor.
+The table must give each channel its entries in the order of their start samples within a superframe.
+When ``SEQ_ENABLE`` rises, and when a channel's run state rises, that channel's cursor restarts at entry 0.
+When ``SEQ_ENABLE`` falls, no further descriptors are sent, and descriptors already held by the channels still start.
+
+With no configuration traffic, the next descriptor reaches a channel within 1.5 us of the channel taking the previous one, provided the table holds no more than 16 entries between two entries of one channel.
+A dwell followed back-to-back by another must therefore have at least 4 segments (272 samples, 1.98 us).
+A shorter dwell can find its successor late, which then waits for its start sample in the next superframe.
+
+Channel read window
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word ``a``
+     - Content
+   * - 0 to 511
+     - accumulator total of lag ``a[8:5]`` and beam ``a[4:0]``, ``{TQ, TI}``; lags at or above ``LAGS`` read 0
+   * - 512 to 639
+     - beam state: beam ``a[6:2]``, ``a[1]`` 0 committed or 1 pending, ``a[0]`` 0 bits 31:0 or 1 bits 63:32
+   * - 640
+     - samples derotated since ``rst_n``
+   * - 641
+     - accumulator updates since ``rst_n``
+   * - 642
+     - complete segments since ``rst_n``
+   * - 643
+     - dwells started since ``rst_n``
+   * - 644
+     - reports sent since ``rst_n``
+   * - 645
+     - ``fresh`` flags, bit ``b`` for beam ``b``
+   * - 646
+     - initialized flags, bit ``b`` for beam ``b``
+   * - 647
+     - bit 20 timebase aligned, bits 19:0 timebase
+   * - 648
+     - ``LAGS``
+   * - 649
+     - cycles of the gated channel clock since ``rst_n``, as latched by the last read of word 640
+   * - others
+     - 0
+
+Reading a window takes about 40 ``fab_clk`` cycles of wait states, because the request and the reply cross to the channel and back.
+A read is answered from the word as it is when the channel serves it.
+
+AHB-Lite transfers
+==================
+
+The slave decodes ``ahb_hsel`` with ``ahb_htrans`` NONSEQ or SEQ and ``ahb_hready`` high.
+IDLE and BUSY transfers get a zero-wait OKAY response.
+ERROR is the two-cycle response of AHB-Lite: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high.
+A refused write changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Response
+   * - ``ahb_hsize`` other than word, or address not word-aligned
+     - ERROR
+   * - address not in the register map
+     - ERROR
+   * - write to a read-only register, to the log or to a read window
+     - ERROR
+   * - read of ``LOG_CLEAR`` or ``BEAM_INIT``
+     - reads 0, OKAY
+   * - write to the dwell table while ``SEQ_ENABLE`` is 1
+     - ERROR
+   * - ``BEAM_INIT`` or a read-window read for a channel whose run state is low
+     - ERROR
+   * - a read-window read pending when the channel's run state falls
+     - ERROR; the late reply is discarded
+   * - dwell table read, log read
+     - one or two wait states
+   * - ``BEAM_INIT``
+     - wait states until the command is queued for the channel
+
+Superframe mark
+===============
+
+On each rising edge of ``superframe_pulse`` the top raises every channel's ``sf_mark`` for eight ``fab_clk`` cycles and increments ``SF_COUNT``.
+A channel whose alignment is armed takes the mark within 10 ``fab_clk`` cycles plus 4 ``ch_clkN`` cycles of the pulse's rising edge.
+The first valid sample after that has timebase 0.
+A testbench that holds ``axis_tvalid`` low across that window makes the aligned sample independent of the phase between the clocks.
+
+Messages
+========
+
+Each message crossing carries one beat per four-phase handshake: a 3-bit type and a 16-bit payload, held by the sender from the request's rise to the acknowledge's rise.
+
+Commands, fab to channel
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Payload
+     - Action in the channel
+   * - 0
+     - ``DATA_LO``
+     - data
+     - staging bits 15:0
+   * - 1
+     - ``DATA_HI``
+     - data
+     - staging bits 31:16
+   * - 2
+     - ``CFG_WRITE``
+     - 3:0 register ``i``
+     - mirror register ``i`` takes the staging word
+   * - 3
+     - ``DWELL``
+     - 4:0 beam, 9:5 segments
+     - the held descriptor takes the beam, the segments and start sample = staging bits 19:0, replacing any held one
+   * - 4
+     - ``BEAM_INIT``
+     - 4:0 beam
+     - writes ``{INIT_HI, INIT_LO}`` as the beam's committed and pending words, and sets its ``fresh`` and initialized flags
+   * - 5
+     - ``READ``
+     - 9:0 word ``a``, 15 tag
+     - reads window word ``a`` and replies
+   * - 6, 7
+     -
+     -
+     - ignored
+
+The top sends a configuration register as ``DATA_LO``, ``DATA_HI``, ``CFG_WRITE``, and a descriptor as ``DATA_LO``, ``DATA_HI``, ``DWELL``, with nothing in between.
+Each channel has one held descriptor.
+The top sends a descriptor only after the channel has taken the previous one, and after the configuration replay.
+
+Messages, channel to fab
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Payload
+   * - 0
+     - ``REPORT0``
+     - start sample bits 15:0
+   * - 1
+     - ``REPORT1``
+     - 3:0 start sample bits 19:16, 8:4 beam, 13:9 peak lag, 15:14 peak magnitude bits 16:15
+   * - 2
+     - ``REPORT2``
+     - peak magnitude bits 14:0 in 14:0, bit 15 zero
+   * - 3
+     - ``TAKEN``
+     - zero; the held descriptor has started
+   * - 4, 5
+     - ``REPLY_LO``, ``REPLY_HI``, tag 0
+     - read data bits 15:0, 31:16
+   * - 6, 7
+     - ``REPLY_LO``, ``REPLY_HI``, tag 1
+     - read data bits 15:0, 31:16
+
+A report is the three beats in order.
+The top logs a report only when it has received all three in order, and drops an incomplete one.
+The reply tag echoes bit 15 of the ``READ`` payload, and the top accepts only the reply of its newest read.
+
+Detection log
+=============
+
+The merge takes complete reports from the four channels round-robin and writes each as the next log entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 19:0
+     - dwell start sample
+   * - 24:20
+     - beam
+   * - 29:25
+     - peak lag
+   * - 46:30
+     - peak magnitude
+   * - 48:47
+     - channel
+   * - 62:49
+     - ``SF_COUNT`` bits 13:0 when the report was logged
+   * - 63
+     - 1
+
+When the log holds 256 entries, new reports are dropped and counted in ``LOG_DROPPED``.
+
+Collisions
+==========
+
+Requests that can meet on one address or resource, and the outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - AHB-Lite write to the dwell table and the sequencer's fetch
+     - the write gets ERROR while ``SEQ_ENABLE`` is 1, so they never meet
+   * - AHB-Lite read of the dwell table and the sequencer's fetch
+     - the read takes a wait state, the fetch goes first
+   * - AHB-Lite read of the log and the merge's write
+     - the write goes first and the read takes a wait state; a read never returns half of an old and half of a new entry, since the high word is latched with the low word
+   * - ``LOG_CLEAR`` and a merge write in the same cycle
+     - the clear goes first, and the report becomes entry 0
+   * - report and a full log
+     - the report is dropped and counted
+   * - configuration write and a dwell start in the channel
+     - the register applies from the first dwell that starts after the channel receives ``CFG_WRITE``; a write made less than 1 us before a dwell start may take effect at that dwell or the next, and the order is free; the register read returns the new value at once
+   * - two writes to one configuration register before it is sent
+     - the channel receives the later value
+   * - prediction and the detector's write on the 64x64 state SRAM
+     - the prediction goes first and the detector's write waits in a one-word buffer; a beam's detection (its estimate and the restart of its totals) applies to the first dwell of that beam that starts 32 or more samples after the detecting dwell's last sample; a dwell of the same beam that starts sooner uses the state from before, and the order is free for starts 1 to 31 samples after
+   * - ``BEAM_INIT`` and a dwell of the same beam in progress
+     - the running dwell keeps its working copy; the initialization is written after any detector write of that dwell, so the initial word stands and the next dwell starts fresh
+   * - read-window read and the accumulator or state traffic
+     - the read waits for a free port cycle; it returns the word before or after an update in flight, and the order is free
+   * - stop and each phase of a crossing handshake
+     - the endpoints are frozen by the root gate and not reset, so a transfer in flight completes after the restart; a command delivered after the restart applies, and a descriptor is replaced by the replay's
+   * - ``chN_rst_n`` and each phase of a crossing handshake
+     - the transfer is delivered whole once or not at all
+   * - ``fab_rst_n`` and each phase of a crossing handshake
+     - the transfer is delivered whole once or not at all; a report cut by the reset is dropped
+   * - ``chN_stop_req`` withdrawn before ``chN_stop_ack``
+     - the stop completes, then the channel restarts at once
+   * - ``chN_rst_n`` while the channel is stopped
+     - the channel stays stopped with ``chN_stop_ack`` high; it restarts when ``chN_stop_req`` is sampled low, and its SRAMs are unchanged
+   * - ``superframe_pulse`` pulses closer than 16 ``fab_clk`` cycles
+     - not allowed; a pulse within the mark's eight cycles is merged with the previous one
