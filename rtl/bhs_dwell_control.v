@@ -1,0 +1,312 @@
+// Sample capture, timebase, held descriptor and dwell sequencing of a channel.
+module bhs_dwell_control (
+  input             clk,
+  input             rst_n,
+  input      [15:0] axis_tdata,
+  input             axis_tvalid,
+  input             mark,
+  input             stop,
+
+  input             enable,
+  input             enable_clear,
+  input      [19:0] superframe_length,
+  input      [16:0] threshold,
+  input      [2:0]  scale,
+  input      [3:0]  gain,
+  input      [63:0] sof_reference,
+  input      [63:0] header_reference,
+
+  input             descriptor_write,
+  input      [4:0]  descriptor_beam,
+  input      [4:0]  descriptor_segments,
+  input      [19:0] descriptor_start,
+
+  input      [31:0] fresh_flags,
+  input      [31:0] initialized_flags,
+
+  output            start_now,
+  output     [4:0]  start_beam,
+  output reg        dwell_strobe,
+  output reg [4:0]  dwell_beam,
+  output reg [19:0] dwell_start_sample,
+  output reg        dwell_initialized,
+  output reg [16:0] dwell_threshold,
+  output reg [3:0]  dwell_gain,
+  output reg        running,
+
+  output reg        sample_valid,
+  output reg [7:0]  sample_i,
+  output reg [7:0]  sample_q,
+  output reg        chip,
+  output reg        segment_start,
+  output reg        segment_end,
+  output reg        nco_load,
+  output reg        last_segment_start,
+
+  output reg [4:0]  segment_beam,
+  output reg        segment_overwrite,
+  output reg        segment_last,
+  output reg [2:0]  segment_scale,
+
+  output reg [19:0] timebase,
+  output reg        aligned,
+  output reg        stopping
+);
+
+  // CAPTURE
+  reg       capture_valid;
+  reg [7:0] capture_i;
+  reg [7:0] capture_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+      capture_i     <= 8'd0;
+      capture_q     <= 8'd0;
+    end else begin
+      capture_valid <= axis_tvalid;
+      capture_i     <= axis_tdata[7:0];
+      capture_q     <= axis_tdata[15:8];
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stopping <= 1'b0;
+    end else begin
+      stopping <= stop;
+    end
+  end
+
+  // SUPERFRAME MARK
+  // The previous level resets high and edges are ignored for three cycles,
+  // so a mark already high when the hold is released, or a stale level left
+  // in the synchronizer by a stop, is never taken for a new mark.
+  reg       mark_previous;
+  reg [1:0] mark_settle;
+  reg       align_pending;
+  wire      mark_edge;
+
+  assign mark_edge = mark && !mark_previous && (mark_settle == 2'd3);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_previous <= 1'b1;
+      mark_settle   <= 2'd0;
+    end else begin
+      mark_previous <= mark;
+      if (mark_settle != 2'd3) begin
+        mark_settle <= mark_settle + 2'd1;
+      end
+    end
+  end
+
+  // TIMEBASE
+  // The sample entering the timebase stage takes the next count, or zero
+  // when it is the first valid sample after an armed mark.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_pending <= 1'b0;
+      aligned       <= 1'b0;
+      timebase      <= 20'd0;
+    end else if (enable_clear) begin
+      align_pending <= 1'b0;
+      aligned       <= 1'b0;
+      timebase      <= 20'd0;
+    end else begin
+      if (capture_valid && align_pending) begin
+        align_pending <= 1'b0;
+        aligned       <= 1'b1;
+        timebase      <= 20'd0;
+      end else begin
+        if (mark_edge && enable && !aligned) begin
+          align_pending <= 1'b1;
+        end
+        if (capture_valid && aligned) begin
+          if (timebase == superframe_length - 20'd1) begin
+            timebase <= 20'd0;
+          end else begin
+            timebase <= timebase + 20'd1;
+          end
+        end
+      end
+    end
+  end
+
+  reg       stage_valid;
+  reg [7:0] stage_i;
+  reg [7:0] stage_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_i     <= 8'd0;
+      stage_q     <= 8'd0;
+    end else begin
+      stage_valid <= capture_valid;
+      stage_i     <= capture_i;
+      stage_q     <= capture_q;
+    end
+  end
+
+  // HELD DESCRIPTOR
+  reg        held_valid;
+  reg [4:0]  held_beam;
+  reg [4:0]  held_segments;
+  reg [19:0] held_start;
+
+  assign start_now = stage_valid && !running && aligned && enable && held_valid
+                     && (timebase == held_start) && !stopping;
+  assign start_beam = held_beam;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid    <= 1'b0;
+      held_beam     <= 5'd0;
+      held_segments <= 5'd0;
+      held_start    <= 20'd0;
+    end else if (descriptor_write) begin
+      held_valid    <= 1'b1;
+      held_beam     <= descriptor_beam;
+      held_segments <= descriptor_segments;
+      held_start    <= descriptor_start;
+    end else if (enable_clear || start_now) begin
+      held_valid    <= 1'b0;
+    end
+  end
+
+  // DWELL SNAPSHOT
+  reg [63:0] dwell_sof;
+  reg [63:0] dwell_header;
+  reg [2:0]  dwell_scale;
+  reg [4:0]  dwell_segments;
+  reg        dwell_segments_zero;
+  reg        dwell_fresh;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_beam          <= 5'd0;
+      dwell_start_sample  <= 20'd0;
+      dwell_initialized   <= 1'b0;
+      dwell_segments_zero <= 1'b0;
+      dwell_segments      <= 5'd0;
+      dwell_fresh         <= 1'b0;
+      dwell_threshold     <= 17'd0;
+      dwell_gain          <= 4'd0;
+      dwell_scale         <= 3'd0;
+      dwell_sof           <= 64'd0;
+      dwell_header        <= 64'd0;
+    end else if (start_now) begin
+      dwell_beam          <= held_beam;
+      dwell_start_sample  <= timebase;
+      dwell_initialized   <= initialized_flags[held_beam];
+      dwell_segments_zero <= (held_segments == 5'd0);
+      dwell_segments      <= held_segments;
+      dwell_fresh         <= fresh_flags[held_beam] || !initialized_flags[held_beam];
+      dwell_threshold     <= threshold;
+      dwell_gain          <= gain;
+      dwell_scale         <= scale;
+      dwell_sof           <= sof_reference;
+      dwell_header        <= header_reference;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_strobe <= 1'b0;
+    end else begin
+      dwell_strobe <= start_now;
+    end
+  end
+
+  // DWELL POSITION
+  // The counters give the position of the next sample: guard sample 0 to 15,
+  // then segment_index and position 0 to 63 within the segment.
+  reg       in_guard;
+  reg [5:0] position;
+  reg [4:0] segment_index;
+  wire      cut;
+  wire      in_segment;
+  wire      first_segment;
+  wire      final_segment;
+  wire      reference_bit;
+
+  assign cut           = stage_valid && running && stopping && (in_guard || position == 6'd0);
+  assign in_segment    = stage_valid && running && !in_guard && !cut;
+  assign first_segment = (segment_index == 5'd0);
+  assign final_segment = (segment_index == dwell_segments - 5'd1);
+  assign reference_bit = first_segment ? dwell_sof[position] : dwell_header[position];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running       <= 1'b0;
+      in_guard      <= 1'b0;
+      position      <= 6'd0;
+      segment_index <= 5'd0;
+    end else if (start_now) begin
+      running       <= 1'b1;
+      in_guard      <= 1'b1;
+      position      <= 6'd1;
+      segment_index <= 5'd0;
+    end else if (cut) begin
+      running       <= 1'b0;
+    end else if (stage_valid && running) begin
+      if (in_guard) begin
+        if (position == 6'd15) begin
+          running  <= !dwell_segments_zero;
+          in_guard <= 1'b0;
+          position <= 6'd0;
+        end else begin
+          position <= position + 6'd1;
+        end
+      end else begin
+        position <= position + 6'd1;
+        if (position == 6'd63) begin
+          if (final_segment) begin
+            running <= 1'b0;
+          end
+          segment_index <= segment_index + 5'd1;
+        end
+      end
+    end
+  end
+
+  // SAMPLE STREAM
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid       <= 1'b0;
+      sample_i           <= 8'd0;
+      sample_q           <= 8'd0;
+      chip               <= 1'b0;
+      segment_start      <= 1'b0;
+      segment_end        <= 1'b0;
+      nco_load           <= 1'b0;
+      last_segment_start <= 1'b0;
+    end else begin
+      sample_valid       <= stage_valid;
+      sample_i           <= stage_i;
+      sample_q           <= stage_q;
+      chip               <= reference_bit;
+      segment_start      <= in_segment && (position == 6'd0);
+      segment_end        <= in_segment && (position == 6'd63);
+      nco_load           <= in_segment && (position == 6'd0) && first_segment;
+      last_segment_start <= in_segment && (position == 6'd0) && final_segment;
+    end
+  end
+
+  // SEGMENT ATTRIBUTES
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_beam      <= 5'd0;
+      segment_overwrite <= 1'b0;
+      segment_last      <= 1'b0;
+      segment_scale     <= 3'd0;
+    end else if (in_segment && position == 6'd0) begin
+      segment_beam      <= dwell_beam;
+      segment_overwrite <= dwell_fresh && first_segment;
+      segment_last      <= final_segment;
+      segment_scale     <= dwell_scale;
+    end
+  end
+
+endmodule
