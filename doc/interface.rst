@@ -198,6 +198,9 @@ Stop and restart
      - the top replays the configuration; the channel starts no dwell before the next superframe mark
 
 A request withdrawn before the acknowledge still completes the stop, and the channel then restarts at once.
+A stop cuts a dwell at the first guard sample or segment start that arrives while the stop is requested.
+A dwell cut in its guard gives its ``fresh`` flag back to the beam, so the beam's next dwell still starts fresh.
+The channel raises ``idle`` only after its last message handshake has completed, so a stop waits while ``fab_rst_n`` holds the report crossing's acknowledge high.
 The SRAMs, the configuration mirror, the ``fresh`` and initialized flags, the status counters and the crossing endpoints keep their state through a stop.
 A dwell cut short by a stop keeps the totals of its completed segments and makes no report.
 The other channels keep running.
@@ -230,7 +233,7 @@ Registers answer with zero wait states, and windows with wait states.
      - ``TABLE_LEN``
      - RW
      - 0
-     - bits 8:0, number of dwell table entries in use, 0 to 256
+     - bits 8:0, number of dwell table entries in use, 0 to 256; larger values act as 256
    * - 0x000C
      - ``STATUS``
      - R
@@ -304,12 +307,12 @@ Writes always land there, reads return it, and the top keeps each channel's mirr
    * - 0
      - ``CH_CTRL``
      - 0 ``ENABLE``
-     - 1 arms the timebase alignment and lets dwells start; 0 drops the alignment and the held descriptor, and a running dwell completes
+     - 1 arms the timebase alignment and lets dwells start; 0 drops the alignment, an armed alignment and the held descriptor, and a running dwell completes (a descriptor received while ``ENABLE`` is 0 is held)
      - on receipt
    * - 1
      - ``SF_LEN``
      - 19:0
-     - superframe length in samples; the timebase wraps after ``SF_LEN - 1``
+     - superframe length in samples; the timebase wraps to 0 after the sample with timebase ``SF_LEN - 1``, and with 0 or a value below the current timebase it runs on to 2^20 - 1 before wrapping
      - on receipt
    * - 2
      - ``THRESHOLD``
@@ -340,7 +343,16 @@ Writes always land there, reads return it, and the top keeps each channel's mirr
 Unlisted bits read 0 and ignore writes.
 Any write to a channel's registers marks that register for sending, and the top sends marked registers in increasing ``i``.
 After a channel's run state rises (after ``chN_rst_n``, a stop, or ``fab_rst_n``), the top sends all ten registers, ending with ``CH_CTRL``, before any other command to that channel.
-``STATUS`` bit ``4 + N`` is high while any register of channel N is still to be sent.
+``STATUS`` bit ``4 + N`` is high while any register of channel N is still to be sent or being sent.
+A write while the channel is stopped also marks the register, and it is sent with the replay.
+
+The top sends each channel one command at a time, in this order of priority: a queued ``BEAM_INIT``, marked registers, a window read, a descriptor.
+A descriptor is sent only while the master copy's ``CH_CTRL.ENABLE`` and ``SEQ_ENABLE`` are 1, the replay is done, and the channel has taken the previous descriptor.
+The channel counts as having taken it after a ``TAKEN`` message, after its run state rises, after ``SEQ_ENABLE`` rises, and after ``CH_CTRL`` with ``ENABLE`` 0 has been sent.
+Each of the last three advances the channel's 2-bit descriptor epoch, which every ``DWELL`` carries, and the top ignores a ``TAKEN`` whose epoch is not the current one.
+A ``TAKEN`` still in flight when software toggles ``ENABLE`` or ``SEQ_ENABLE`` therefore cannot release a second descriptor while the channel holds one.
+
+The run state of channel N, seen in ``STATUS``, falls when the stop controller first sees ``chN_stop_req`` high or when ``chN_rst_n`` asserts, and rises when ``chN_stop_ack`` falls.
 
 Dwell table
 -----------
@@ -384,13 +396,13 @@ Channel read window
    * - 640
      - samples derotated since ``rst_n``
    * - 641
-     - accumulator updates since ``rst_n``
+     - accumulator updates (port B writes) since ``rst_n``
    * - 642
-     - complete segments since ``rst_n``
+     - complete segments since ``rst_n``, counted when the segment's last lag is written
    * - 643
      - dwells started since ``rst_n``
    * - 644
-     - reports sent since ``rst_n``
+     - reports since ``rst_n``, counted when the report is queued for sending
    * - 645
      - ``fresh`` flags, bit ``b`` for beam ``b``
    * - 646
@@ -406,6 +418,8 @@ Channel read window
 
 Reading a window takes about 40 ``fab_clk`` cycles of wait states, because the request and the reply cross to the channel and back.
 A read is answered from the word as it is when the channel serves it.
+A reply that arrives while no read of that channel is pending is discarded.
+A read cut by ``fab_rst_n`` is answered long before the replay that follows the reset ends, and the top sends no window read before its replay ends, so that reply is discarded too.
 
 AHB-Lite transfers
 ==================
@@ -437,7 +451,7 @@ A refused write changes nothing.
    * - dwell table read, log read
      - one or two wait states
    * - ``BEAM_INIT``
-     - wait states until the command is queued for the channel
+     - wait states until no register of the channel is marked and the channel's command slot is free; ERROR if the run state falls while it waits
 
 Superframe mark
 ===============
@@ -476,8 +490,8 @@ Commands, fab to channel
      - mirror register ``i`` takes the staging word
    * - 3
      - ``DWELL``
-     - 4:0 beam, 9:5 segments
-     - the held descriptor takes the beam, the segments and start sample = staging bits 19:0, replacing any held one
+     - 4:0 beam, 9:5 segments, 11:10 epoch
+     - the held descriptor takes the beam, the segments, the epoch and start sample = staging bits 19:0, replacing any held one
    * - 4
      - ``BEAM_INIT``
      - 4:0 beam
@@ -492,6 +506,9 @@ Commands, fab to channel
      - ignored
 
 The top sends a configuration register as ``DATA_LO``, ``DATA_HI``, ``CFG_WRITE``, and a descriptor as ``DATA_LO``, ``DATA_HI``, ``DWELL``, with nothing in between.
+The top never sends a descriptor with 0 segments, since such a table entry is a skip.
+A command that arrives while the channel is stopping, stopped or held waits in the receiver and is carried out after the restart.
+A ``BEAM_INIT`` for a beam whose dwell is in progress (from its start until its detector write or commit is done) waits, and later commands wait behind it.
 Each channel has one held descriptor.
 The top sends a descriptor only after the channel has taken the previous one, and after the configuration replay.
 
@@ -515,7 +532,7 @@ Messages, channel to fab
      - peak magnitude bits 14:0 in 14:0, bit 15 zero
    * - 3
      - ``TAKEN``
-     - zero; the held descriptor has started
+     - 1:0 the epoch of the descriptor that has started, other bits zero
    * - 4, 5
      - ``REPLY_LO``, ``REPLY_HI``, tag 0
      - read data bits 15:0, 31:16
@@ -553,6 +570,7 @@ The merge takes complete reports from the four channels round-robin and writes e
      - 1
 
 When the log holds 256 entries, new reports are dropped and counted in ``LOG_DROPPED``.
+Entries at or above ``LOG_COUNT`` read as 0, and their low-word read latches 0 as the high word.
 
 Collisions
 ==========
