@@ -11,6 +11,7 @@
     "rtl/bhs_detector.v",
     "rtl/bhs_dwell_control.v",
     "rtl/bhs_lag_correlators.v",
+    "rtl/bhs_prefix_adder.v",
     "rtl/bhs_nco.v",
     "rtl/bhs_prediction.v",
     "rtl/bhs_sine_table.v",

@@ -14,6 +14,7 @@
     "rtl/bhs_dwell_control.v",
     "rtl/bhs_lag_correlators.v",
     "rtl/bhs_merge.v",
+    "rtl/bhs_prefix_adder.v",
     "rtl/bhs_nco.v",
     "rtl/bhs_prediction.v",
     "rtl/bhs_register_file.v",

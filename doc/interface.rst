@@ -199,7 +199,7 @@ Stop and restart
 
 A request withdrawn before the acknowledge still completes the stop, and the channel then restarts at once.
 A stop cuts a dwell at the first guard sample or segment start that arrives while the stop is requested.
-A dwell cut in its guard gives its ``fresh`` flag back to the beam, so the beam's next dwell still starts fresh.
+A dwell cut before any of its totals is written (in its guard or at its first segment start) gives its ``fresh`` flag back to the beam, so the beam's next dwell still starts fresh.
 The channel raises ``idle`` only after its last message handshake has completed, so a stop waits while ``fab_rst_n`` holds the report crossing's acknowledge high.
 The SRAMs, the configuration mirror, the ``fresh`` and initialized flags, the status counters and the crossing endpoints keep their state through a stop.
 A dwell cut short by a stop keeps the totals of its completed segments and makes no report.

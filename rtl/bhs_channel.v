@@ -103,6 +103,7 @@ module bhs_channel #(
   wire [4:0]  descriptor_beam;
   wire [4:0]  descriptor_segments;
   wire [19:0] descriptor_start;
+  wire [1:0]  descriptor_epoch;
   wire [31:0] fresh_flags;
   wire [31:0] initialized_flags;
   wire        init_request;
@@ -131,8 +132,11 @@ module bhs_channel #(
 
   wire        start_now;
   wire [4:0]  start_beam;
+  wire [1:0]  start_epoch;
+  wire        fresh_return;
   wire        fresh_set;
   wire [4:0]  detector_beam;
+  wire [4:0]  dwell_beam;
   wire        derotated;
   wire        update_valid;
   wire        segment_done;
@@ -166,12 +170,16 @@ module bhs_channel #(
     .descriptor_beam     (descriptor_beam),
     .descriptor_segments (descriptor_segments),
     .descriptor_start    (descriptor_start),
+    .descriptor_epoch    (descriptor_epoch),
     .start_now           (start_now),
     .start_beam          (start_beam),
+    .start_epoch         (start_epoch),
     .fresh_flags         (fresh_flags),
     .initialized_flags   (initialized_flags),
     .fresh_set           (fresh_set),
     .fresh_beam          (detector_beam),
+    .fresh_return        (fresh_return),
+    .fresh_return_beam   (dwell_beam),
     .init_request        (init_request),
     .init_beam           (init_beam),
     .init_word           (init_word),
@@ -203,7 +211,6 @@ module bhs_channel #(
 
   // DWELL CONTROL
   wire        dwell_strobe;
-  wire [4:0]  dwell_beam;
   wire [19:0] dwell_start_sample;
   wire        dwell_initialized;
   wire [16:0] dwell_threshold;
@@ -242,10 +249,13 @@ module bhs_channel #(
     .descriptor_beam     (descriptor_beam),
     .descriptor_segments (descriptor_segments),
     .descriptor_start    (descriptor_start),
+    .descriptor_epoch    (descriptor_epoch),
     .fresh_flags         (fresh_flags),
     .initialized_flags   (initialized_flags),
     .start_now           (start_now),
     .start_beam          (start_beam),
+    .start_epoch         (start_epoch),
+    .fresh_return        (fresh_return),
     .dwell_strobe        (dwell_strobe),
     .dwell_beam          (dwell_beam),
     .dwell_start_sample  (dwell_start_sample),

@@ -30,13 +30,17 @@ module bhs_channel_commands #(
   output     [4:0]  descriptor_beam,
   output     [4:0]  descriptor_segments,
   output     [19:0] descriptor_start,
+  output     [1:0]  descriptor_epoch,
 
   input             start_now,
   input      [4:0]  start_beam,
+  input      [1:0]  start_epoch,
   output reg [31:0] fresh_flags,
   output reg [31:0] initialized_flags,
   input             fresh_set,
   input      [4:0]  fresh_beam,
+  input             fresh_return,
+  input      [4:0]  fresh_return_beam,
 
   output            init_request,
   output     [4:0]  init_beam,
@@ -196,6 +200,7 @@ module bhs_channel_commands #(
   assign descriptor_beam     = recv_data[4:0];
   assign descriptor_segments = recv_data[9:5];
   assign descriptor_start    = staging[19:0];
+  assign descriptor_epoch    = recv_data[11:10];
 
   // BEAM INITIALIZATION
   assign init_request = (state == INIT_WAIT);
@@ -204,7 +209,8 @@ module bhs_channel_commands #(
 
   // BEAM FLAGS
   // A set on the edge of a dwell start wins over that start's clear, so a
-  // detection or initialization is never lost.
+  // detection or initialization is never lost. A dwell cut by a stop before
+  // its first segment hands back the fresh flag that it took.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh_flags       <= 32'd0;
@@ -213,6 +219,7 @@ module bhs_channel_commands #(
       fresh_flags <= (fresh_flags
                       & ~({31'd0, start_now} << start_beam))
                      | ({31'd0, fresh_set} << fresh_beam)
+                     | ({31'd0, fresh_return} << fresh_return_beam)
                      | ({31'd0, init_grant} << init_beam);
       initialized_flags <= initialized_flags
                            | ({31'd0, start_now} << start_beam)
@@ -367,7 +374,8 @@ module bhs_channel_commands #(
   reg [3:0]  write_pointer;
   reg [3:0]  read_pointer;
   reg [4:0]  count;
-  reg [1:0]  taken_pending;
+  reg        taken_pending;
+  reg [1:0]  taken_epoch;
   reg [1:0]  report_beat;
   reg        reply_high_next;
   reg        push;
@@ -387,7 +395,7 @@ module bhs_channel_commands #(
     push_report = 1'b0;
     push_reply  = 1'b0;
     reply_sent  = 1'b0;
-    push_beat   = {TAKEN, 16'd0};
+    push_beat   = {TAKEN, 14'd0, taken_epoch};
     if (report_beat == 2'd1) begin
       push_beat = {REPORT1, report_magnitude[16:15], report_lag, report_beam, report_start_sample[19:16]};
     end else if (report_beat == 2'd2) begin
@@ -395,7 +403,7 @@ module bhs_channel_commands #(
     end else if (reply_high_next) begin
       reply_sent = 1'b1;
       push_beat  = {1'b1, reply_tag, 1'b1, reply_data[31:16]};
-    end else if (taken_pending != 2'd0) begin
+    end else if (taken_pending) begin
       push_taken = 1'b1;
     end else if (report_valid && free >= 5'd3) begin
       push_report = 1'b1;
@@ -415,7 +423,8 @@ module bhs_channel_commands #(
     if (!rst_n) begin
       report_beat     <= 2'd0;
       reply_high_next <= 1'b0;
-      taken_pending   <= 2'd0;
+      taken_pending   <= 1'b0;
+      taken_epoch     <= 2'd0;
     end else begin
       if (push_report) begin
         report_beat <= 2'd1;
@@ -423,7 +432,12 @@ module bhs_channel_commands #(
         report_beat <= report_beat + 2'd1;
       end
       reply_high_next <= push_reply;
-      taken_pending   <= taken_pending + {1'b0, start_now} - {1'b0, push_taken};
+      if (start_now) begin
+        taken_pending <= 1'b1;
+        taken_epoch   <= start_epoch;
+      end else if (push_taken) begin
+        taken_pending <= 1'b0;
+      end
     end
   end
 
@@ -453,12 +467,17 @@ module bhs_channel_commands #(
   assign send_type  = queue[read_pointer][18:16];
   assign send_data  = queue[read_pointer][15:0];
 
-  assign busy = (state != IDLE) || (count != 5'd0) || (taken_pending != 2'd0)
+  assign busy = (state != IDLE) || (count != 5'd0) || taken_pending
                 || (report_beat != 2'd0) || reply_high_next || !send_ready;
 
+  // A TAKEN waits at most for a report's or reply's last beats, far less
+  // than the shortest dwell, so one pending TAKEN is enough.
   always @(posedge clk) begin
     if (push) begin
       assert (count != DEPTH);
+    end
+    if (start_now) begin
+      assert (!taken_pending || push_taken);
     end
   end
 

@@ -26,6 +26,7 @@ module bhs_command_sender (
   input  [29:0]  descriptor,         // {segments, beam, start}
   output         descriptor_take,
   input          taken,
+  input  [1:0]   taken_epoch,
 
   // channel crossing
   output         msg_req,
@@ -46,6 +47,7 @@ module bhs_command_sender (
   reg  [9:0]  marks;
   reg         replay;
   reg         credit;
+  reg  [1:0]  epoch;
   reg         beam_valid;
   reg  [4:0]  beam;
   reg         read_valid;
@@ -66,6 +68,8 @@ module bhs_command_sender (
   wire        start_config;
   wire        start_read;
   wire        start_dwell;
+  wire        credit_return;
+  wire        enable_off_sent;
   wire [31:0] mark_value;
   wire        send_ready;
   wire        send_valid;
@@ -154,16 +158,21 @@ module bhs_command_sender (
   // DESCRIPTOR CREDIT
   // The channel holds one descriptor. TAKEN frees it, and so does a CH_CTRL
   // with ENABLE low, which makes the channel drop the one it holds.
+  // Every credit returned without a TAKEN moves the epoch on, so a TAKEN
+  // still in flight from an older descriptor is ignored when it arrives.
+  assign enable_off_sent = start_config && (mark_index == 4'd0) && !mark_value[0];
+  assign credit_return   = run_rise || sequence_start || enable_off_sent;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit <= 1'b1;
-    end else if (run_rise || sequence_start) begin
+      epoch  <= 2'd0;
+    end else if (credit_return) begin
       credit <= 1'b1;
+      epoch  <= epoch + 2'd1;
     end else if (start_dwell) begin
       credit <= 1'b0;
-    end else if (start_config && (mark_index == 4'd0) && !mark_value[0]) begin
-      credit <= 1'b1;
-    end else if (taken) begin
+    end else if (taken && (taken_epoch == epoch)) begin
       credit <= 1'b1;
     end
   end
@@ -206,7 +215,7 @@ module bhs_command_sender (
       beat_index   <= 2'd0;
       group_value  <= {12'd0, descriptor[19:0]};
       final_type   <= DWELL;
-      final_data   <= {6'd0, descriptor[29:20]};
+      final_data   <= {4'd0, epoch, descriptor[29:20]};
     end else if (beat_done) begin
       if (beat_index == 2'd2) begin
         busy <= 1'b0;

@@ -20,12 +20,15 @@ module bhs_dwell_control (
   input      [4:0]  descriptor_beam,
   input      [4:0]  descriptor_segments,
   input      [19:0] descriptor_start,
+  input      [1:0]  descriptor_epoch,
 
   input      [31:0] fresh_flags,
   input      [31:0] initialized_flags,
 
   output            start_now,
   output     [4:0]  start_beam,
+  output     [1:0]  start_epoch,
+  output            fresh_return,
   output reg        dwell_strobe,
   output reg [4:0]  dwell_beam,
   output reg [19:0] dwell_start_sample,
@@ -154,10 +157,12 @@ module bhs_dwell_control (
   reg [4:0]  held_beam;
   reg [4:0]  held_segments;
   reg [19:0] held_start;
+  reg [1:0]  held_epoch;
 
   assign start_now = stage_valid && !running && aligned && enable && held_valid
                      && (timebase == held_start) && !stopping;
-  assign start_beam = held_beam;
+  assign start_beam  = held_beam;
+  assign start_epoch = held_epoch;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -165,11 +170,13 @@ module bhs_dwell_control (
       held_beam     <= 5'd0;
       held_segments <= 5'd0;
       held_start    <= 20'd0;
+      held_epoch    <= 2'd0;
     end else if (descriptor_write) begin
       held_valid    <= 1'b1;
       held_beam     <= descriptor_beam;
       held_segments <= descriptor_segments;
       held_start    <= descriptor_start;
+      held_epoch    <= descriptor_epoch;
     end else if (enable_clear || start_now) begin
       held_valid    <= 1'b0;
     end
@@ -236,6 +243,10 @@ module bhs_dwell_control (
   assign first_segment = (segment_index == 5'd0);
   assign final_segment = (segment_index == dwell_segments - 5'd1);
   assign reference_bit = first_segment ? dwell_sof[position] : dwell_header[position];
+
+  // A cut before the first segment starts has overwritten no total, so the
+  // beam gets back the fresh flag that the dwell took at its start.
+  assign fresh_return = cut && first_segment && dwell_fresh;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -31,9 +31,28 @@ module bhs_nco #(
   wire [31:0] phase_sum;
   wire [31:0] frequency_sum;
 
-  assign phase_sum     = phase + frequency;
-  assign frequency_sum = frequency + {{16{rate[15]}}, rate};
-  assign load_taken    = in_valid && load;
+  // LOOP ADDERS
+  // Both recurrences close in one cycle, so they use the prefix adder
+  // rather than whatever chain synthesis would pick for a plain add.
+  bhs_prefix_adder #(
+    .WIDTH (32)
+  ) u_phase_adder (
+    .a        (phase),
+    .b        (frequency),
+    .carry_in (1'b0),
+    .sum      (phase_sum)
+  );
+
+  bhs_prefix_adder #(
+    .WIDTH (32)
+  ) u_frequency_adder (
+    .a        (frequency),
+    .b        ({{16{rate[15]}}, rate}),
+    .carry_in (1'b0),
+    .sum      (frequency_sum)
+  );
+
+  assign load_taken = in_valid && load;
 
   // RECURRENCES
   // The load sample takes theta from the loaded phase, and the registers

@@ -278,14 +278,36 @@ module bhs_prediction (
   assign partial1 = $signed(rate) * $signed({1'b0, first_sample[13:7]});
   assign partial2 = $signed(rate) * $signed({1'b0, first_sample[20:14]});
 
-  reg        partial_valid;
-  reg [31:0] partial_low;
-  reg [31:0] partial_middle;
-  reg [31:0] partial_high;
-  reg        product_valid;
-  reg [31:0] product;
-  reg        first_valid;
-  reg [31:0] first_frequency;
+  reg         partial_valid;
+  reg  [31:0] partial_low;
+  reg  [31:0] partial_middle;
+  reg  [31:0] partial_high;
+  reg         product_valid;
+  reg  [31:0] product;
+  reg         first_valid;
+  reg  [31:0] first_frequency;
+  wire [31:0] first_sum;
+  wire [31:0] next_frequency_sum;
+
+  // The final sums sit alone in their cycles but feed wide enables, so they
+  // use the prefix adder as well.
+  bhs_prefix_adder #(
+    .WIDTH (32)
+  ) u_first_adder (
+    .a        (frequency),
+    .b        (product),
+    .carry_in (1'b0),
+    .sum      (first_sum)
+  );
+
+  bhs_prefix_adder #(
+    .WIDTH (32)
+  ) u_next_frequency_adder (
+    .a        (first_frequency),
+    .b        ({{16{rate[15]}}, rate}),
+    .carry_in (1'b0),
+    .sum      (next_frequency_sum)
+  );
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -305,7 +327,7 @@ module bhs_prediction (
       product_valid   <= partial_valid;
       product         <= partial_low + partial_middle + partial_high;
       first_valid     <= product_valid;
-      first_frequency <= frequency + product;
+      first_frequency <= first_sum;
     end
   end
 
@@ -322,7 +344,7 @@ module bhs_prediction (
         load_ready          <= 1'b1;
         load_phase          <= working_word[59:53];
         load_next_phase     <= {working_word[59:53], 25'd0} + first_frequency;
-        load_next_frequency <= first_frequency + {{16{rate[15]}}, rate};
+        load_next_frequency <= next_frequency_sum;
         load_rate           <= rate;
       end else if (strobe || load_taken) begin
         load_ready          <= 1'b0;

@@ -16,6 +16,7 @@ module bhs_report_receiver (
 
   // descriptor credit
   output        taken,
+  output [1:0]  taken_epoch,
 
   // read window replies
   input         read_start,
@@ -56,6 +57,7 @@ module bhs_report_receiver (
   reg        buffer_valid;
   reg [46:0] buffer;
   reg        taken_reg;
+  reg [1:0]  taken_epoch_reg;
   reg        reply_low_seen;
   reg [15:0] reply_low;
   reg        reply_valid_reg;
@@ -115,9 +117,11 @@ module bhs_report_receiver (
   // DESCRIPTOR TAKEN
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      taken_reg <= 1'b0;
+      taken_reg       <= 1'b0;
+      taken_epoch_reg <= 2'd0;
     end else begin
-      taken_reg <= beat && (beat_type == TAKEN);
+      taken_reg       <= beat && (beat_type == TAKEN);
+      taken_epoch_reg <= beat_data[1:0];
     end
   end
 
@@ -150,6 +154,7 @@ module bhs_report_receiver (
   assign report_valid = buffer_valid;
   assign report       = buffer;
   assign taken        = taken_reg;
+  assign taken_epoch  = taken_epoch_reg;
   assign reply_valid  = reply_valid_reg;
   assign reply_data   = reply_data_reg;
 

@@ -99,6 +99,7 @@ module bhs_top (
   wire [187:0]  reports;
   wire [3:0]    report_taken;
   wire [3:0]    taken;
+  wire [7:0]    taken_epoch;
 
   // CHANNEL SIGNALS
   wire [3:0]    ch_clk;
@@ -189,6 +190,7 @@ module bhs_top (
     .descriptor        (descriptors[29:0]),
     .descriptor_take   (descriptor_take[0]),
     .taken             (taken[0]),
+    .taken_epoch       (taken_epoch[1:0]),
     .msg_req           (command_req[0]),
     .msg_type          (command_type[2:0]),
     .msg_data          (command_data[15:0]),
@@ -206,6 +208,7 @@ module bhs_top (
     .report       (reports[46:0]),
     .report_taken (report_taken[0]),
     .taken        (taken[0]),
+    .taken_epoch  (taken_epoch[1:0]),
     .read_start   (window_read_start[0]),
     .read_tag     (read_tag[0]),
     .reply_valid  (reply_valid[0]),
@@ -268,6 +271,7 @@ module bhs_top (
     .descriptor        (descriptors[59:30]),
     .descriptor_take   (descriptor_take[1]),
     .taken             (taken[1]),
+    .taken_epoch       (taken_epoch[3:2]),
     .msg_req           (command_req[1]),
     .msg_type          (command_type[5:3]),
     .msg_data          (command_data[31:16]),
@@ -285,6 +289,7 @@ module bhs_top (
     .report       (reports[93:47]),
     .report_taken (report_taken[1]),
     .taken        (taken[1]),
+    .taken_epoch  (taken_epoch[3:2]),
     .read_start   (window_read_start[1]),
     .read_tag     (read_tag[1]),
     .reply_valid  (reply_valid[1]),
@@ -347,6 +352,7 @@ module bhs_top (
     .descriptor        (descriptors[89:60]),
     .descriptor_take   (descriptor_take[2]),
     .taken             (taken[2]),
+    .taken_epoch       (taken_epoch[5:4]),
     .msg_req           (command_req[2]),
     .msg_type          (command_type[8:6]),
     .msg_data          (command_data[47:32]),
@@ -364,6 +370,7 @@ module bhs_top (
     .report       (reports[140:94]),
     .report_taken (report_taken[2]),
     .taken        (taken[2]),
+    .taken_epoch  (taken_epoch[5:4]),
     .read_start   (window_read_start[2]),
     .read_tag     (read_tag[2]),
     .reply_valid  (reply_valid[2]),
@@ -426,6 +433,7 @@ module bhs_top (
     .descriptor        (descriptors[119:90]),
     .descriptor_take   (descriptor_take[3]),
     .taken             (taken[3]),
+    .taken_epoch       (taken_epoch[7:6]),
     .msg_req           (command_req[3]),
     .msg_type          (command_type[11:9]),
     .msg_data          (command_data[63:48]),
@@ -443,6 +451,7 @@ module bhs_top (
     .report       (reports[187:141]),
     .report_taken (report_taken[3]),
     .taken        (taken[3]),
+    .taken_epoch  (taken_epoch[7:6]),
     .read_start   (window_read_start[3]),
     .read_tag     (read_tag[3]),
     .reply_valid  (reply_valid[3]),
