@@ -54,7 +54,15 @@
     "seconds": 40,
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stop_restart",
+      "+test=reset_each",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=reset_stopped",
+      "+test=superframe_phase",
+      "+test=ahb",
+      "+test=state"
     ]
   },
   "spec": "doc/spec.rst",

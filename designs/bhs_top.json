@@ -95,7 +95,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stop_restart",
+      "+test=reset_each",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=reset_stopped",
+      "+test=superframe_phase",
+      "+test=ahb",
+      "+test=state"
     ]
   },
   "spec": "doc/spec.rst",
@@ -104,7 +112,8 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "bhs_channel"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -1,0 +1,39 @@
+set design bhs_channel
+set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set sdc_func constraints/bhs_channel.func.sdc
+set sdc_shift constraints/bhs_channel.shift.sdc
+
+# FLOORPLAN
+set utilization 0.52
+set growth 1.2                 ;# clock tree, repair and hold buffers after synthesis
+set channel_north 68.0         ;# above the SRAM column, sized for a 5:1 die
+set channel_south 68.0         ;# below the SRAM column
+set macro_halo_x 8.0
+set macro_halo_y 4.0
+set middle_column 80.0         ;# read-add-write between the two banks
+set west_share 0.6             ;# share of the free logic width west of bank 0
+set die_margin_x 4.32
+set die_margin_y 3.78
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set north_pattern {^(ch_clk|axis_)}
+set supply_pin_layer TopMetal1
+set macro_columns {
+  RM_IHPSG13_1P_64x64_c2_bm_bist 0 R90
+  RM_IHPSG13_2P_256x32_c2_bm_bist 0 R90
+  RM_IHPSG13_2P_256x32_c2_bm_bist 1 R270
+}
+
+# POWER GRID
+set rail_width 0.44
+set topmetal1_width 3.2
+set topmetal1_pitch 50.0       ;# at least one strap of each net over the 64 um state SRAM
+
+# ROUTING
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# PLACEMENT
+set place_density 0.62
+set scan_chains 4
+set scan_column_width 40.0

@@ -1,0 +1,73 @@
+# Worst and total slack per capturing clock, over every path group (register
+# paths, recovery and removal, and the bounded crossings).
+proc clock_slacks {side corner} {
+  set worst [dict create]
+  set total [dict create]
+  set failing [dict create]
+  foreach path [find_timing_paths -path_delay $side -corner $corner -sort_by_slack \
+      -group_path_count 20000 -endpoint_path_count 1] {
+    set clock [get_property $path endpoint_clock]
+    if {$clock eq ""} continue
+    set name [get_name $clock]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+      dict set worst $name $slack
+    }
+    if {$slack < 0} {
+      dict set total $name [expr {([dict exists $total $name] ? [dict get $total $name] : 0.0) + $slack}]
+      dict incr failing $name
+    }
+  }
+  set result {}
+  foreach name [lsort [dict keys $worst]] {
+    set sum [expr {[dict exists $total $name] ? [dict get $total $name] : 0.0}]
+    set count [expr {[dict exists $failing $name] ? [dict get $failing $name] : 0}]
+    lappend result [list $name [dict get $worst $name] $sum $count]
+  }
+  return $result
+}
+
+proc write_slacks {channel} {
+  foreach {side corner label} {max slow setup_slow min fast hold_fast} {
+    foreach row [clock_slacks $side $corner] {
+      lassign $row name wns tns count
+      puts $channel [format "%s %s wns %.3f tns %.3f failing %d" $label $name $wns $tns $count]
+    }
+  }
+}
+
+proc report_stage {stage} {
+  set reports $::build/reports
+  file mkdir $reports
+
+  set block [ord::get_db_block]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+
+  set summary [open $reports/$stage.summary w]
+  puts $summary [format "cells %d\ncell_area_um2 %.0f\nmacro_area_um2 %.0f\ncore_area_um2 %.0f\nutilization_pct %.1f" \
+    $cells $cell_area $macro_area $core_area $utilization]
+  write_slacks $summary
+  close $summary
+  puts [exec cat $reports/$stage.summary]
+
+  report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports/$stage.setup_slow.rpt
+  report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/$stage.hold_fast.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.rpt
+  check_setup -verbose > $reports/$stage.check_setup.rpt
+}

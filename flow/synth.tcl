@@ -1,0 +1,81 @@
+yosys -import
+
+set top $::env(DESIGN)
+set stdcell_lib $::env(STDCELL_LIB)
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+
+# LIBRARIES
+read_liberty -lib $stdcell_lib
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty -lib $lib
+}
+
+# ELABORATION
+set slang_args [list -D SYNTHESIS --top $top --ignore-assertions]
+foreach module $::env(BLACKBOXES) {
+  lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $top
+
+# GENERIC SYNTHESIS
+synth -top $top -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $top -run fine:
+renames -wire
+opt -purge
+
+# CLOCK GATES
+# Registers sharing an enable get one gating cell. Its test enable is tied
+# low here and joined to scan_en below, so that shift clocks every flop.
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 8
+
+# MAPPING
+dfflibmap -liberty $stdcell_lib {*}$dont_use_args
+opt
+setundef -zero
+abc -script $::env(FLOW_DIR)/abc.script -liberty $stdcell_lib {*}$dont_use_args \
+  -D $::env(PERIOD_PS) -constr $::env(FLOW_DIR)/abc.constr
+splitnets
+opt_clean -purge
+
+# SCAN FLOPS
+techmap -map $::env(FLOW_DIR)/scan_map.v
+yosys cd $top
+set scan_cells [tee -q -s result.string select -list t:sg13g2_sdfrbpq_*]
+foreach path [split [string trim $scan_cells] "\n"] {
+  connect -port [lindex [split $path /] end] SCE scan_en
+}
+# Only inferred gates: the root gate of the RTL keeps test_mode.
+set inferred_gates [tee -q -s result.string select -list t:sg13g2_slgcp_1 {n:$*} %i]
+foreach path [split [string trim $inferred_gates] "\n"] {
+  if {$path ne ""} {
+    connect -port [lindex [split $path /] end] SCE scan_en
+  }
+}
+yosys cd
+opt_clean -purge
+
+# PARTITION INSTANCES
+# A netlist reader has no use for a hardened block's parameters, and OpenSTA
+# cannot parse them, so they are dropped from its instances.
+foreach module $::env(BLACKBOXES) {
+  foreach name $::env(BLACKBOX_PARAMETERS) {
+    setparam -unset $name t:$module
+  }
+}
+
+# TIES AND BUFFERS
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_1 A X
+opt_clean -purge
+
+# REPORTS AND NETLIST
+tee -o $::env(REPORTS)/synth_check.rpt check -assert -mapped
+tee -o $::env(REPORTS)/synth_stat.rpt stat -liberty $stdcell_lib {*}[concat {*}[lmap lib $::env(MACRO_LIBS) {list -liberty $lib}]]
+write_verilog -noattr -noexpr -nohex -nodec $::env(NETLIST)

@@ -1,0 +1,2758 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of the beam-hopping superframe sniffer.
+module bhs_tb;
+
+  localparam LAGS = 16;
+  localparam real CH_PERIOD  = 7.2727;   // 137.5 MHz
+  localparam real FAB_PERIOD = 10.0;     // 100 MHz
+  localparam real DRIVE      = 1.0;      // inputs change this long after the edge
+
+  localparam [15:0] ADDR_ID          = 16'h0000;
+  localparam [15:0] ADDR_CTRL        = 16'h0004;
+  localparam [15:0] ADDR_TABLE_LEN   = 16'h0008;
+  localparam [15:0] ADDR_STATUS      = 16'h000C;
+  localparam [15:0] ADDR_LOG_COUNT   = 16'h0010;
+  localparam [15:0] ADDR_LOG_DROPPED = 16'h0014;
+  localparam [15:0] ADDR_LOG_CLEAR   = 16'h0018;
+  localparam [15:0] ADDR_SF_COUNT    = 16'h001C;
+  localparam [15:0] ADDR_BEAM_INIT   = 16'h0020;
+
+  localparam REG_CH_CTRL   = 0;
+  localparam REG_SF_LEN    = 1;
+  localparam REG_THRESHOLD = 2;
+  localparam REG_DET_CFG   = 3;
+  localparam REG_SOF_LO    = 4;
+  localparam REG_SOF_HI    = 5;
+  localparam REG_HDR_LO    = 6;
+  localparam REG_HDR_HI    = 7;
+  localparam REG_INIT_LO   = 8;
+  localparam REG_INIT_HI   = 9;
+
+  // DESIGN PORTS
+  reg         fab_clk;
+  reg         fab_rst_n;
+  reg  [3:0]  ch_clk;
+  reg  [3:0]  ch_rst_n;
+  reg  [15:0] axis_tdata [0:3];
+  reg  [3:0]  axis_tvalid;
+  reg  [3:0]  stop_req;
+  wire [3:0]  stop_ack;
+  reg         superframe_pulse;
+  reg         ahb_hsel;
+  reg  [15:0] ahb_haddr;
+  reg  [1:0]  ahb_htrans;
+  reg         ahb_hwrite;
+  reg  [2:0]  ahb_hsize;
+  reg  [31:0] ahb_hwdata;
+  wire        ahb_hready;
+  wire        ahb_hreadyout;
+  wire [31:0] ahb_hrdata;
+  wire        ahb_hresp;
+  wire [19:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;   // the only slave on the bus
+
+  bhs_top dut (
+    .ch_clk0          (ch_clk[0]),
+    .ch_clk1          (ch_clk[1]),
+    .ch_clk2          (ch_clk[2]),
+    .ch_clk3          (ch_clk[3]),
+    .fab_clk          (fab_clk),
+    .fab_rst_n        (fab_rst_n),
+    .ch0_rst_n        (ch_rst_n[0]),
+    .ch1_rst_n        (ch_rst_n[1]),
+    .ch2_rst_n        (ch_rst_n[2]),
+    .ch3_rst_n        (ch_rst_n[3]),
+    .ch0_axis_tdata   (axis_tdata[0]),
+    .ch1_axis_tdata   (axis_tdata[1]),
+    .ch2_axis_tdata   (axis_tdata[2]),
+    .ch3_axis_tdata   (axis_tdata[3]),
+    .ch0_axis_tvalid  (axis_tvalid[0]),
+    .ch1_axis_tvalid  (axis_tvalid[1]),
+    .ch2_axis_tvalid  (axis_tvalid[2]),
+    .ch3_axis_tvalid  (axis_tvalid[3]),
+    .ch0_stop_req     (stop_req[0]),
+    .ch1_stop_req     (stop_req[1]),
+    .ch2_stop_req     (stop_req[2]),
+    .ch3_stop_req     (stop_req[3]),
+    .ch0_stop_ack     (stop_ack[0]),
+    .ch1_stop_ack     (stop_ack[1]),
+    .ch2_stop_ack     (stop_ack[2]),
+    .ch3_stop_ack     (stop_ack[3]),
+    .superframe_pulse (superframe_pulse),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hready       (ahb_hready),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hrdata       (ahb_hrdata),
+    .ahb_hresp        (ahb_hresp),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          (20'd0),
+    .scan_out         (scan_out)
+  );
+
+  bhs_model #(.LAGS(LAGS)) model ();
+
+  // RUN SELECTION
+  reg [8*32-1:0] test_name;
+  integer        seed;
+  integer        errors;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    errors = 0;
+  end
+
+  function integer name_hash;
+    input [8*32-1:0] name;
+    integer position;
+    begin
+      name_hash = 17;
+      for (position = 0; position < 32; position = position + 1) begin
+        name_hash = name_hash * 31 + name[8*position +: 8];
+      end
+      if (name_hash < 0) begin
+        name_hash = -name_hash;
+      end
+    end
+  endfunction
+
+  task fail;
+    input [8*96-1:0] message;
+    begin
+      errors = errors + 1;
+      if (errors <= 40) begin
+        $display("[%0t] MISMATCH %0s", $time, message);
+      end
+    end
+  endtask
+
+  // BENCH RANDOM
+  reg [31:0] bench_random_state;
+
+  function [31:0] mix32;
+    input [31:0] value;
+    reg   [31:0] x;
+    begin
+      x = value;
+      x = x ^ (x >> 16);
+      x = x * 32'h7feb352d;
+      x = x ^ (x >> 15);
+      x = x * 32'h846ca68b;
+      x = x ^ (x >> 16);
+      mix32 = x;
+    end
+  endfunction
+
+  task next_random;
+    output [31:0] value;
+    begin
+      bench_random_state = mix32(bench_random_state + 32'h9e3779b9);
+      value = bench_random_state;
+    end
+  endtask
+
+  // CLOCKS
+  // Phases differ per run and seed so that every run meets other edge orders.
+  reg [3:0] ch_clock_run;
+  real      ch_phase  [0:3];
+  real      fab_phase;
+
+  initial begin : clock_phases
+    integer index;
+    reg [31:0] draw;
+    #0;
+    for (index = 0; index < 4; index = index + 1) begin
+      draw = mix32(name_hash(test_name) + seed * 7 + index);
+      ch_phase[index] = (draw % 7000) / 1000.0;
+    end
+    draw      = mix32(name_hash(test_name) + seed * 7 + 11);
+    fab_phase = (draw % 9000) / 1000.0;
+  end
+
+  initial begin
+    fab_clk = 1'b0;
+    #0.001;
+    #(fab_phase);
+    forever begin
+      #(FAB_PERIOD / 2.0) fab_clk = 1'b1;
+      #(FAB_PERIOD / 2.0) fab_clk = 1'b0;
+    end
+  end
+
+  genvar gc;
+  generate
+    for (gc = 0; gc < 4; gc = gc + 1) begin : channel_clock
+      initial begin
+        ch_clk[gc] = 1'b0;
+        #0.001;
+        #(ch_phase[gc]);
+        forever begin
+          if (!ch_clock_run[gc]) begin
+            @(posedge ch_clock_run[gc]);
+          end
+          #(CH_PERIOD / 2.0) ch_clk[gc] = 1'b1;
+          #(CH_PERIOD / 2.0) ch_clk[gc] = 1'b0;
+        end
+      end
+    end
+  endgenerate
+
+  // CHANNEL STIMULUS STATE
+  integer    sf_len       [0:3];   // superframe length of the channel's epoch
+  reg [63:0] ref_sof      [0:3];
+  reg [63:0] ref_hdr      [0:3];
+  integer    noise_amp    [0:3];
+  integer    gap_percent  [0:3];   // share of cycles with tvalid low
+  reg [3:0]  align_hold;           // tvalid held low across a mark
+  reg [3:0]  epoch_live;           // samples are indexed from the last alignment
+  integer    sample_index [0:3];
+  reg [3:0]  armed;                // alignment armed in the channel
+  reg [31:0] gap_state    [0:3];
+  integer    driven_valid [0:3];   // valid samples driven in total
+
+  // Signal bursts: a chip sequence at a lag of a dwell, with a Doppler rotation
+  localparam MAX_BURSTS = 16;
+  integer    burst_count    [0:3];
+  integer    burst_tb0      [0:4*MAX_BURSTS-1];  // timebase of the first segment sample
+  integer    burst_segments [0:4*MAX_BURSTS-1];
+  integer    burst_lag      [0:4*MAX_BURSTS-1];
+  integer    burst_amp      [0:4*MAX_BURSTS-1];
+  reg [31:0] burst_phase    [0:4*MAX_BURSTS-1];
+  reg [31:0] burst_freq     [0:4*MAX_BURSTS-1];
+  integer    burst_first_sf [0:4*MAX_BURSTS-1];
+  integer    burst_last_sf  [0:4*MAX_BURSTS-1];
+
+  task add_burst;
+    input integer channel;
+    input integer tb0;
+    input integer segments;
+    input integer lag;
+    input integer amp;
+    input [31:0]  phase;
+    input [31:0]  freq;
+    input integer first_sf;
+    input integer last_sf;
+    integer slot;
+    begin
+      slot = channel*MAX_BURSTS + burst_count[channel];
+      burst_tb0[slot]      = tb0;
+      burst_segments[slot] = segments;
+      burst_lag[slot]      = lag;
+      burst_amp[slot]      = amp;
+      burst_phase[slot]    = phase;
+      burst_freq[slot]     = freq;
+      burst_first_sf[slot] = first_sf;
+      burst_last_sf[slot]  = last_sf;
+      burst_count[channel] = burst_count[channel] + 1;
+    end
+  endtask
+
+  function [15:0] noise_pair;
+    input integer channel;
+    input integer index;
+    input integer amp;
+    reg [31:0] hash;
+    integer    span;
+    integer    value_i;
+    integer    value_q;
+    begin
+      hash = mix32(index * 32'h9e3779b1 + channel * 32'h85ebca77 + seed);
+      if (amp == 0) begin
+        noise_pair = 16'd0;
+      end else begin
+        span    = 2*amp + 1;
+        value_i = (hash[15:0] % span) - amp;
+        value_q = (hash[31:16] % span) - amp;
+        noise_pair = {value_q[7:0], value_i[7:0]};
+      end
+    end
+  endfunction
+
+  function [15:0] stimulus;
+    input integer channel;
+    input integer index;
+    integer    superframe;
+    integer    timebase;
+    integer    slot;
+    integer    burst;
+    integer    offset;
+    integer    value_i;
+    integer    value_q;
+    integer    part_i;
+    integer    part_q;
+    reg [15:0] noise;
+    reg [63:0] reference;
+    reg [31:0] phase;
+    begin
+      superframe = index / sf_len[channel];
+      timebase   = index % sf_len[channel];
+      noise      = noise_pair(channel, index, noise_amp[channel]);
+      value_i    = $signed(noise[7:0]);
+      value_q    = $signed(noise[15:8]);
+      for (burst = 0; burst < burst_count[channel]; burst = burst + 1) begin
+        slot   = channel*MAX_BURSTS + burst;
+        offset = timebase - burst_tb0[slot] - burst_lag[slot];
+        if (superframe >= burst_first_sf[slot] && superframe <= burst_last_sf[slot] &&
+            offset >= 0 && offset < 64*burst_segments[slot]) begin
+          reference = (offset < 64) ? ref_sof[channel] : ref_hdr[channel];
+          phase     = burst_phase[slot] + burst_freq[slot] * (timebase - burst_tb0[slot]);
+          part_i    = (burst_amp[slot] * model.cos_value(phase[31:24])) >>> 7;
+          part_q    = (burst_amp[slot] * model.sin_value(phase[31:24])) >>> 7;
+          if (reference[offset % 64]) begin
+            value_i = value_i - part_i;
+            value_q = value_q - part_q;
+          end else begin
+            value_i = value_i + part_i;
+            value_q = value_q + part_q;
+          end
+        end
+      end
+      if (value_i > 127) value_i = 127;
+      if (value_i < -128) value_i = -128;
+      if (value_q > 127) value_q = 127;
+      if (value_q < -128) value_q = -128;
+      stimulus = {value_q[7:0], value_i[7:0]};
+    end
+  endfunction
+
+  // DWELL PLAN PER CHANNEL
+  // The plan mirrors the dwell table. A dwell is handed to the model once the
+  // samples of its last lag window have been driven.
+  localparam MAX_PLAN = 8;
+  integer plan_len      [0:3];
+  integer plan_start    [0:4*MAX_PLAN-1];
+  integer plan_beam     [0:4*MAX_PLAN-1];
+  integer plan_segments [0:4*MAX_PLAN-1];
+  reg [3:0] plan_active;
+  integer plan_sf       [0:3];
+  integer plan_index    [0:3];
+  integer plan_last     [0:3];   // no dwell starts after this sample
+  integer stop_sample   [0:3];   // sample at which the channel sees a stop, or -1
+  integer stop_at       [0:3];   // the sample driver raises stop_req at this sample
+  integer dwells_done   [0:3];
+  integer last_end      [0:3];   // last sample of the last dwell handed to the model
+  integer last_beam     [0:3];
+  integer cut_beam      [0:3];   // beam of the dwell in progress, or -1
+  integer init_after_beam [0:3]; // BEAM_INIT that lands after this beam's running dwell
+  integer threshold_from  [0:3]; // dwells starting from this sample use next_threshold
+  reg [16:0] next_threshold [0:3];
+  reg [63:0] init_after_word [0:3];
+
+  task plan_position;
+    input  integer channel;
+    output integer first_sample;
+    output integer beam;
+    output integer segments;
+    output integer start;
+    integer slot;
+    begin
+      slot         = channel*MAX_PLAN + plan_index[channel];
+      start        = plan_start[slot];
+      first_sample = plan_sf[channel] * sf_len[channel] + start;
+      beam         = plan_beam[slot];
+      segments     = plan_segments[slot];
+    end
+  endtask
+
+  task service_plan;
+    input integer channel;
+    integer first_sample;
+    integer beam;
+    integer segments;
+    integer start;
+    integer done;
+    integer due;
+    integer segment;
+    reg     more;
+    begin
+      more = 1'b1;
+      while (more && plan_active[channel]) begin
+        plan_position(channel, first_sample, beam, segments, start);
+        if (first_sample > plan_last[channel] ||
+            (stop_sample[channel] >= 0 && first_sample > stop_sample[channel])) begin
+          plan_active[channel] = 1'b0;
+          cut_beam[channel]    = -1;
+          more = 1'b0;
+        end else begin
+          done = segments;
+          if (stop_sample[channel] >= 0) begin
+            if (stop_sample[channel] < first_sample + 16) begin
+              done = 0;
+            end else begin
+              segment = (stop_sample[channel] - first_sample - 16) / 64;
+              if (segment < segments - 1) begin
+                done = segment + 1;
+              end
+            end
+          end
+          due = first_sample + 16 + 64*done + LAGS + 2;
+          if (sample_index[channel] >= first_sample) begin
+            cut_beam[channel] = beam;
+          end
+          if (sample_index[channel] < due) begin
+            more = 1'b0;
+          end else begin
+            if (threshold_from[channel] >= 0 && first_sample >= threshold_from[channel]) begin
+              model.set_threshold(channel, next_threshold[channel]);
+              threshold_from[channel] = -1;
+            end
+            model.run_dwell(channel, beam, start[19:0], first_sample, segments, done);
+            if (init_after_beam[channel] == beam) begin
+              model.beam_init(channel, beam, init_after_word[channel]);
+              init_after_beam[channel] = -1;
+            end
+            dwells_done[channel] = dwells_done[channel] + 1;
+            last_end[channel]    = first_sample + 16 + 64*segments - 1;
+            last_beam[channel]   = beam;
+            cut_beam[channel]    = -1;
+            if (done < segments) begin
+              plan_active[channel] = 1'b0;
+              more = 1'b0;
+            end
+            plan_index[channel] = plan_index[channel] + 1;
+            if (plan_index[channel] >= plan_len[channel]) begin
+              plan_index[channel] = 0;
+              plan_sf[channel]    = plan_sf[channel] + 1;
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  // SAMPLE DRIVERS
+  genvar gs;
+  generate
+    for (gs = 0; gs < 4; gs = gs + 1) begin : sample_driver
+      always @(posedge ch_clk[gs]) begin
+        #(DRIVE);
+        drive_sample(gs);
+      end
+    end
+  endgenerate
+
+  task drive_sample;
+    input integer channel;
+    reg        valid;
+    reg [15:0] data;
+    begin
+      if (stop_at[channel] >= 0 && epoch_live[channel] && sample_index[channel] >= stop_at[channel]) begin
+        stop_req[channel]    = 1'b1;
+        stop_sample[channel] = sample_index[channel] + 2;
+        stop_at[channel]     = -1;
+        check_stop_placement(channel, stop_sample[channel]);
+      end
+      if (align_hold[channel]) begin
+        axis_tvalid[channel] = 1'b0;
+      end else begin
+        gap_state[channel] = mix32(gap_state[channel] + 32'h6d2b79f5);
+        valid = (gap_percent[channel] == 0) || ((gap_state[channel] % 100) >= gap_percent[channel]);
+        axis_tvalid[channel] = valid;
+        if (valid) begin
+          driven_valid[channel] = driven_valid[channel] + 1;
+          if (epoch_live[channel]) begin
+            data = stimulus(channel, sample_index[channel]);
+            model.put_sample(channel, sample_index[channel], data);
+            sample_index[channel] = sample_index[channel] + 1;
+            service_plan(channel);
+          end else begin
+            data = noise_pair(channel, driven_valid[channel] + 32'h4000_0000, 40);
+          end
+          axis_tdata[channel] = data;
+        end
+      end
+    end
+  endtask
+
+  // Wait until a channel has driven the given sample of its epoch
+  task wait_sample;
+    input integer channel;
+    input integer index;
+    begin
+      while (!epoch_live[channel] || sample_index[channel] < index) begin
+        @(posedge ch_clk[channel]);
+      end
+    end
+  endtask
+
+  // AHB-LITE MASTER
+  integer ahb_wait_states;
+
+  // One process owns the bus, so its code exists once. A request made
+  // just after a rising edge with start_now set has its address phase in that cycle.
+  integer    ahb_request_count;
+  integer    ahb_done_count;
+  reg        ahb_request_write;
+  reg        ahb_request_now;
+  reg [15:0] ahb_request_address;
+  reg [31:0] ahb_request_wdata;
+  reg [2:0]  ahb_request_size;
+  reg [31:0] ahb_result_data  [0:3];   // by request number modulo 4
+  reg        ahb_result_error [0:3];
+
+  initial begin
+    ahb_request_count = 0;
+    ahb_done_count    = 0;
+  end
+
+  always begin : ahb_master
+    reg previous_ready;
+    reg previous_resp;
+    reg finished;
+    wait (ahb_request_count != ahb_done_count);
+    if (!ahb_request_now) begin
+      @(posedge fab_clk);
+      #(DRIVE);
+    end
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = ahb_request_address;
+    ahb_hwrite = ahb_request_write;
+    ahb_hsize  = ahb_request_size;
+    @(posedge fab_clk);
+    #(DRIVE);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = ahb_request_wdata;
+    ahb_wait_states = 0;
+    previous_ready  = 1'b1;
+    previous_resp   = 1'b0;
+    finished        = 1'b0;
+    while (!finished) begin
+      @(negedge fab_clk);
+      if (ahb_hreadyout) begin
+        if (ahb_hresp && !(!previous_ready && previous_resp)) begin
+          fail("AHB-Lite ERROR without its first cycle");
+        end
+        ahb_result_data[(ahb_done_count + 1) % 4]  = ahb_hrdata;
+        ahb_result_error[(ahb_done_count + 1) % 4] = ahb_hresp;
+        finished = 1'b1;
+      end else if (ahb_wait_states > 5000) begin
+        fail("AHB-Lite transfer never completes");
+        ahb_result_data[(ahb_done_count + 1) % 4]  = 32'd0;
+        ahb_result_error[(ahb_done_count + 1) % 4] = 1'b1;
+        finished = 1'b1;
+      end
+      previous_ready  = ahb_hreadyout;
+      previous_resp   = ahb_hresp;
+      ahb_wait_states = ahb_wait_states + 1;
+    end
+    ahb_wait_states = ahb_wait_states - 1;
+    ahb_done_count  = ahb_done_count + 1;
+  end
+
+  task ahb_start;
+    input         write;
+    input  [15:0] address;
+    input  [31:0] wdata;
+    input  [2:0]  size;
+    input         start_now;
+    begin
+      if (ahb_request_count != ahb_done_count) begin
+        fail("bench: two AHB-Lite requests at once");
+      end
+      ahb_request_write   = write;
+      ahb_request_address = address;
+      ahb_request_wdata   = wdata;
+      ahb_request_size    = size;
+      ahb_request_now     = start_now;
+      ahb_request_count   = ahb_request_count + 1;
+    end
+  endtask
+
+  task ahb_finish;
+    input  integer number;
+    output [31:0]  rdata;
+    output         error;
+    begin
+      wait (ahb_done_count >= number);
+      rdata = ahb_result_data[number % 4];
+      error = ahb_result_error[number % 4];
+    end
+  endtask
+
+  task ahb_request;
+    input         write;
+    input  [15:0] address;
+    input  [31:0] wdata;
+    input  [2:0]  size;
+    input         start_now;
+    output [31:0] rdata;
+    output        error;
+    begin
+      ahb_start(write, address, wdata, size, start_now);
+      ahb_finish(ahb_request_count, rdata, error);
+    end
+  endtask
+
+  task ahb_transfer;
+    input         write;
+    input  [15:0] address;
+    input  [31:0] wdata;
+    input  [2:0]  size;
+    output [31:0] rdata;
+    output        error;
+    begin
+      ahb_request(write, address, wdata, size, 1'b0, rdata, error);
+    end
+  endtask
+
+  task ahb_write;
+    input [15:0] address;
+    input [31:0] data;
+    reg   [31:0] unused;
+    reg          error;
+    begin
+      ahb_transfer(1'b1, address, data, 3'd2, unused, error);
+      if (error) begin
+        $display("[%0t] write of 0x%08h to 0x%04h", $time, data, address);
+        fail("unexpected ERROR on a write");
+      end
+    end
+  endtask
+
+  task ahb_read;
+    input  [15:0] address;
+    output [31:0] data;
+    reg           error;
+    begin
+      ahb_transfer(1'b0, address, 32'd0, 3'd2, data, error);
+      if (error) begin
+        $display("[%0t] read of 0x%04h", $time, address);
+        fail("unexpected ERROR on a read");
+      end
+    end
+  endtask
+
+  task ahb_expect_error;
+    input        write;
+    input [15:0] address;
+    input [31:0] data;
+    input [2:0]  size;
+    reg   [31:0] unused;
+    reg          error;
+    begin
+      ahb_transfer(write, address, data, size, unused, error);
+      if (!error) begin
+        $display("[%0t] %0s of 0x%04h size %0d", $time, write ? "write" : "read", address, size);
+        fail("access answered OKAY, ERROR expected");
+      end
+    end
+  endtask
+
+  task expect_read;
+    input [15:0] address;
+    input [31:0] expected;
+    reg   [31:0] data;
+    begin
+      ahb_read(address, data);
+      if (data !== expected) begin
+        $display("[%0t] read 0x%04h = 0x%08h, expected 0x%08h", $time, address, data, expected);
+        fail("register read-back");
+      end
+    end
+  endtask
+
+  function [15:0] config_address;
+    input integer channel;
+    input integer register;
+    begin
+      config_address = 16'h0100 + 16'h0040*channel + 4*register;
+    end
+  endfunction
+
+  function [15:0] window_address;
+    input integer channel;
+    input integer word;
+    begin
+      window_address = 16'h4000 + 16'h1000*channel + 4*word;
+    end
+  endfunction
+
+  // A threshold written now applies from the first dwell that starts after
+  // it arrives. The caller places the write so that no dwell starts within
+  // 1 us (140 samples) after it.
+  task write_threshold;
+    input integer channel;
+    input [16:0]  value;
+    begin
+      write_config(channel, REG_THRESHOLD, value);
+      cfg_threshold[channel]  = value;
+      next_threshold[channel] = value;
+      threshold_from[channel] = sample_index[channel] + 140;
+    end
+  endtask
+
+  // Return just after a dwell of the channel has started
+  task wait_dwell_start;
+    input integer channel;
+    integer first_sample;
+    integer beam;
+    integer segments;
+    integer start;
+    reg     found;
+    begin
+      found = 1'b0;
+      while (!found) begin
+        plan_position(channel, first_sample, beam, segments, start);
+        if (sample_index[channel] >= first_sample + 4 && sample_index[channel] <= first_sample + 24) begin
+          found = 1'b1;
+        end else begin
+          @(posedge ch_clk[channel]);
+        end
+      end
+    end
+  endtask
+
+  task write_config;
+    input integer channel;
+    input integer register;
+    input [31:0]  value;
+    begin
+      ahb_write(config_address(channel, register), value);
+    end
+  endtask
+
+  task read_status;
+    output [31:0] status;
+    begin
+      ahb_read(ADDR_STATUS, status);
+    end
+  endtask
+
+  // Wait until channel's configuration has gone out (STATUS bit 4 + N low)
+  task wait_config_sent;
+    input integer channel;
+    reg [31:0] status;
+    integer    polls;
+    begin
+      polls = 0;
+      read_status(status);
+      while (status[4 + channel] && polls < 2000) begin
+        polls = polls + 1;
+        read_status(status);
+      end
+      if (status[4 + channel]) begin
+        fail("configuration of a channel never sent");
+      end
+    end
+  endtask
+
+  task wait_running;
+    input integer channel;
+    reg [31:0] status;
+    integer    polls;
+    begin
+      polls = 0;
+      read_status(status);
+      while (!status[channel] && polls < 2000) begin
+        polls = polls + 1;
+        read_status(status);
+      end
+      if (!status[channel]) begin
+        fail("run state of a channel never rises");
+      end
+    end
+  endtask
+
+  // CHANNEL READ WINDOW
+  task window_read;
+    input  integer channel;
+    input  integer word;
+    output [31:0]  data;
+    output         error;
+    begin
+      ahb_transfer(1'b0, window_address(channel, word), 32'd0, 3'd2, data, error);
+    end
+  endtask
+
+  task check_window_body;
+    input integer channel;
+    input integer word;
+    reg [31:0] data;
+    reg [32:0] expected;
+    reg        error;
+    begin
+      window_read(channel, word, data, error);
+      expected = model.window_word(channel, word);
+      if (expected[32]) begin
+        words_compared = words_compared + 1;
+      end
+      if (error) begin
+        $display("[%0t] window read of channel %0d word %0d", $time, channel, word);
+        fail("window read answered ERROR");
+      end else if (expected[32] && data !== expected[31:0]) begin
+        $display("[%0t] channel %0d window word %0d = 0x%08h, model 0x%08h", $time, channel, word, data, expected[31:0]);
+        fail("window word differs from the model");
+      end
+    end
+  endtask
+
+  integer words_compared;
+
+  // Totals of all lags and both state words of a beam
+  task check_beam_body;
+    input integer channel;
+    input integer beam;
+    integer lag;
+    begin
+      model.settle(channel);
+      for (lag = 0; lag < LAGS; lag = lag + 1) begin
+        check_window_body(channel, lag*32 + beam);
+      end
+      check_window_body(channel, 512 + beam*4);
+      check_window_body(channel, 512 + beam*4 + 1);
+      check_window_body(channel, 512 + beam*4 + 2);
+      check_window_body(channel, 512 + beam*4 + 3);
+    end
+  endtask
+
+  task check_counters_body;
+    input integer channel;
+    integer word;
+    begin
+      model.settle(channel);
+      for (word = 641; word <= 646; word = word + 1) begin
+        check_window_body(channel, word);
+      end
+      check_window_body(channel, 648);
+    end
+  endtask
+
+  // DETECTION LOG
+  integer log_read;        // entries of the log already compared
+  integer pulses_sent;     // superframe pulses since fab_rst_n
+  integer reports_logged;
+
+  task check_log_body;
+    reg [31:0] count;
+    reg [31:0] low;
+    reg [31:0] high;
+    reg [63:0] entry;
+    reg [63:0] expected;
+    integer    channel;
+    integer    position;
+    integer    matched;
+    begin
+      ahb_read(ADDR_LOG_COUNT, count);
+      if (count < log_read || count > 256) begin
+        $display("[%0t] LOG_COUNT %0d after %0d compared", $time, count, log_read);
+        fail("log count went back or beyond 256");
+      end
+      while (log_read < count) begin
+        ahb_read(16'h2000 + 8*log_read, low);
+        ahb_read(16'h2004 + 8*log_read, high);
+        entry   = {high, low};
+        channel = entry[48:47];
+        matched = -1;
+        for (position = 0; position < model.queue_length(channel) && matched < 0; position = position + 1) begin
+          expected = model.queue_peek(channel, position);
+          if (entry[46:0] == expected[46:0]) begin
+            matched = position;
+          end else if (!expected[63]) begin
+            position = model.queue_length(channel);
+          end
+        end
+        if (!entry[63]) begin
+          fail("log entry without its valid bit");
+        end
+        if (matched < 0) begin
+          $display("[%0t] log entry %0d = 0x%016h: channel %0d start %0d beam %0d lag %0d magnitude %0d",
+                   $time, log_read, entry, channel, entry[19:0], entry[24:20], entry[29:25], entry[46:30]);
+          if (model.queue_length(channel) > 0) begin
+            expected = model.queue_peek(channel, 0);
+            $display("         model: start %0d beam %0d lag %0d magnitude %0d%0s",
+                     expected[19:0], expected[24:20], expected[29:25], expected[46:30],
+                     expected[63] ? " (optional)" : "");
+          end else begin
+            $display("         model: no report pending for this channel");
+          end
+          fail("log entry differs from the model");
+        end else begin
+          expected = model.queue_peek(channel, matched);
+          if (entry[62:49] < expected[61:48] || entry[62:49] > pulses_sent[13:0]) begin
+            $display("[%0t] log entry %0d superframe count %0d, expected %0d to %0d",
+                     $time, log_read, entry[62:49], expected[61:48], pulses_sent[13:0]);
+            fail("log entry superframe count");
+          end
+          model.queue_drop(channel, matched + 1);
+          reports_logged = reports_logged + 1;
+        end
+        log_read = log_read + 1;
+      end
+    end
+  endtask
+
+  // Every report the model expects has been logged
+  task check_reports_done_body;
+    integer    channel;
+    reg [63:0] expected;
+    begin
+      check_log_body;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        while (model.queue_length(channel) > 0) begin
+          expected = model.queue_peek(channel, 0);
+          if (!expected[63]) begin
+            $display("[%0t] channel %0d report missing: start %0d beam %0d lag %0d magnitude %0d",
+                     $time, channel, expected[19:0], expected[24:20], expected[29:25], expected[46:30]);
+            fail("expected report never logged");
+          end
+          model.queue_drop(channel, 1);
+        end
+      end
+    end
+  endtask
+
+  // SUPERFRAME PULSES
+  // Armed channels see tvalid low across the mark, so their first valid
+  // sample after it has timebase 0 whatever the phase between the clocks.
+  task superframe_body;
+    reg [3:0] aligning;
+    integer   channel;
+    begin
+      aligning   = armed;
+      align_hold = align_hold | aligning;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        if (aligning[channel]) begin
+          epoch_live[channel] = 1'b0;
+        end
+      end
+      #(3.0 * CH_PERIOD);
+      @(posedge fab_clk);
+      #(DRIVE);
+      superframe_pulse = 1'b1;
+      pulses_sent      = pulses_sent + 1;
+      model.superframe_now = pulses_sent[13:0];
+      repeat (4) @(posedge fab_clk);
+      #(DRIVE);
+      superframe_pulse = 1'b0;
+      #(10.0 * FAB_PERIOD + 8.0 * CH_PERIOD);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        if (aligning[channel]) begin
+          sample_index[channel] = 0;
+          epoch_live[channel]   = 1'b1;
+          armed[channel]        = 1'b0;
+          plan_sf[channel]      = 0;
+          plan_index[channel]   = 0;
+          stop_sample[channel]  = -1;
+          plan_last[channel]    = 32'h7fff_ffff;
+          plan_active[channel]  = (plan_len[channel] > 0);
+        end
+      end
+      align_hold = align_hold & ~aligning;
+      repeat (16) @(posedge fab_clk);
+    end
+  endtask
+
+  // Reset every domain for 16 of its cycles and bring the channels up
+  task power_on;
+    integer channel;
+    begin
+      stop_req         = 4'b0000;
+      superframe_pulse = 1'b0;
+      ahb_hsel         = 1'b0;
+      ahb_htrans       = 2'b00;
+      ahb_haddr        = 16'd0;
+      ahb_hwrite       = 1'b0;
+      ahb_hsize        = 3'd2;
+      ahb_hwdata       = 32'd0;
+      axis_tvalid      = 4'b0000;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        axis_tdata[channel] = 16'd0;
+      end
+      #(3.0);
+      start_fabric_reset(16);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        start_channel_reset(channel, 16, 1'b0);
+      end
+      wait_resets;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        wait_running(channel);
+      end
+      log_read    = 0;
+      pulses_sent = 0;
+      model.superframe_now = 14'd0;
+    end
+  endtask
+
+  // CONFIGURATION
+  integer cfg_sf_len    [0:3];
+  reg [16:0] cfg_threshold [0:3];
+  reg [2:0]  cfg_scale  [0:3];
+  reg [3:0]  cfg_gain   [0:3];
+
+  task configure_channel;
+    input integer channel;
+    begin
+      write_config(channel, REG_SF_LEN, cfg_sf_len[channel]);
+      write_config(channel, REG_THRESHOLD, cfg_threshold[channel]);
+      write_config(channel, REG_DET_CFG, {24'd0, cfg_gain[channel], 1'b0, cfg_scale[channel]});
+      write_config(channel, REG_SOF_LO, ref_sof[channel][31:0]);
+      write_config(channel, REG_SOF_HI, ref_sof[channel][63:32]);
+      write_config(channel, REG_HDR_LO, ref_hdr[channel][31:0]);
+      write_config(channel, REG_HDR_HI, ref_hdr[channel][63:32]);
+      model.set_config(channel, cfg_threshold[channel], cfg_scale[channel], cfg_gain[channel],
+                       ref_sof[channel], ref_hdr[channel]);
+      sf_len[channel] = cfg_sf_len[channel];
+    end
+  endtask
+
+  // Enable a channel and mark it armed once the write has surely arrived
+  task enable_channel;
+    input integer channel;
+    begin
+      write_config(channel, REG_CH_CTRL, 32'd1);
+      wait_config_sent(channel);
+      #(1000.0);
+      armed[channel] = 1'b1;
+    end
+  endtask
+
+  // After a restart the top replays the configuration, ending with CH_CTRL
+  task wait_replay;
+    input integer channel;
+    begin
+      wait_running(channel);
+      wait_config_sent(channel);
+      #(1000.0);
+      armed[channel] = 1'b1;
+    end
+  endtask
+
+  reg [63:0] beam_word [0:127];   // initial state word of each beam
+
+  task init_beam;
+    input integer channel;
+    input integer beam;
+    input [63:0]  word;
+    begin
+      write_config(channel, REG_INIT_LO, word[31:0]);
+      write_config(channel, REG_INIT_HI, word[63:32]);
+      wait_config_sent(channel);
+      ahb_write(ADDR_BEAM_INIT, {22'd0, channel[1:0], 3'd0, beam[4:0]});
+      model.beam_init(channel, beam, word);
+    end
+  endtask
+
+  // A beam's state word and a matching burst at a lag of every dwell of the beam
+  task make_beam;
+    input integer channel;
+    input integer beam;
+    input integer start;
+    input integer segments;
+    input integer lag;
+    input integer amp;
+    input integer first_sf;
+    input integer last_sf;
+    reg [31:0] draw;
+    reg [63:0] word;
+    reg [31:0] rate;
+    reg [31:0] frequency;
+    begin
+      next_random(draw);
+      word[31:0]  = {8'd0, draw[23:0]} + 32'h0040_0000;
+      next_random(draw);
+      word[47:32] = {{7{draw[15]}}, draw[8:0]};
+      word[52:48] = draw[20:16];
+      word[59:53] = draw[27:21];
+      word[63:60] = draw[31:28];
+      beam_word[channel*32 + beam] = word;
+      rate      = {{16{word[47]}}, word[47:32]};
+      frequency = word[31:0] + rate * (start + 16);
+      if (amp > 0) begin
+        add_burst(channel, start + 16, segments, lag, amp, {word[59:53], 25'd0}, frequency, first_sf, last_sf);
+      end
+    end
+  endtask
+
+  task set_plan;
+    input integer channel;
+    input integer index;
+    input integer start;
+    input integer beam;
+    input integer segments;
+    begin
+      plan_start[channel*MAX_PLAN + index]    = start;
+      plan_beam[channel*MAX_PLAN + index]     = beam;
+      plan_segments[channel*MAX_PLAN + index] = segments;
+      if (plan_len[channel] < index + 1) begin
+        plan_len[channel] = index + 1;
+      end
+    end
+  endtask
+
+  // Dwell table from the plans, interleaved by channel
+  integer table_entries;
+
+  task write_table;
+    integer index;
+    integer channel;
+    integer slot;
+    begin
+      table_entries = 0;
+      for (index = 0; index < MAX_PLAN; index = index + 1) begin
+        for (channel = 0; channel < 4; channel = channel + 1) begin
+          if (index < plan_len[channel]) begin
+            slot = channel*MAX_PLAN + index;
+            ahb_write(16'h1000 + 4*table_entries,
+                      {plan_segments[slot][4:0], channel[1:0], plan_beam[slot][4:0], plan_start[slot][19:0]});
+            table_entries = table_entries + 1;
+          end
+        end
+      end
+      ahb_write(ADDR_TABLE_LEN, table_entries);
+    end
+  endtask
+
+  // Fresh bench state for a run
+  task clear_plans;
+    integer channel;
+    begin
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        plan_len[channel]     = 0;
+        burst_count[channel]  = 0;
+        plan_active[channel]  = 1'b0;
+        stop_sample[channel]  = -1;
+        plan_last[channel]    = 32'h7fff_ffff;
+        dwells_done[channel]  = 0;
+        last_end[channel]     = -1000000;
+        last_beam[channel]    = -1;
+        cut_beam[channel]     = -1;
+        init_after_beam[channel] = -1;
+        threshold_from[channel]  = -1;
+      end
+    end
+  endtask
+
+  // Standard plan: four back-to-back dwells of 4, 5, 4 and 6 segments in
+  // every channel, with the same start samples so that all channels hop together.
+  task standard_plan;
+    input integer superframe_len;
+    integer channel;
+    integer index;
+    integer start;
+    integer beam;
+    integer segments;
+    integer amp;
+    integer last_sf;
+    begin
+      clear_plans;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        cfg_sf_len[channel]    = superframe_len;
+        sf_len[channel]        = superframe_len;
+        cfg_threshold[channel] = 17'd2600;
+        cfg_scale[channel]     = 3'd2;
+        cfg_gain[channel]      = 4'd3;
+        noise_amp[channel]     = 20;
+        next_random(ref_sof[channel][31:0]);
+        next_random(ref_sof[channel][63:32]);
+        next_random(ref_hdr[channel][31:0]);
+        next_random(ref_hdr[channel][63:32]);
+        start = 16;
+        for (index = 0; index < 4; index = index + 1) begin
+          segments = (index == 1) ? 5 : (index == 3) ? 6 : 4;
+          beam     = (channel*7 + index*9 + 3) % 32;
+          amp      = (index == 2) ? 0 : 26;
+          last_sf  = (index == 1) ? 1 : 1000;
+          set_plan(channel, index, start, beam, segments);
+          make_beam(channel, beam, start, segments, (channel*3 + index*5 + 1) % LAGS, amp, 0, last_sf);
+          start = start + 16 + 64*segments;
+        end
+      end
+    end
+  endtask
+
+  // Configure, initialize the plan's beams, load the table and align every channel
+  task start_traffic;
+    input [3:0] channels;
+    integer channel;
+    integer index;
+    begin
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        if (channels[channel]) begin
+          configure_channel(channel);
+          for (index = 0; index < plan_len[channel]; index = index + 1) begin
+            init_beam(channel, plan_beam[channel*MAX_PLAN + index],
+                      beam_word[channel*32 + plan_beam[channel*MAX_PLAN + index]]);
+          end
+        end
+      end
+      ahb_write(ADDR_CTRL, 32'd0);
+      write_table;
+      ahb_write(ADDR_CTRL, 32'd1);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        if (channels[channel]) begin
+          write_config(channel, REG_CH_CTRL, 32'd1);
+        end
+      end
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        if (channels[channel]) begin
+          wait_config_sent(channel);
+        end
+      end
+      #(1000.0);
+      armed = armed | channels;
+      superframe;
+    end
+  endtask
+
+  // Stop the sequencer while every channel is inside the last dwell of a
+  // superframe, so exactly one more dwell (the held one) starts per channel.
+  task quiesce;
+    input integer superframe_index;
+    integer channel;
+    integer last_slot;
+    integer first_sample;
+    begin
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        if (plan_active[channel]) begin
+          last_slot    = channel*MAX_PLAN + plan_len[channel] - 1;
+          first_sample = superframe_index*sf_len[channel] + plan_start[last_slot];
+          wait_sample(channel, first_sample + 240);
+          if (sample_index[channel] > first_sample + 16 + 64*plan_segments[last_slot] - 60) begin
+            fail("bench: quiesce point missed");
+          end
+        end
+      end
+      ahb_write(ADDR_CTRL, 32'd0);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        if (plan_active[channel]) begin
+          plan_last[channel] = (superframe_index + 1)*sf_len[channel] + plan_start[channel*MAX_PLAN];
+        end
+      end
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        while (plan_active[channel]) begin
+          @(posedge ch_clk[channel]);
+        end
+      end
+      #(3000.0);
+    end
+  endtask
+
+  // STOP AND RESTART
+  // No more samples reach the model for this channel until it is aligned again
+  task end_epoch;
+    input integer channel;
+    integer cycles;
+    begin
+      cycles = 0;
+      while (epoch_live[channel] && plan_active[channel] && cycles < 200) begin
+        @(posedge ch_clk[channel]);
+        cycles = cycles + 1;
+      end
+      if (epoch_live[channel] && plan_active[channel]) begin
+        fail("bench: dwell still open when the channel stopped");
+      end
+      epoch_live[channel]  = 1'b0;
+      plan_active[channel] = 1'b0;
+      stop_sample[channel] = -1;
+      armed[channel]       = 1'b0;
+      model.settle(channel);
+    end
+  endtask
+
+  // Lower the request in the first cycle of a running clock and measure the
+  // acknowledge's fall from that cycle.
+  task restart_channel_body;
+    input integer channel;
+    input integer clock_off_ns;
+    integer cycles;
+    begin
+      if (clock_off_ns > 0) begin
+        @(negedge ch_clk[channel]);
+        ch_clock_run[channel] = 1'b0;
+        #(1.0 * clock_off_ns);
+        ch_clock_run[channel] = 1'b1;
+      end
+      @(posedge ch_clk[channel]);
+      #(DRIVE);
+      stop_req[channel] = 1'b0;
+      cycles = 1;
+      while (stop_ack[channel] && cycles < 200) begin
+        @(negedge ch_clk[channel]);
+        if (stop_ack[channel]) begin
+          @(posedge ch_clk[channel]);
+          cycles = cycles + 1;
+        end
+      end
+      $display("[%0t] channel %0d stop_ack fell %0d cycles after the first cycle of a stable clock", $time, channel, cycles);
+      if (cycles > 64) begin
+        fail("restart took more than 64 cycles");
+      end
+    end
+  endtask
+
+  // Replay, alignment at a pulse of its own, and the plan from entry 0
+  task rejoin;
+    input integer channel;
+    begin
+      wait_replay(channel);
+      superframe;
+    end
+  endtask
+
+  // CHECKER PROCESS
+  // Checks, pulses and stop sequences run in this one process and the test
+  // code only requests them, which keeps the built bench small.
+  localparam OP_LOG          = 1;
+  localparam OP_REPORTS_DONE = 2;
+  localparam OP_BEAM         = 3;
+  localparam OP_COUNTERS     = 4;
+  localparam OP_SWEEP        = 5;
+  localparam OP_WINDOW       = 6;
+  localparam OP_SUPERFRAME   = 7;
+  localparam OP_STOP         = 8;
+  localparam OP_RESTART      = 9;
+
+  integer check_request_count;
+  integer check_done_count;
+  integer check_op;
+  integer check_channel;
+  integer check_argument;
+
+  initial begin
+    check_request_count = 0;
+    check_done_count    = 0;
+  end
+
+  always begin : check_process
+    wait (check_request_count != check_done_count);
+    case (check_op)
+      OP_LOG:          check_log_body;
+      OP_REPORTS_DONE: check_reports_done_body;
+      OP_BEAM:         check_beam_body(check_channel, check_argument);
+      OP_COUNTERS:     check_counters_body(check_channel);
+      OP_SWEEP:        sweep_window_body(check_channel, check_argument);
+      OP_WINDOW:       check_window_body(check_channel, check_argument);
+      OP_SUPERFRAME:   superframe_body;
+      OP_STOP:         stop_request_body(check_channel, check_argument);
+      OP_RESTART:      restart_channel_body(check_channel, check_argument);
+      default:         fail("bench: unknown checker request");
+    endcase
+    check_done_count = check_done_count + 1;
+  end
+
+  task check_request;
+    input integer operation;
+    input integer channel;
+    input integer argument;
+    begin
+      if (check_request_count != check_done_count) begin
+        fail("bench: two checker requests at once");
+      end
+      check_op            = operation;
+      check_channel       = channel;
+      check_argument      = argument;
+      check_request_count = check_request_count + 1;
+      wait (check_done_count == check_request_count);
+    end
+  endtask
+
+  task check_log;
+    begin
+      check_request(OP_LOG, 0, 0);
+    end
+  endtask
+
+  task check_reports_done;
+    begin
+      check_request(OP_REPORTS_DONE, 0, 0);
+    end
+  endtask
+
+  task check_beam;
+    input integer channel;
+    input integer beam;
+    begin
+      check_request(OP_BEAM, channel, beam);
+    end
+  endtask
+
+  task check_counters;
+    input integer channel;
+    begin
+      check_request(OP_COUNTERS, channel, 0);
+    end
+  endtask
+
+  task sweep_window;
+    input integer channel;
+    input         learn;
+    begin
+      check_request(OP_SWEEP, channel, learn);
+    end
+  endtask
+
+  task check_window;
+    input integer channel;
+    input integer word;
+    begin
+      check_request(OP_WINDOW, channel, word);
+    end
+  endtask
+
+  task superframe;
+    begin
+      check_request(OP_SUPERFRAME, 0, 0);
+    end
+  endtask
+
+  task stop_request;
+    input integer channel;
+    input         withdraw;
+    begin
+      check_request(OP_STOP, channel, withdraw);
+    end
+  endtask
+
+  // Clock pause in whole nanoseconds
+  task restart_channel;
+    input integer channel;
+    input real    clock_off_ns;
+    begin
+      check_request(OP_RESTART, channel, $rtoi(clock_off_ns));
+    end
+  endtask
+
+  // WATCHDOG
+  real watchdog_ns;
+
+  initial begin
+    watchdog_ns = 2.0e6;
+    #1;
+    #(watchdog_ns);
+    $display("[%0t] watchdog: run did not finish", $time);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // RUNS
+  integer channel_loop;
+
+  initial begin
+    channel_reset_go = 4'b0000;
+    fabric_reset_go  = 1'b0;
+    for (channel_loop = 0; channel_loop < 4; channel_loop = channel_loop + 1) begin
+      stop_at[channel_loop]      = -1;
+      sample_index[channel_loop] = 0;
+      driven_valid[channel_loop] = 0;
+      gap_percent[channel_loop]  = 0;
+      noise_amp[channel_loop]    = 20;
+      gap_state[channel_loop]    = channel_loop * 1000;
+      sf_len[channel_loop]       = 1400;
+      ref_sof[channel_loop]      = 64'd0;
+      ref_hdr[channel_loop]      = 64'd0;
+    end
+    ch_clock_run   = 4'b1111;
+    align_hold     = 4'b0000;
+    epoch_live     = 4'b0000;
+    armed          = 4'b0000;
+    reports_logged = 0;
+    words_compared = 0;
+    log_read       = 0;
+    pulses_sent    = 0;
+    clear_plans;
+    #0.002;
+    bench_random_state = mix32(name_hash(test_name) ^ seed);
+    $display("run %0s, seed %0d", test_name, seed);
+    power_on;
+
+    if (test_name == "workload") begin
+      run_workload;
+    end else if (test_name == "stop_restart") begin
+      run_stop_restart;
+    end else if (test_name == "reset_each") begin
+      run_reset_each;
+    end else if (test_name == "reset_min") begin
+      run_reset_min;
+    end else if (test_name == "reset_stopped") begin
+      run_reset_stopped;
+    end else if (test_name == "superframe_phase") begin
+      run_superframe_phase;
+    end else if (test_name == "ahb") begin
+      run_ahb;
+    end else if (test_name == "state") begin
+      run_state;
+    end else begin
+      fail("unknown test");
+    end
+
+    $display("[%0t] %0d reports logged and matched, %0d window words compared, %0d mismatches",
+             $time, reports_logged, words_compared, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // WORKLOAD
+  task read_activity;
+    input  integer channel;
+    output [31:0]  samples;
+    output [31:0]  cycles;
+    reg            error;
+    begin
+      window_read(channel, 640, samples, error);
+      window_read(channel, 649, cycles, error);
+    end
+  endtask
+
+  task run_workload;
+    integer    channel;
+    integer    superframe_index;
+    reg [31:0] samples_before [0:3];
+    reg [31:0] cycles_before  [0:3];
+    reg [31:0] samples_after;
+    reg [31:0] cycles_after;
+    reg [31:0] updates;
+    reg [31:0] segments;
+    reg [31:0] lags;
+    reg        error;
+    real       samples_sum;
+    real       cycles_sum;
+    begin
+      standard_plan(1400);
+      start_traffic(4'b1111);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        read_activity(channel, samples_before[channel], cycles_before[channel]);
+      end
+      for (superframe_index = 0; superframe_index < 3; superframe_index = superframe_index + 1) begin
+        wait_sample(0, (superframe_index + 1) * sf_len[0] - 200);
+        superframe;
+        check_log;
+      end
+      samples_sum = 0.0;
+      cycles_sum  = 0.0;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        read_activity(channel, samples_after, cycles_after);
+        samples_sum = samples_sum + (samples_after - samples_before[channel]);
+        cycles_sum  = cycles_sum + (cycles_after - cycles_before[channel]);
+      end
+      quiesce(3);
+      check_reports_done;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        check_counters(channel);
+        check_beam(channel, plan_beam[channel*MAX_PLAN + channel % 4]);
+      end
+      window_read(0, 641, updates, error);
+      window_read(0, 642, segments, error);
+      window_read(0, 648, lags, error);
+      if (cycles_sum > 0.0) begin
+        $display("FIGURE samples_per_kcycle %0d", $rtoi(1000.0 * samples_sum / cycles_sum));
+      end else begin
+        fail("no channel cycles counted");
+      end
+      if (segments > 0 && lags > 0) begin
+        $display("FIGURE accumulator_updates_pct %0d", $rtoi(100.0 * updates / (1.0 * segments * lags)));
+      end else begin
+        fail("no complete segments counted");
+      end
+    end
+  endtask
+
+  // CUTS BY RESETS
+  // A reset of channel N ends its epoch. The dwell in progress and a dwell
+  // whose last writes may still be in flight leave their beam undefined, and a
+  // report sent shortly before may be dropped.
+  task channel_cut;
+    input integer channel;
+    begin
+      if (epoch_live[channel]) begin
+        if (cut_beam[channel] >= 0) begin
+          model.forget_beam(channel, cut_beam[channel]);
+        end
+        if (sample_index[channel] - last_end[channel] < LAGS + 40 && last_beam[channel] >= 0) begin
+          model.forget_beam(channel, last_beam[channel]);
+        end
+        if (sample_index[channel] - last_end[channel] < 600) begin
+          model.make_last_optional(channel);
+        end
+      end
+      epoch_live[channel]      = 1'b0;
+      plan_active[channel]     = 1'b0;
+      armed[channel]           = 1'b0;
+      stop_sample[channel]     = -1;
+      init_after_beam[channel] = -1;
+      cut_beam[channel]        = -1;
+      model.channel_reset(channel);
+    end
+  endtask
+
+  // fab_rst_n empties the log and the master copy. Reports not yet read may be
+  // lost with the log, and running dwells finish but none starts after this.
+  task fabric_cut;
+    integer channel;
+    begin
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        model.make_all_optional(channel);
+        armed[channel] = 1'b0;
+        if (plan_active[channel]) begin
+          plan_last[channel] = sample_index[channel];
+        end
+      end
+      log_read    = 0;
+      pulses_sent = 0;
+      model.superframe_now = 14'd0;
+    end
+  endtask
+
+  task wait_plans_done;
+    integer channel;
+    begin
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        while (plan_active[channel]) begin
+          @(posedge ch_clk[channel]);
+        end
+        if (epoch_live[channel]) begin
+          end_epoch(channel);
+        end
+      end
+    end
+  endtask
+
+  // RESET DRIVERS
+  // Each domain's reset has its own process, so resets can overlap. A
+  // channel reset is released just after an edge with stop_req set to the
+  // requested value in the first cycle after it. fab_rst_n is released
+  // together with the address phase of a read of ID.
+  reg [3:0] channel_reset_go;
+  reg [3:0] channel_reset_stop;
+  integer   channel_reset_cycles [0:3];
+  reg       fabric_reset_go;
+  integer   fabric_reset_cycles;
+
+  genvar gr;
+  generate
+    for (gr = 0; gr < 4; gr = gr + 1) begin : channel_reset_driver
+      always begin
+        wait (channel_reset_go[gr]);
+        ch_rst_n[gr] = 1'b0;
+        repeat (channel_reset_cycles[gr]) @(posedge ch_clk[gr]);
+        #(DRIVE);
+        ch_rst_n[gr] = 1'b1;
+        stop_req[gr] = channel_reset_stop[gr];
+        channel_reset_go[gr] = 1'b0;
+      end
+    end
+  endgenerate
+
+  always begin : fabric_reset_driver
+    reg [31:0] data;
+    reg        error;
+    integer    cycle;
+    wait (fabric_reset_go);
+    fab_rst_n = 1'b0;
+    for (cycle = 0; cycle < fabric_reset_cycles; cycle = cycle + 1) begin
+      @(negedge fab_clk);
+      if (!ahb_hreadyout || ahb_hresp) begin
+        fail("AHB-Lite outputs not idle during fab_rst_n");
+      end
+      @(posedge fab_clk);
+    end
+    #(DRIVE);
+    fab_rst_n = 1'b1;
+    ahb_request(1'b0, ADDR_ID, 32'd0, 3'd2, 1'b1, data, error);
+    if (error || data !== 32'h4248_5301) begin
+      $display("[%0t] ID = 0x%08h, error %0d", $time, data, error);
+      fail("first access after fab_rst_n not served");
+    end
+    fabric_reset_go = 1'b0;
+  end
+
+  task start_channel_reset;
+    input integer channel;
+    input integer cycles;
+    input         first_stop_req;
+    begin
+      channel_cut(channel);
+      channel_reset_cycles[channel] = cycles;
+      channel_reset_stop[channel]   = first_stop_req;
+      channel_reset_go[channel]     = 1'b1;
+    end
+  endtask
+
+  task start_fabric_reset;
+    input integer cycles;
+    begin
+      fabric_cut;
+      fabric_reset_cycles = cycles;
+      fabric_reset_go     = 1'b1;
+    end
+  endtask
+
+  task wait_resets;
+    begin
+      wait (channel_reset_go == 4'b0000 && !fabric_reset_go);
+    end
+  endtask
+
+  task pulse_channel_reset;
+    input integer channel;
+    input integer cycles;
+    input         first_stop_req;
+    begin
+      start_channel_reset(channel, cycles, first_stop_req);
+      wait_resets;
+    end
+  endtask
+
+  task pulse_fabric_reset;
+    input integer cycles;
+    begin
+      start_fabric_reset(cycles);
+      wait_resets;
+    end
+  endtask
+
+  // Master copy and control registers at their reset values
+  task check_fabric_reset_values;
+    integer channel;
+    integer register;
+    begin
+      expect_read(ADDR_CTRL, 32'd0);
+      expect_read(ADDR_TABLE_LEN, 32'd0);
+      expect_read(ADDR_LOG_COUNT, 32'd0);
+      expect_read(ADDR_LOG_DROPPED, 32'd0);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        for (register = 0; register < 10; register = register + 1) begin
+          expect_read(config_address(channel, register), 32'd0);
+        end
+      end
+    end
+  endtask
+
+  // Disable one channel inside a dwell that has time left, so exactly that
+  // dwell is its last.
+  task quiesce_channel;
+    input integer channel;
+    integer first_sample;
+    integer beam;
+    integer segments;
+    integer start;
+    reg     placed;
+    begin
+      placed = 1'b0;
+      while (!placed && plan_active[channel]) begin
+        plan_position(channel, first_sample, beam, segments, start);
+        if (epoch_live[channel] && sample_index[channel] >= first_sample + 20 &&
+            sample_index[channel] <= first_sample + 16 + 64*segments - 230) begin
+          write_config(channel, REG_CH_CTRL, 32'd0);
+          plan_last[channel] = first_sample;
+          placed = 1'b1;
+        end else begin
+          @(posedge ch_clk[channel]);
+        end
+      end
+    end
+  endtask
+
+  task quiesce_all;
+    integer channel;
+    begin
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        quiesce_channel(channel);
+      end
+      wait_plans_done;
+      #(3000.0);
+    end
+  endtask
+
+  // Every window word of a channel against the model; words the model does
+  // not know yet are learnt.
+  task sweep_window_body;
+    input integer channel;
+    input         learn;
+    integer    word;
+    reg [31:0] data;
+    reg [31:0] high;
+    reg        error;
+    reg [32:0] expected;
+    begin
+      model.settle(channel);
+      for (word = 0; word < 512; word = word + 1) begin
+        expected = model.window_word(channel, word);
+        if (expected[32] || !learn) begin
+          check_window_body(channel, word);
+        end else begin
+          window_read(channel, word, data, error);
+          if (error) fail("window read answered ERROR");
+          model.learn_total(channel, word, data);
+        end
+      end
+      for (word = 512; word < 640; word = word + 2) begin
+        expected = model.window_word(channel, word);
+        if (expected[32] || !learn) begin
+          check_window_body(channel, word);
+          check_window_body(channel, word + 1);
+        end else begin
+          window_read(channel, word, data, error);
+          window_read(channel, word + 1, high, error);
+          model.learn_state(channel, (word - 512) / 2, {high, data});
+        end
+      end
+    end
+  endtask
+
+  // Raise a stop request now and wait for the acknowledge. A withdrawn
+  // request is lowered again after three cycles.
+  // The channel sees a request one to three samples after it is raised, so a
+  // request that close to a dwell or segment boundary has no single outcome.
+  task check_stop_placement;
+    input integer channel;
+    input integer sample;
+    integer first_sample;
+    integer beam;
+    integer segments;
+    integer start;
+    integer boundary;
+    integer segment;
+    begin
+      if (plan_active[channel]) begin
+        plan_position(channel, first_sample, beam, segments, start);
+        for (segment = -1; segment <= segments; segment = segment + 1) begin
+          boundary = (segment < 0) ? first_sample : first_sample + 16 + 64*segment;
+          if (sample - boundary >= -4 && sample - boundary <= 4) begin
+            $display("[%0t] channel %0d stop at sample %0d, boundary %0d", $time, channel, sample, boundary);
+            fail("bench: stop placed on a dwell or segment boundary");
+          end
+        end
+      end
+    end
+  endtask
+
+  task stop_request_body;
+    input integer channel;
+    input         withdraw;
+    integer cycles;
+    begin
+      @(posedge ch_clk[channel]);
+      #(DRIVE);
+      stop_req[channel]    = 1'b1;
+      stop_sample[channel] = epoch_live[channel] ? sample_index[channel] + 2 : -1;
+      check_stop_placement(channel, stop_sample[channel]);
+      if (withdraw) begin
+        repeat (3) @(posedge ch_clk[channel]);
+        #(DRIVE);
+        if (stop_ack[channel]) begin
+          fail("bench: stop acknowledged before the withdrawal");
+        end
+        stop_req[channel] = 1'b0;
+      end
+      cycles = 0;
+      while (!stop_ack[channel] && cycles < 4000) begin
+        @(negedge ch_clk[channel]);
+        cycles = cycles + 1;
+      end
+      if (!stop_ack[channel]) begin
+        fail("stop never acknowledged");
+      end
+      end_epoch(channel);
+    end
+  endtask
+
+  task wait_ack_low;
+    input integer channel;
+    integer cycles;
+    begin
+      cycles = 0;
+      while (stop_ack[channel] && cycles < 4000) begin
+        @(negedge ch_clk[channel]);
+        cycles = cycles + 1;
+      end
+      if (stop_ack[channel]) begin
+        fail("withdrawn stop never restarts");
+      end
+    end
+  endtask
+
+  // STOP AND RESTART RUN
+  reg [31:0] probe_data;
+  reg        probe_error;
+
+  integer    probe_number;
+
+  task probe_start;
+    input integer channel;
+    begin
+      ahb_start(1'b0, window_address(channel, 648), 32'd0, 3'd2, 1'b0);
+      probe_number = ahb_request_count;
+    end
+  endtask
+
+  task probe_finish;
+    begin
+      ahb_finish(probe_number, probe_data, probe_error);
+    end
+  endtask
+
+  // One stop of a channel at a sample of its epoch
+  task stop_case;
+    input integer channel;
+    input integer sample;
+    input         withdraw;
+    input real    clock_off_ns;
+    input         with_read;
+    input         with_config;
+    reg [16:0] threshold;
+    begin
+      $display("[%0t] stop channel %0d at sample %0d%0s%0s%0s", $time, channel, sample,
+               withdraw ? ", withdrawn" : "", with_read ? ", read in flight" : "",
+               with_config ? ", write in flight" : "");
+      if (with_config) begin
+        threshold = cfg_threshold[channel] + 17'd100;
+        cfg_threshold[channel] = threshold;
+        wait_sample(channel, sample - 6);
+        write_config(channel, REG_THRESHOLD, threshold);
+      end
+      wait_sample(channel, sample);
+      if (with_read) begin
+        probe_start(channel);
+        stop_request(channel, withdraw);
+        probe_finish;
+        if (!probe_error && probe_data !== LAGS) begin
+          fail("window read cut by a stop returned a wrong word");
+        end
+      end else begin
+        stop_request(channel, withdraw);
+      end
+      if (with_config) begin
+        model.set_threshold(channel, cfg_threshold[channel]);
+      end
+      if (withdraw) begin
+        wait_ack_low(channel);
+      end else begin
+        restart_channel(channel, clock_off_ns);
+      end
+      wait_running(channel);
+      check_counters(channel);
+      if (last_beam[channel] >= 0) begin
+        check_beam(channel, last_beam[channel]);
+      end
+      rejoin(channel);
+    end
+  endtask
+
+  task run_stop_restart;
+    integer    sample;
+    reg        withdraw;
+    real       clock_off;
+    reg        with_read;
+    reg        with_config;
+    integer    round;
+    integer    channel;
+    integer    slot;
+    integer    base;
+    integer    superframe_index;
+    begin
+      standard_plan(1400);
+      sweep_window(seed % 4, 1'b1);
+      start_traffic(4'b1111);
+      for (round = 0; round < 3; round = round + 1) begin
+        for (channel = 0; channel < 4; channel = channel + 1) begin
+          superframe_index = sample_index[channel] / sf_len[channel] + 1;
+          slot = (channel + round) % 4;
+          base = superframe_index * sf_len[channel] + plan_start[channel*MAX_PLAN + slot];
+          sample      = base + 16 + 64 + 30;
+          withdraw    = 1'b0;
+          clock_off   = 0.0;
+          with_read   = 1'b0;
+          with_config = 1'b0;
+          case ((channel + 2*round) % 6)
+            // mid segment 1, a partial dwell is kept
+            0: clock_off = 1500.0 + 100.0*channel;
+            // report of the previous dwell and the next descriptor in flight
+            1: sample = base + 19 + 9*round + 3*channel;
+            // withdrawn before the acknowledge
+            2: begin
+              sample   = base + 16 + 128 + 20;
+              withdraw = 1'b1;
+            end
+            // configuration command in flight
+            3: begin
+              sample      = base + 16 + 64 + 40;
+              clock_off   = 777.0;
+              with_config = 1'b1;
+            end
+            // window read in flight
+            4: begin
+              sample    = base + 16 + 192 + 10;
+              with_read = 1'b1;
+            end
+            // between the last lag updates and the report
+            default: begin
+              sample    = base + 16 + 64*plan_segments[channel*MAX_PLAN + slot] + LAGS + 6 + round;
+              clock_off = 333.0;
+            end
+          endcase
+          stop_case(channel, sample, withdraw, clock_off, with_read, with_config);
+          check_log;
+        end
+      end
+      quiesce_all;
+      check_reports_done;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        check_counters(channel);
+      end
+      sweep_window(seed % 4, 1'b0);
+    end
+  endtask
+
+  // RESET RUNS
+  // Long plan: a 16-segment dwell leaves time for the configuration replay
+  // after fab_rst_n before the next dwell would start.
+  task long_plan;
+    integer channel;
+    integer beam;
+    begin
+      clear_plans;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        cfg_sf_len[channel]    = 1500;
+        sf_len[channel]        = 1500;
+        cfg_threshold[channel] = 17'd6000;
+        cfg_scale[channel]     = 3'd2;
+        cfg_gain[channel]      = 4'd2;
+        noise_amp[channel]     = 20;
+        next_random(ref_sof[channel][31:0]);
+        next_random(ref_sof[channel][63:32]);
+        next_random(ref_hdr[channel][31:0]);
+        next_random(ref_hdr[channel][63:32]);
+        beam = (channel*11 + 2) % 31;
+        set_plan(channel, 0, 16, beam, 16);
+        make_beam(channel, beam, 16, 16, (channel*5 + 3) % LAGS, 22, 0, 1000);
+        beam = (channel*11 + 7) % 31;
+        set_plan(channel, 1, 1056, beam, 4);
+        make_beam(channel, beam, 1056, 4, (channel*7 + 9) % LAGS, 30, 0, 1000);
+        make_beam(channel, 31, 0, 1, 0, 0, 0, 0);
+      end
+    end
+  endtask
+
+  task start_long_traffic;
+    input integer first;
+    integer channel;
+    begin
+      long_plan;
+      start_traffic(4'b1111);
+      if (first) begin
+        for (channel = 0; channel < 4; channel = channel + 1) begin
+          init_beam(channel, 31, beam_word[channel*32 + 31]);
+        end
+      end
+    end
+  endtask
+
+  task run_reset_each;
+    integer    channel;
+    integer    base;
+    reg [31:0] data;
+    integer    cycle;
+    begin
+      start_long_traffic(1);
+      wait_sample(0, sf_len[0] - 100);
+      check_log;
+
+      // fab_rst_n alone inside the long dwells
+      wait_sample(0, sf_len[0] + 16 + 64 + 40);
+      #3.3;
+      pulse_fabric_reset(10);
+      check_fabric_reset_values;
+      wait_plans_done;
+      #(3000.0);
+      check_reports_done;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        wait_running(channel);
+        check_counters(channel);
+      end
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        configure_channel(channel);
+      end
+      write_table;
+      ahb_write(ADDR_CTRL, 32'd1);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        enable_channel(channel);
+      end
+      superframe;
+
+      // each channel reset alone, mid-dwell, the others running
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        base = (sample_index[channel] / sf_len[channel] + 1) * sf_len[channel];
+        wait_sample(channel, base + 16 + 192 + 17*channel);
+        #1.7;
+        pulse_channel_reset(channel, 9 + channel, channel % 2 == 0);
+        if (channel % 2 == 0) begin
+          for (cycle = 0; cycle < 20; cycle = cycle + 1) begin
+            @(negedge ch_clk[channel]);
+            if (!stop_ack[channel]) begin
+              fail("stop_ack low after a channel reset with the request high");
+            end
+          end
+          restart_channel(channel, 0.0);
+        end else begin
+          cycle = 0;
+          while (stop_ack[channel] && cycle < 100) begin
+            @(negedge ch_clk[channel]);
+            cycle = cycle + 1;
+          end
+          $display("[%0t] channel %0d stop_ack fell %0d cycles after its reset", $time, channel, cycle);
+          if (cycle > 64) begin
+            fail("channel did not restart within 64 cycles of its reset");
+          end
+        end
+        wait_running(channel);
+        check_counters(channel);
+        if (channel < 2) begin
+          init_beam(channel, plan_beam[channel*MAX_PLAN], beam_word[channel*32 + plan_beam[channel*MAX_PLAN]]);
+        end
+        rejoin(channel);
+        check_log;
+      end
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        wait_sample(channel, sf_len[channel] + 200);
+      end
+      quiesce_all;
+      check_reports_done;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        check_counters(channel);
+        check_beam(channel, plan_beam[channel*MAX_PLAN]);
+        check_beam(channel, plan_beam[channel*MAX_PLAN + 1]);
+        check_beam(channel, 31);
+      end
+    end
+  endtask
+
+  // Probe reads around a reset: each one is either refused or whole, and the
+  // first read after the reset returns its own word, never a late reply.
+  task probe_after_reset;
+    input integer channel;
+    reg [31:0] data;
+    reg        error;
+    begin
+      wait_running(channel);
+      check_window(channel, 512 + 31*2*2);
+      check_window(channel, 648);
+      check_window(channel, 512 + 31*2*2 + 1);
+    end
+  endtask
+
+  task run_reset_min;
+    integer    channel;
+    integer    step;
+    integer    offset;
+    reg [31:0] draw;
+    real       delay;
+    begin
+      start_long_traffic(1);
+
+      // random point inside the long dwell of superframe 1
+      next_random(draw);
+      offset = 40 + draw % 400;
+      wait_sample(0, sf_len[0] + 16 + offset);
+      next_random(draw);
+      channel = draw % 4;
+      $display("[%0t] start state: sample %0d of superframe 1, channel %0d", $time, offset, channel);
+
+      // channel reset alone, swept across a window read of that channel
+      for (step = 0; step < 24; step = step + 1) begin
+        delay = 10.0 + step * 19.0;
+        probe_start(channel);
+        #(delay);
+        pulse_channel_reset(channel, 8, 1'b0);
+        probe_finish;
+        if (!probe_error && probe_data !== LAGS) begin
+          $display("[%0t] read cut by a reset returned 0x%08h", $time, probe_data);
+          fail("window read cut by a channel reset returned a wrong word");
+        end
+        probe_after_reset(channel);
+      end
+      check_counters(channel);
+      rejoin(channel);
+      check_log;
+
+      // fab_rst_n alone, swept across a window read of another channel,
+      // from traffic that is aligned again in every channel
+      quiesce_all;
+      check_reports_done;
+      start_long_traffic(0);
+      channel = (channel + 1) % 4;
+      wait_sample(0, sf_len[0] + 16 + 100);
+      for (step = 0; step < 12; step = step + 1) begin
+        delay = 10.0 + step * 37.0;
+        probe_start(channel);
+        #(delay);
+        pulse_fabric_reset(8);
+        probe_finish;
+        probe_after_reset(channel);
+        if (step == 0) begin
+          wait_plans_done;
+          #(2000.0);
+          check_reports_done;
+        end
+      end
+      check_fabric_reset_values;
+
+      // every reset together, swept across a read and from a running plan
+      for (step = 0; step < 4; step = step + 1) begin
+        for (channel = 0; channel < 4; channel = channel + 1) begin
+          configure_channel(channel);
+        end
+        write_table;
+        ahb_write(ADDR_CTRL, 32'd1);
+        for (channel = 0; channel < 4; channel = channel + 1) begin
+          enable_channel(channel);
+        end
+        superframe;
+        next_random(draw);
+        wait_sample(0, 16 + 30 + draw % 600);
+        check_log;
+        delay = 5.0 + step * 97.0;
+        probe_start(step);
+        #(delay);
+        start_fabric_reset(8);
+        for (channel = 0; channel < 4; channel = channel + 1) begin
+          start_channel_reset(channel, 8, 1'b0);
+        end
+        wait_resets;
+        probe_finish;
+        wait_plans_done;
+        for (channel = 0; channel < 4; channel = channel + 1) begin
+          probe_after_reset(channel);
+          check_counters(channel);
+        end
+        check_reports_done;
+      end
+
+      // the design works again
+      start_long_traffic(0);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        wait_sample(channel, sf_len[channel] + 200);
+      end
+      quiesce_all;
+      check_reports_done;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        check_counters(channel);
+        check_beam(channel, plan_beam[channel*MAX_PLAN]);
+        check_beam(channel, plan_beam[channel*MAX_PLAN + 1]);
+      end
+    end
+  endtask
+
+  task run_reset_stopped;
+    integer    channel;
+    integer    word;
+    integer    cycle;
+    reg [31:0] data;
+    reg        error;
+    begin
+      standard_plan(1400);
+      start_traffic(4'b1111);
+      channel = 1 + seed % 3;
+      wait_sample(channel, 2*sf_len[channel]);
+      quiesce_channel(channel);
+      while (plan_active[channel]) begin
+        @(posedge ch_clk[channel]);
+      end
+      end_epoch(channel);
+      #(2000.0);
+      sweep_window(channel, 1'b1);
+
+      // reset while stopped, with the clock stopped around it
+      stop_request(channel, 1'b0);
+      @(negedge ch_clk[channel]);
+      ch_clock_run[channel] = 1'b0;
+      #(1300.0);
+      ch_clock_run[channel] = 1'b1;
+      repeat (4) @(posedge ch_clk[channel]);
+      #2.1;
+      pulse_channel_reset(channel, 12, 1'b1);
+      for (cycle = 0; cycle < 50; cycle = cycle + 1) begin
+        @(negedge ch_clk[channel]);
+        if (!stop_ack[channel]) begin
+          fail("stop_ack fell after a reset of a stopped channel");
+        end
+      end
+      ahb_expect_error(1'b0, window_address(channel, 648), 32'd0, 3'd2);
+      restart_channel(channel, 600.0);
+      wait_running(channel);
+      sweep_window(channel, 1'b0);
+      check_counters(channel);
+
+      // back into traffic from uninitialized beams
+      write_config(channel, REG_CH_CTRL, 32'd1);
+      wait_replay(channel);
+      superframe;
+      wait_sample(channel, sf_len[channel] + 200);
+      quiesce_all;
+      check_reports_done;
+      for (word = 0; word < 4; word = word + 1) begin
+        check_counters(word);
+        check_beam(word, plan_beam[word*MAX_PLAN]);
+      end
+    end
+  endtask
+
+  // SUPERFRAME PHASE RUN
+  // One beam per channel accumulates over every section. Between sections
+  // all channels stop, their clocks pause for different times, and they are
+  // aligned again, so each section meets other clock phases.
+  task run_superframe_phase;
+    integer    channel;
+    integer    section;
+    integer    beam;
+    reg [31:0] draw;
+    begin
+      clear_plans;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        cfg_sf_len[channel]    = 800 + 40*channel;
+        sf_len[channel]        = cfg_sf_len[channel];
+        cfg_threshold[channel] = 17'h1ffff;
+        cfg_scale[channel]     = 3'd3;
+        cfg_gain[channel]      = 4'd0;
+        noise_amp[channel]     = 24;
+        gap_percent[channel]   = (channel % 2) ? 10 + 10*channel : 0;
+        next_random(ref_sof[channel][31:0]);
+        next_random(ref_sof[channel][63:32]);
+        next_random(ref_hdr[channel][31:0]);
+        next_random(ref_hdr[channel][63:32]);
+        beam = 5 + channel;
+        set_plan(channel, 0, 100 + 7*channel, beam, 6);
+        make_beam(channel, beam, 100 + 7*channel, 6, 4 + channel, 30, 0, 1000);
+      end
+      start_traffic(4'b1111);
+      for (section = 0; section < 4; section = section + 1) begin
+        for (channel = 0; channel < 4; channel = channel + 1) begin
+          stop_at[channel] = 3*sf_len[channel] - 120;
+        end
+        for (channel = 0; channel < 4; channel = channel + 1) begin
+          while (!stop_ack[channel]) begin
+            @(negedge ch_clk[channel]);
+          end
+          end_epoch(channel);
+        end
+        for (channel = 0; channel < 4; channel = channel + 1) begin
+          next_random(draw);
+          restart_channel(channel, 100.0 + (draw % 2000) / 10.0);
+        end
+        for (channel = 0; channel < 4; channel = channel + 1) begin
+          wait_running(channel);
+          check_beam(channel, 5 + channel);
+          wait_replay(channel);
+        end
+        check_log;
+        superframe;
+      end
+      quiesce_all;
+      check_reports_done;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        check_counters(channel);
+        check_beam(channel, 5 + channel);
+      end
+    end
+  endtask
+
+  // AHB-LITE RUN
+  task expect_mask;
+    input [15:0] address;
+    input [31:0] mask;
+    begin
+      ahb_write(address, 32'hffff_ffff);
+      expect_read(address, mask);
+      ahb_write(address, 32'h0000_0000);
+      expect_read(address, 32'h0000_0000);
+    end
+  endtask
+
+  task expect_zero_wait;
+    input [15:0] address;
+    reg   [31:0] data;
+    begin
+      ahb_read(address, data);
+      if (ahb_wait_states != 0) begin
+        $display("[%0t] read of 0x%04h took %0d wait states", $time, address, ahb_wait_states);
+        fail("register read with wait states");
+      end
+    end
+  endtask
+
+  task idle_transfer;
+    input [1:0] kind;
+    integer cycle;
+    begin
+      @(posedge fab_clk);
+      #(DRIVE);
+      ahb_hsel   = 1'b1;
+      ahb_htrans = kind;
+      ahb_haddr  = ADDR_CTRL;
+      ahb_hwrite = 1'b1;
+      @(posedge fab_clk);
+      #(DRIVE);
+      ahb_hsel   = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = 32'hffff_ffff;
+      @(negedge fab_clk);
+      if (!ahb_hreadyout || ahb_hresp) begin
+        fail("IDLE or BUSY transfer not answered OKAY at once");
+      end
+    end
+  endtask
+
+  task run_ahb;
+    integer    first_sample;
+    integer    beam;
+    integer    segments;
+    integer    start;
+    integer    channel;
+    integer    register;
+    integer    entry;
+    integer    step;
+    integer    total_reports;
+    integer    base;
+    reg [31:0] data;
+    reg [31:0] low;
+    reg [31:0] high;
+    reg [31:0] mask;
+    reg [31:0] dropped;
+    reg [63:0] old_entry;
+    reg [63:0] expected;
+    reg        error;
+    begin
+      // reset values and masks
+      expect_read(ADDR_ID, 32'h4248_5301);
+      expect_zero_wait(ADDR_ID);
+      check_fabric_reset_values;
+      expect_read(ADDR_SF_COUNT, 32'd0);
+      ahb_read(ADDR_STATUS, data);
+      if (data[31:8] != 0 || data[3:0] != 4'hf) begin
+        fail("STATUS after power-on");
+      end
+      expect_zero_wait(ADDR_STATUS);
+      expect_zero_wait(config_address(2, REG_HDR_HI));
+      expect_read(ADDR_LOG_CLEAR, 32'd0);
+      expect_read(ADDR_BEAM_INIT, 32'd0);
+      expect_mask(ADDR_CTRL, 32'h0000_0001);
+      ahb_write(ADDR_TABLE_LEN, 32'hffff_fe55);
+      expect_read(ADDR_TABLE_LEN, 32'h0000_0055);
+      ahb_write(ADDR_TABLE_LEN, 32'h0000_0100);
+      expect_read(ADDR_TABLE_LEN, 32'h0000_0100);
+      ahb_write(ADDR_TABLE_LEN, 32'h0);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        for (register = 0; register < 10; register = register + 1) begin
+          case (register)
+            REG_CH_CTRL:   mask = 32'h0000_0001;
+            REG_SF_LEN:    mask = 32'h000f_ffff;
+            REG_THRESHOLD: mask = 32'h0001_ffff;
+            REG_DET_CFG:   mask = 32'h0000_00f7;
+            default:       mask = 32'hffff_ffff;
+          endcase
+          expect_mask(config_address(channel, register), mask);
+        end
+      end
+      idle_transfer(2'b00);
+      idle_transfer(2'b01);
+      expect_read(ADDR_CTRL, 32'd0);
+
+      // refused accesses change nothing
+      ahb_write(config_address(1, REG_THRESHOLD), 32'h0000_1234);
+      ahb_expect_error(1'b1, config_address(1, REG_THRESHOLD), 32'h0000_0042, 3'd0);
+      ahb_expect_error(1'b1, config_address(1, REG_THRESHOLD), 32'h0000_0042, 3'd1);
+      ahb_expect_error(1'b0, ADDR_ID, 32'd0, 3'd1);
+      ahb_expect_error(1'b0, ADDR_ID + 16'd2, 32'd0, 3'd2);
+      ahb_expect_error(1'b1, config_address(1, REG_THRESHOLD) + 16'd1, 32'h0000_0042, 3'd2);
+      expect_read(config_address(1, REG_THRESHOLD), 32'h0000_1234);
+      ahb_write(config_address(1, REG_THRESHOLD), 32'h0);
+      ahb_expect_error(1'b0, 16'h0024, 32'd0, 3'd2);
+      ahb_expect_error(1'b1, 16'h0024, 32'd1, 3'd2);
+      ahb_expect_error(1'b0, 16'h00fc, 32'd0, 3'd2);
+      ahb_expect_error(1'b0, config_address(0, 10), 32'd0, 3'd2);
+      ahb_expect_error(1'b1, config_address(3, 15), 32'd1, 3'd2);
+      ahb_expect_error(1'b0, 16'h0200, 32'd0, 3'd2);
+      ahb_expect_error(1'b0, 16'h0ffc, 32'd0, 3'd2);
+      ahb_expect_error(1'b0, 16'h2800, 32'd0, 3'd2);
+      ahb_expect_error(1'b0, 16'h3ffc, 32'd0, 3'd2);
+      ahb_expect_error(1'b0, 16'h8000, 32'd0, 3'd2);
+      ahb_expect_error(1'b0, 16'hfffc, 32'd0, 3'd2);
+      ahb_expect_error(1'b1, ADDR_ID, 32'd5, 3'd2);
+      ahb_expect_error(1'b1, ADDR_STATUS, 32'd5, 3'd2);
+      ahb_expect_error(1'b1, ADDR_LOG_COUNT, 32'd5, 3'd2);
+      ahb_expect_error(1'b1, ADDR_LOG_DROPPED, 32'd5, 3'd2);
+      ahb_expect_error(1'b1, ADDR_SF_COUNT, 32'd5, 3'd2);
+      ahb_expect_error(1'b1, 16'h2000, 32'd5, 3'd2);
+      ahb_expect_error(1'b1, 16'h2004, 32'd5, 3'd2);
+      ahb_expect_error(1'b1, window_address(2, 100), 32'd5, 3'd2);
+      expect_read(ADDR_ID, 32'h4248_5301);
+      expect_read(ADDR_SF_COUNT, 32'd0);
+
+      // dwell table: read-write while the sequencer is off, refused while on
+      for (entry = 0; entry < 255; entry = entry + 50) begin
+        ahb_write(16'h1000 + 4*entry, mix32(entry));
+      end
+      ahb_write(16'h13fc, 32'hdead_beef);
+      for (entry = 0; entry < 255; entry = entry + 50) begin
+        expect_read(16'h1000 + 4*entry, mix32(entry));
+        if (ahb_wait_states > 2) begin
+          fail("dwell table read with more than two wait states");
+        end
+      end
+      ahb_write(ADDR_CTRL, 32'd1);
+      ahb_expect_error(1'b1, 16'h13fc, 32'h0, 3'd2);
+      expect_read(16'h13fc, 32'hdead_beef);
+      ahb_write(ADDR_CTRL, 32'd0);
+
+      // a stopped channel refuses window reads and BEAM_INIT
+      stop_request(3, 1'b0);
+      #(500.0);
+      ahb_read(ADDR_STATUS, data);
+      if (data[3]) begin
+        fail("run state of a stopped channel still high");
+      end
+      ahb_expect_error(1'b0, window_address(3, 648), 32'd0, 3'd2);
+      ahb_expect_error(1'b1, ADDR_BEAM_INIT, {22'd0, 2'd3, 3'd0, 5'd4}, 3'd2);
+      restart_channel(3, 0.0);
+      wait_running(3);
+      check_window(3, 648);
+
+      // fill the log with every dwell a detection
+      standard_plan(1400);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        cfg_threshold[channel] = 17'd0;
+      end
+      start_traffic(4'b1111);
+      data = 0;
+      while (data < 256) begin
+        #(5000.0);
+        ahb_read(ADDR_LOG_COUNT, data);
+      end
+      #(12000.0);
+      quiesce_all;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        check_counters(channel);
+      end
+      total_reports = 0;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        total_reports = total_reports + model.queue_length(channel);
+      end
+      ahb_read(ADDR_LOG_DROPPED, dropped);
+      $display("[%0t] log full: %0d reports made, %0d dropped", $time, total_reports, dropped);
+      if (dropped == 0 || dropped != total_reports - 256) begin
+        fail("LOG_DROPPED differs from the reports made beyond 256");
+      end
+      check_log;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        model.queue_drop(channel, model.queue_length(channel));
+      end
+      ahb_read(16'h2000, low);
+      ahb_read(16'h2004, high);
+      old_entry = {high, low};
+      ahb_write(ADDR_LOG_CLEAR, 32'd0);
+      expect_read(ADDR_LOG_COUNT, 32'd0);
+      expect_read(ADDR_LOG_DROPPED, 32'd0);
+      log_read = 0;
+
+      // reads of entry 0 while the merge writes it are never torn. The
+      // sequencer is off while the channels are enabled again, so that no
+      // descriptor from before the restart of the cursors is still on its way.
+      ahb_write(ADDR_CTRL, 32'd0);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        write_config(channel, REG_CH_CTRL, 32'd1);
+      end
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        wait_config_sent(channel);
+      end
+      ahb_write(ADDR_CTRL, 32'd1);
+      #(1000.0);
+      armed = 4'b1111;
+      superframe;
+      data = 0;
+      step = 0;
+      while (data == 0 && step < 4000) begin
+        ahb_read(16'h2000, low);
+        ahb_read(16'h2004, high);
+        if ({high, low} !== old_entry && {high, low} !== 64'd0) begin
+          channel  = high[48-32:47-32];
+          expected = model.queue_peek(channel, 0);
+          if (model.queue_length(channel) == 0 || {high, low} & 64'h0000_7fff_ffff_ffff !== expected[46:0]) begin
+            $display("[%0t] entry 0 read 0x%08h_%08h", $time, high, low);
+            fail("torn or unknown log entry read while the merge writes");
+          end
+        end
+        ahb_read(ADDR_LOG_COUNT, data);
+        step = step + 1;
+      end
+      check_log;
+
+      // LOG_CLEAR swept across report arrivals of channel 0
+      for (step = 0; step < 24; step = step + 1) begin
+        plan_position(0, first_sample, beam, segments, start);
+        if (sample_index[0] > first_sample + 16 + 64*segments) begin
+          wait_sample(0, first_sample + 16 + 64*segments + LAGS + 4);
+          plan_position(0, first_sample, beam, segments, start);
+        end
+        wait_sample(0, first_sample + 16 + 64*segments + 2*step);
+        ahb_write(ADDR_LOG_CLEAR, 32'd0);
+        for (channel = 0; channel < 4; channel = channel + 1) begin
+          model.make_all_optional(channel);
+        end
+        log_read = 0;
+        #(1500.0);
+        check_log;
+      end
+
+      // threshold writes just before dwell starts: old and new never
+      // detect, and a value torn between them would detect everything
+      wait_dwell_start(0);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        write_threshold(channel, 17'h1_0000);
+      end
+      check_log;
+      base = (sample_index[0] / sf_len[0] + 1) * sf_len[0];
+      for (step = 0; step < 8; step = step + 1) begin
+        wait_sample(0, base + plan_start[step % 4] - 3*step - 2);
+        write_config(0, REG_THRESHOLD, (step % 2) ? 32'h0001_0000 : 32'h0000_ffff);
+        if (step % 4 == 3) begin
+          base = base + sf_len[0];
+        end
+      end
+      check_log;
+      wait_dwell_start(0);
+      write_threshold(0, 17'd0);
+      wait_sample(0, sample_index[0] + 1000);
+      quiesce_all;
+      check_reports_done;
+      ahb_read(ADDR_SF_COUNT, data);
+      if (data != pulses_sent) begin
+        fail("SF_COUNT differs from the pulses sent");
+      end
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        check_counters(channel);
+        for (entry = 0; entry < 4; entry = entry + 1) begin
+          check_beam(channel, plan_beam[channel*MAX_PLAN + entry]);
+        end
+      end
+    end
+  endtask
+
+  // BEAM STATE RUN
+  task run_state;
+    integer    channel;
+    reg [63:0] word;
+    integer    beam;
+    begin
+      clear_plans;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        cfg_sf_len[channel]    = 1400;
+        sf_len[channel]        = 1400;
+        cfg_threshold[channel] = 17'd3000;
+        cfg_scale[channel]     = 3'd2;
+        cfg_gain[channel]      = 4'd4;
+        noise_amp[channel]     = 16;
+        next_random(ref_sof[channel][31:0]);
+        next_random(ref_sof[channel][63:32]);
+        next_random(ref_hdr[channel][31:0]);
+        next_random(ref_hdr[channel][63:32]);
+      end
+
+      // channel 0: back-to-back dwells of one beam, and a signal that disappears
+      set_plan(0, 0, 16, 4, 4);
+      set_plan(0, 1, 288, 4, 4);
+      set_plan(0, 2, 560, 9, 6);
+      make_beam(0, 4, 16, 4, 2, 60, 0, 1000);
+      add_burst(0, 288 + 16, 4, 2, 60, {beam_word[4][59:53], 25'd0},
+                beam_word[4][31:0] + {{16{beam_word[4][47]}}, beam_word[4][47:32]} * (288 + 16), 0, 1000);
+      make_beam(0, 9, 560, 6, 7, 40, 0, 1);
+
+      // channel 1: BEAM_INIT during a dwell of the beam, and a beam never initialized
+      set_plan(1, 0, 16, 12, 8);
+      set_plan(1, 1, 544, 30, 4);
+      set_plan(1, 2, 816, 13, 4);
+      make_beam(1, 12, 16, 8, 5, 30, 0, 1000);
+      make_beam(1, 30, 544, 4, 3, 0, 0, 0);
+      make_beam(1, 13, 816, 4, 11, 40, 0, 1000);
+
+      // channel 2: totals driven into saturation
+      cfg_scale[2]     = 3'd0;
+      cfg_threshold[2] = 17'h1ffff;
+      set_plan(2, 0, 16, 20, 10);
+      set_plan(2, 1, 672, 21, 4);
+      make_beam(2, 20, 16, 10, 6, 120, 0, 1000);
+      make_beam(2, 21, 672, 4, 1, 40, 0, 1000);
+
+      // channel 3: a constant signal from lag 3 ties lags 3 to 15
+      ref_sof[3]       = 64'd0;
+      ref_hdr[3]       = 64'd0;
+      noise_amp[3]     = 0;
+      cfg_threshold[3] = 17'd100;
+      set_plan(3, 0, 16, 7, 4);
+      set_plan(3, 1, 288, 8, 4);
+      beam_word[3*32 + 7] = 64'd0;
+      beam_word[3*32 + 8] = 64'h1000_0000_0100_0000;
+      add_burst(3, 16 + 16, 5, 3, 40, 32'd0, 32'd0, 0, 1000);
+
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        configure_channel(channel);
+      end
+      init_beam(0, 4, beam_word[0*32 + 4]);
+      init_beam(0, 9, beam_word[0*32 + 9]);
+      init_beam(1, 12, beam_word[1*32 + 12]);
+      init_beam(1, 13, beam_word[1*32 + 13]);
+      init_beam(2, 20, beam_word[2*32 + 20]);
+      init_beam(2, 21, beam_word[2*32 + 21]);
+      init_beam(3, 7, beam_word[3*32 + 7]);
+      init_beam(3, 8, beam_word[3*32 + 8]);
+      write_table;
+      ahb_write(ADDR_CTRL, 32'd1);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        write_config(channel, REG_CH_CTRL, 32'd1);
+      end
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        wait_config_sent(channel);
+      end
+      #(1000.0);
+      armed = 4'b1111;
+      superframe;
+
+      // BEAM_INIT of beam 12 in the middle of its dwell in superframe 1
+      wait_sample(1, sf_len[1] + 16 + 150);
+      word = beam_word[1*32 + 12];
+      word[63:60] = word[63:60] + 4'd5;
+      word[59:53] = word[59:53] + 7'd3;
+      write_config(1, REG_INIT_LO, word[31:0]);
+      write_config(1, REG_INIT_HI, word[63:32]);
+      wait_config_sent(1);
+      if (sample_index[1] > sf_len[1] + 16 + 400) begin
+        fail("bench: BEAM_INIT placement missed");
+      end
+      ahb_write(ADDR_BEAM_INIT, {22'd0, 2'd1, 3'd0, 5'd12});
+      init_after_beam[1] = 12;
+      init_after_word[1] = word;
+      check_log;
+
+      wait_sample(0, 4*sf_len[0] + 100);
+      quiesce_all;
+      check_reports_done;
+      check_beam(0, 4);
+      check_beam(0, 9);
+      check_beam(1, 12);
+      check_beam(1, 30);
+      check_beam(1, 13);
+      check_beam(2, 20);
+      check_beam(3, 7);
+      check_beam(3, 8);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        check_counters(channel);
+      end
+    end
+  endtask
+
+endmodule
