@@ -38,6 +38,28 @@ The requirements accept 8 to 24 and plan 16.
 Two 256-word banks hold 16 lags of 32 beams at most, so the RTL accepts 8 to 16.
 ``bhs_top`` instantiates the channels without a parameter override, so the default value of ``LAGS`` is the product's.
 
+Trial synthesis at the slow corner, with every flop a scan flop, gave these sizes (runs 001 and 006).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+     - Standard-cell area (um2)
+   * - ``bhs_channel``, ``LAGS`` = 16
+     - 17,000
+     - 16,618
+     - 326,870
+   * - ``bhs_top``, own logic
+     - 14,000
+     - 7,714
+     - 210,233
+
+A channel at ``LAGS`` = 8 maps to about 2,500 cells fewer than at 16, so 16 is the value in range that comes nearest the planned 17,000, and we keep it.
+The top's own logic is about 55% of its planned size.
+We correct the plan to 7,700 cells for the top, which makes the block about 74,000 cells, and size the top region from the synthesized area.
+
 Channel datapath
 ================
 
@@ -333,13 +355,20 @@ Inside a partition the SRAMs stand upright in columns that fill most of its heig
 
 Each region's free area (core less macros) is 1.2 times its synthesized standard-cell area with scan, plus the hold delay chains, divided by 0.52.
 The partition height is the SRAM column plus the north and south channels, and its width follows from the area.
-The sizes from trial synthesis are recorded in the run records and below.
+
+- Partition core: 1.2 x (326,870 + 6,891) / 0.52 + 243,022 (SRAMs) = 1,013,240 um2, with 6,891 um2 allowed for hold chains.
+- Top region: 1.2 x (210,233 + 2,776) / 0.52 + 142,669 (SRAMs) = 634,228 um2.
+- The SRAM column is 784.48 um tall. Channels of 68 um above and below it make the partition 1,107.36 x 929.88 um and the die 5,107.20 x 1,016.82 um, which is 5.02:1. Thinner channels make the die longer than 5:1 (run 004).
+- The south strip is 56.70 um: 139 nets cross the cut beside the top region, which take 48.7 um at 60% of the Metal3 and Metal5 tracks, plus two rows for the stop controllers.
+- The gaps between channels 0 and 1 and between 2 and 3 are 20 um.
 
 Power
 =====
 
-Partitions carry their grid on Metal5 (horizontal) and TopMetal1 (vertical), with supply pins on TopMetal1.
-The SRAMs' supply pins reach the grid through a macro grid.
+A partition's grid is the Metal1 followpins and TopMetal1 straps (3.2 um wide, 50 um pitch per net), joined by stacked vias, with supply pins on TopMetal1.
+A macro grid drops stacked vias from every TopMetal1 strap onto every Metal4 supply bar of its net that it crosses, and each SRAM is shifted by less than half a strap pitch so that a strap crosses every supply pin.
+Metal5 carries only the via landings and stays free for signals.
+The plan's Metal5 straps were tried and dropped, because they run parallel to the followpins and to the rotated SRAMs' bars and so could not be joined to either (run 002).
 The top adds TopMetal2 straps over the whole die, which are the block's supply pins.
 The 3% static IR-drop budget per rail is shared as 2.0% inside a partition and 1.0% in the top.
 TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um.
