@@ -221,17 +221,16 @@ The NCO must hold its new values 16 samples after the strobe, and samples can ar
    * - 4
      - pending word captured, newer-than compare
    * - 5
-     - commit write issued, product ``RATE * (S + 16)`` stage 1
+     - newer-than decision, commit write issued
    * - 6 to 7
-     - product stages 2 and 3
-   * - 8
-     - ``FREQ`` plus product
-   * - 9
-     - NCO load values registered
+     - carry-save tree of ``FREQ + sext(RATE) * (S + 16)``, then the low halves of the next frequency and phase
+   * - 8 to 9
+     - high halves, NCO load values registered at cycle 9
    * - 16
      - NCO switches to the new values at sample ``S + 16``
 
-This leaves seven cycles of margin, which absorb a port cycle given to the detector's buffered write.
+This leaves seven cycles of margin, and six at worst.
+The prediction has priority on the state SRAM, so the detector's buffered write never delays it, but the second write of a beam initialization can delay the first read by one cycle.
 
 Crossings
 =========

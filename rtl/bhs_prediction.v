@@ -257,81 +257,110 @@ module bhs_prediction (
   end
 
   // PRODUCT
-  // F(0) = FREQ + sext(RATE) * (S + 16) modulo 2^32, with the 21-bit sample
-  // number split into three 7-bit digits.
+  // F(0) = FREQ + sext(RATE) * (S + 16) modulo 2^32. The load values add
+  // RATE or the phase to F(0), and all three come out of one carry-save
+  // tree so that no 32-bit carry has to ripple within a cycle.
   wire [15:0] rate;
   wire [31:0] frequency;
+  wire [31:0] rate_extended;
+  wire [31:0] frequency_sum;
+  wire [31:0] frequency_carry;
+  wire [31:0] phase_sum;
+  wire [31:0] phase_carry;
+  reg         product_valid;
+  reg  [31:0] product_sum;
+  reg  [31:0] product_carry;
+  reg         low_valid;
+  reg  [16:0] frequency_low;
+  reg  [15:0] frequency_sum_high;
+  reg  [15:0] frequency_carry_high;
+  reg  [16:0] phase_low;
+  reg  [15:0] phase_sum_high;
+  reg  [15:0] phase_carry_high;
+  wire [15:0] frequency_high;
+  wire [15:0] phase_high;
 
-  assign rate      = working_word[47:32];
-  assign frequency = working_word[31:0];
+  assign rate          = working_word[47:32];
+  assign frequency     = working_word[31:0];
+  assign rate_extended = {{16{rate[15]}}, rate};
 
   assign working_frequency  = working_word[31:0];
   assign working_rate       = working_word[47:32];
   assign working_phase      = working_word[59:53];
   assign working_generation = working_word[63:60];
 
-  wire signed [23:0] partial0;
-  wire signed [23:0] partial1;
-  wire signed [23:0] partial2;
+  function [31:0] majority;
+    input [31:0] first;
+    input [31:0] second;
+    input [31:0] third;
+    begin
+      majority = (first & second) | (first & third) | (second & third);
+    end
+  endfunction
 
-  assign partial0 = $signed(rate) * $signed({1'b0, first_sample[6:0]});
-  assign partial1 = $signed(rate) * $signed({1'b0, first_sample[13:7]});
-  assign partial2 = $signed(rate) * $signed({1'b0, first_sample[20:14]});
+  // CARRY-SAVE TREE
+  // Row 0 is FREQ and row k + 1 is RATE shifted by k where bit k of S + 16
+  // is set. Each step takes the three oldest vectors and appends their sum
+  // and carry, which keeps the tree seven compressors deep.
+  localparam ROWS  = 22;
+  localparam STEPS = ROWS - 2;
 
-  reg         partial_valid;
-  reg  [31:0] partial_low;
-  reg  [31:0] partial_middle;
-  reg  [31:0] partial_high;
-  reg         product_valid;
-  reg  [31:0] product;
-  reg         first_valid;
-  reg  [31:0] first_frequency;
-  wire [31:0] first_sum;
-  wire [31:0] next_frequency_sum;
+  reg [31:0] tree [0:ROWS+2*STEPS-1];
+  integer    row;
+  integer    step;
 
-  // The final sums sit alone in their cycles but feed wide enables, so they
-  // use the prefix adder as well.
-  bhs_prefix_adder #(
-    .WIDTH (32)
-  ) u_first_adder (
-    .a        (frequency),
-    .b        (product),
-    .carry_in (1'b0),
-    .sum      (first_sum)
-  );
+  always @(*) begin
+    tree[0] = frequency;
+    for (row = 1; row < ROWS; row = row + 1) begin
+      tree[row] = first_sample[row-1] ? rate_extended << (row - 1) : 32'd0;
+    end
 
-  bhs_prefix_adder #(
-    .WIDTH (32)
-  ) u_next_frequency_adder (
-    .a        (first_frequency),
-    .b        ({{16{rate[15]}}, rate}),
-    .carry_in (1'b0),
-    .sum      (next_frequency_sum)
-  );
+    for (step = 0; step < STEPS; step = step + 1) begin
+      tree[ROWS+2*step]   = tree[3*step] ^ tree[3*step+1] ^ tree[3*step+2];
+      tree[ROWS+2*step+1] = majority(tree[3*step], tree[3*step+1], tree[3*step+2]) << 1;
+    end
+  end
 
+  // LOAD VALUE ROWS
+  // The next frequency adds RATE once more, and the next phase adds the
+  // starting phase at bit 25.
+  assign frequency_sum   = product_sum ^ product_carry ^ rate_extended;
+  assign frequency_carry = majority(product_sum, product_carry, rate_extended) << 1;
+  assign phase_sum       = product_sum ^ product_carry ^ {working_word[59:53], 25'd0};
+  assign phase_carry     = majority(product_sum, product_carry, {working_word[59:53], 25'd0}) << 1;
+
+  // PIPELINE
+  // The carry-propagate adds are split into 16-bit halves over two cycles.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_valid   <= 1'b0;
-      partial_low     <= 32'd0;
-      partial_middle  <= 32'd0;
-      partial_high    <= 32'd0;
-      product_valid   <= 1'b0;
-      product         <= 32'd0;
-      first_valid     <= 1'b0;
-      first_frequency <= 32'd0;
+      product_valid        <= 1'b0;
+      product_sum          <= 32'd0;
+      product_carry        <= 32'd0;
+      low_valid            <= 1'b0;
+      frequency_low        <= 17'd0;
+      frequency_sum_high   <= 16'd0;
+      frequency_carry_high <= 16'd0;
+      phase_low            <= 17'd0;
+      phase_sum_high       <= 16'd0;
+      phase_carry_high     <= 16'd0;
     end else begin
-      partial_valid   <= product_start;
-      partial_low     <= {{8{partial0[23]}}, partial0};
-      partial_middle  <= {{8{partial1[23]}}, partial1} << 7;
-      partial_high    <= {{8{partial2[23]}}, partial2} << 14;
-      product_valid   <= partial_valid;
-      product         <= partial_low + partial_middle + partial_high;
-      first_valid     <= product_valid;
-      first_frequency <= first_sum;
+      product_valid        <= product_start;
+      product_sum          <= tree[ROWS+2*STEPS-2];
+      product_carry        <= tree[ROWS+2*STEPS-1];
+      low_valid            <= product_valid;
+      frequency_low        <= {1'b0, frequency_sum[15:0]} + {1'b0, frequency_carry[15:0]};
+      frequency_sum_high   <= frequency_sum[31:16];
+      frequency_carry_high <= frequency_carry[31:16];
+      phase_low            <= {1'b0, phase_sum[15:0]} + {1'b0, phase_carry[15:0]};
+      phase_sum_high       <= phase_sum[31:16];
+      phase_carry_high     <= phase_carry[31:16];
     end
   end
 
   // NCO LOAD VALUES
+  assign frequency_high = frequency_sum_high + frequency_carry_high + {15'd0, frequency_low[16]};
+  assign phase_high     = phase_sum_high + phase_carry_high + {15'd0, phase_low[16]};
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_ready          <= 1'b0;
@@ -340,11 +369,11 @@ module bhs_prediction (
       load_next_frequency <= 32'd0;
       load_rate           <= 16'd0;
     end else begin
-      if (first_valid) begin
+      if (low_valid) begin
         load_ready          <= 1'b1;
         load_phase          <= working_word[59:53];
-        load_next_phase     <= {working_word[59:53], 25'd0} + first_frequency;
-        load_next_frequency <= next_frequency_sum;
+        load_next_phase     <= {phase_high, phase_low[15:0]};
+        load_next_frequency <= {frequency_high, frequency_low[15:0]};
         load_rate           <= rate;
       end else if (strobe || load_taken) begin
         load_ready          <= 1'b0;
@@ -354,6 +383,6 @@ module bhs_prediction (
 
   assign busy = (state != IDLE) || commit_request || init_second || state_enable
                 || (macro_owner != OWNER_NONE) || (capture_owner != OWNER_NONE)
-                || product_start || partial_valid || product_valid || first_valid;
+                || product_start || product_valid || low_valid;
 
 endmodule
