@@ -1,4 +1,3 @@
-// Transaction-level reference model of the four channels, bit-exact at the window and the log.
 module bhs_model #(
   parameter LAGS         = 16,
   parameter SAMPLE_DEPTH = 131072,

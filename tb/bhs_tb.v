@@ -1,5 +1,4 @@
 `timescale 1ns/1ps
-// Self-checking top-level testbench of the beam-hopping superframe sniffer.
 module bhs_tb;
 
   localparam LAGS = 16;
@@ -432,15 +431,52 @@ module bhs_tb;
   endtask
 
   // SAMPLE DRIVERS
+  // Test code waits for channel edges through two shared events and edge
+  // counts. An edge of an indexed clock written in every task would become
+  // one more trigger for the simulator to evaluate at every step.
+  event   channel_rise;
+  event   channel_fall;
+  integer rise_count [0:3];
+  integer fall_count [0:3];
+
   genvar gs;
   generate
     for (gs = 0; gs < 4; gs = gs + 1) begin : sample_driver
       always @(posedge ch_clk[gs]) begin
+        rise_count[gs] = rise_count[gs] + 1;
+        -> channel_rise;
         #(DRIVE);
         drive_sample(gs);
       end
+
+      always @(negedge ch_clk[gs]) begin
+        fall_count[gs] = fall_count[gs] + 1;
+        -> channel_fall;
+      end
     end
   endgenerate
+
+  task wait_rise;
+    input integer channel;
+    integer start;
+    begin
+      start = rise_count[channel];
+      while (rise_count[channel] == start) begin
+        @(channel_rise);
+      end
+    end
+  endtask
+
+  task wait_fall;
+    input integer channel;
+    integer start;
+    begin
+      start = fall_count[channel];
+      while (fall_count[channel] == start) begin
+        @(channel_fall);
+      end
+    end
+  endtask
 
   task drive_sample;
     input integer channel;
@@ -475,13 +511,13 @@ module bhs_tb;
     end
   endtask
 
-  // Wait until a channel has driven the given sample of its epoch
+  // Wait for a sample of the epoch
   task wait_sample;
     input integer channel;
     input integer index;
     begin
       while (!epoch_live[channel] || sample_index[channel] < index) begin
-        @(posedge ch_clk[channel]);
+        wait_rise(channel);
       end
     end
   endtask
@@ -501,6 +537,9 @@ module bhs_tb;
   reg [31:0] ahb_result_data  [0:3];   // by request number modulo 4
   reg        ahb_result_error [0:3];
 
+  event ahb_request_event;
+  event ahb_done_event;
+
   initial begin
     ahb_request_count = 0;
     ahb_done_count    = 0;
@@ -510,7 +549,9 @@ module bhs_tb;
     reg previous_ready;
     reg previous_resp;
     reg finished;
-    wait (ahb_request_count != ahb_done_count);
+    while (ahb_request_count == ahb_done_count) begin
+      @(ahb_request_event);
+    end
     if (!ahb_request_now) begin
       @(posedge fab_clk);
       #(DRIVE);
@@ -550,6 +591,7 @@ module bhs_tb;
     end
     ahb_wait_states = ahb_wait_states - 1;
     ahb_done_count  = ahb_done_count + 1;
+    -> ahb_done_event;
   end
 
   task ahb_start;
@@ -568,6 +610,7 @@ module bhs_tb;
       ahb_request_size    = size;
       ahb_request_now     = start_now;
       ahb_request_count   = ahb_request_count + 1;
+      -> ahb_request_event;
     end
   endtask
 
@@ -576,7 +619,9 @@ module bhs_tb;
     output [31:0]  rdata;
     output         error;
     begin
-      wait (ahb_done_count >= number);
+      while (ahb_done_count < number) begin
+        @(ahb_done_event);
+      end
       rdata = ahb_result_data[number % 4];
       error = ahb_result_error[number % 4];
     end
@@ -694,7 +739,7 @@ module bhs_tb;
     end
   endtask
 
-  // Return just after a dwell of the channel has started
+  // Just after a dwell start
   task wait_dwell_start;
     input integer channel;
     integer first_sample;
@@ -709,7 +754,7 @@ module bhs_tb;
         if (sample_index[channel] >= first_sample + 4 && sample_index[channel] <= first_sample + 24) begin
           found = 1'b1;
         end else begin
-          @(posedge ch_clk[channel]);
+          wait_rise(channel);
         end
       end
     end
@@ -731,7 +776,7 @@ module bhs_tb;
     end
   endtask
 
-  // Wait until channel's configuration has gone out (STATUS bit 4 + N low)
+  // Configuration sent (STATUS bit 4 + N low)
   task wait_config_sent;
     input integer channel;
     reg [31:0] status;
@@ -894,7 +939,7 @@ module bhs_tb;
     end
   endtask
 
-  // Every report the model expects has been logged
+  // Every expected report logged
   task check_reports_done_body;
     integer    channel;
     reg [63:0] expected;
@@ -1115,7 +1160,7 @@ module bhs_tb;
     end
   endtask
 
-  // Fresh bench state for a run
+  // Empty plans
   task clear_plans;
     integer channel;
     begin
@@ -1233,7 +1278,7 @@ module bhs_tb;
       end
       for (channel = 0; channel < 4; channel = channel + 1) begin
         while (plan_active[channel]) begin
-          @(posedge ch_clk[channel]);
+          wait_rise(channel);
         end
       end
       #(3000.0);
@@ -1248,7 +1293,7 @@ module bhs_tb;
     begin
       cycles = 0;
       while (epoch_live[channel] && plan_active[channel] && cycles < 200) begin
-        @(posedge ch_clk[channel]);
+        wait_rise(channel);
         cycles = cycles + 1;
       end
       if (epoch_live[channel] && plan_active[channel]) begin
@@ -1270,19 +1315,19 @@ module bhs_tb;
     integer cycles;
     begin
       if (clock_off_ns > 0) begin
-        @(negedge ch_clk[channel]);
+        wait_fall(channel);
         ch_clock_run[channel] = 1'b0;
         #(1.0 * clock_off_ns);
         ch_clock_run[channel] = 1'b1;
       end
-      @(posedge ch_clk[channel]);
+      wait_rise(channel);
       #(DRIVE);
       stop_req[channel] = 1'b0;
       cycles = 1;
       while (stop_ack[channel] && cycles < 200) begin
-        @(negedge ch_clk[channel]);
+        wait_fall(channel);
         if (stop_ack[channel]) begin
-          @(posedge ch_clk[channel]);
+          wait_rise(channel);
           cycles = cycles + 1;
         end
       end
@@ -1321,13 +1366,18 @@ module bhs_tb;
   integer check_channel;
   integer check_argument;
 
+  event check_request_event;
+  event check_done_event;
+
   initial begin
     check_request_count = 0;
     check_done_count    = 0;
   end
 
   always begin : check_process
-    wait (check_request_count != check_done_count);
+    while (check_request_count == check_done_count) begin
+      @(check_request_event);
+    end
     case (check_op)
       OP_LOG:          check_log_body;
       OP_REPORTS_DONE: check_reports_done_body;
@@ -1341,6 +1391,7 @@ module bhs_tb;
       default:         fail("bench: unknown checker request");
     endcase
     check_done_count = check_done_count + 1;
+    -> check_done_event;
   end
 
   task check_request;
@@ -1355,7 +1406,10 @@ module bhs_tb;
       check_channel       = channel;
       check_argument      = argument;
       check_request_count = check_request_count + 1;
-      wait (check_done_count == check_request_count);
+      -> check_request_event;
+      while (check_done_count != check_request_count) begin
+        @(check_done_event);
+      end
     end
   endtask
 
@@ -1444,6 +1498,8 @@ module bhs_tb;
     channel_reset_go = 4'b0000;
     fabric_reset_go  = 1'b0;
     for (channel_loop = 0; channel_loop < 4; channel_loop = channel_loop + 1) begin
+      rise_count[channel_loop]   = 0;
+      fall_count[channel_loop]   = 0;
       stop_at[channel_loop]      = -1;
       sample_index[channel_loop] = 0;
       driven_valid[channel_loop] = 0;
@@ -1614,7 +1670,7 @@ module bhs_tb;
     begin
       for (channel = 0; channel < 4; channel = channel + 1) begin
         while (plan_active[channel]) begin
-          @(posedge ch_clk[channel]);
+          wait_rise(channel);
         end
         if (epoch_live[channel]) begin
           end_epoch(channel);
@@ -1633,18 +1689,23 @@ module bhs_tb;
   integer   channel_reset_cycles [0:3];
   reg       fabric_reset_go;
   integer   fabric_reset_cycles;
+  event     reset_start_event;
+  event     reset_done_event;
 
   genvar gr;
   generate
     for (gr = 0; gr < 4; gr = gr + 1) begin : channel_reset_driver
       always begin
-        wait (channel_reset_go[gr]);
+        while (!channel_reset_go[gr]) begin
+          @(reset_start_event);
+        end
         ch_rst_n[gr] = 1'b0;
         repeat (channel_reset_cycles[gr]) @(posedge ch_clk[gr]);
         #(DRIVE);
         ch_rst_n[gr] = 1'b1;
         stop_req[gr] = channel_reset_stop[gr];
         channel_reset_go[gr] = 1'b0;
+        -> reset_done_event;
       end
     end
   endgenerate
@@ -1653,7 +1714,9 @@ module bhs_tb;
     reg [31:0] data;
     reg        error;
     integer    cycle;
-    wait (fabric_reset_go);
+    while (!fabric_reset_go) begin
+      @(reset_start_event);
+    end
     fab_rst_n = 1'b0;
     for (cycle = 0; cycle < fabric_reset_cycles; cycle = cycle + 1) begin
       @(negedge fab_clk);
@@ -1670,6 +1733,7 @@ module bhs_tb;
       fail("first access after fab_rst_n not served");
     end
     fabric_reset_go = 1'b0;
+    -> reset_done_event;
   end
 
   task start_channel_reset;
@@ -1681,6 +1745,7 @@ module bhs_tb;
       channel_reset_cycles[channel] = cycles;
       channel_reset_stop[channel]   = first_stop_req;
       channel_reset_go[channel]     = 1'b1;
+      -> reset_start_event;
     end
   endtask
 
@@ -1690,12 +1755,15 @@ module bhs_tb;
       fabric_cut;
       fabric_reset_cycles = cycles;
       fabric_reset_go     = 1'b1;
+      -> reset_start_event;
     end
   endtask
 
   task wait_resets;
     begin
-      wait (channel_reset_go == 4'b0000 && !fabric_reset_go);
+      while (channel_reset_go != 4'b0000 || fabric_reset_go) begin
+        @(reset_done_event);
+      end
     end
   endtask
 
@@ -1717,7 +1785,7 @@ module bhs_tb;
     end
   endtask
 
-  // Master copy and control registers at their reset values
+  // Reset values of the master copy
   task check_fabric_reset_values;
     integer channel;
     integer register;
@@ -1753,7 +1821,7 @@ module bhs_tb;
           plan_last[channel] = first_sample;
           placed = 1'b1;
         end else begin
-          @(posedge ch_clk[channel]);
+          wait_rise(channel);
         end
       end
     end
@@ -1806,8 +1874,6 @@ module bhs_tb;
     end
   endtask
 
-  // Raise a stop request now and wait for the acknowledge. A withdrawn
-  // request is lowered again after three cycles.
   // The channel sees a request one to three samples after it is raised, so a
   // request that close to a dwell or segment boundary has no single outcome.
   task check_stop_placement;
@@ -1833,18 +1899,20 @@ module bhs_tb;
     end
   endtask
 
+  // Raise a stop request now and wait for the acknowledge. A withdrawn
+  // request is lowered again after three cycles.
   task stop_request_body;
     input integer channel;
     input         withdraw;
     integer cycles;
     begin
-      @(posedge ch_clk[channel]);
+      wait_rise(channel);
       #(DRIVE);
       stop_req[channel]    = 1'b1;
       stop_sample[channel] = epoch_live[channel] ? sample_index[channel] + 2 : -1;
       check_stop_placement(channel, stop_sample[channel]);
       if (withdraw) begin
-        repeat (3) @(posedge ch_clk[channel]);
+        repeat (3) wait_rise(channel);
         #(DRIVE);
         if (stop_ack[channel]) begin
           fail("bench: stop acknowledged before the withdrawal");
@@ -1853,7 +1921,7 @@ module bhs_tb;
       end
       cycles = 0;
       while (!stop_ack[channel] && cycles < 4000) begin
-        @(negedge ch_clk[channel]);
+        wait_fall(channel);
         cycles = cycles + 1;
       end
       if (!stop_ack[channel]) begin
@@ -1869,7 +1937,7 @@ module bhs_tb;
     begin
       cycles = 0;
       while (stop_ack[channel] && cycles < 4000) begin
-        @(negedge ch_clk[channel]);
+        wait_fall(channel);
         cycles = cycles + 1;
       end
       if (stop_ack[channel]) begin
@@ -1960,7 +2028,7 @@ module bhs_tb;
       standard_plan(1400);
       sweep_window(seed % 4, 1'b1);
       start_traffic(4'b1111);
-      for (round = 0; round < 3; round = round + 1) begin
+      for (round = 0; round < 4; round = round + 1) begin
         for (channel = 0; channel < 4; channel = channel + 1) begin
           superframe_index = sample_index[channel] / sf_len[channel] + 1;
           slot = (channel + round) % 4;
@@ -1970,7 +2038,7 @@ module bhs_tb;
           clock_off   = 0.0;
           with_read   = 1'b0;
           with_config = 1'b0;
-          case ((channel + 2*round) % 6)
+          case ((channel + 3*round) % 7)
             // mid segment 1, a partial dwell is kept
             0: clock_off = 1500.0 + 100.0*channel;
             // report of the previous dwell and the next descriptor in flight
@@ -1991,6 +2059,8 @@ module bhs_tb;
               sample    = base + 16 + 192 + 10;
               with_read = 1'b1;
             end
+            // mid last segment, the dwell completes with its detection
+            6: sample = base + 16 + 64*(plan_segments[channel*MAX_PLAN + slot] - 1) + 33;
             // between the last lag updates and the report
             default: begin
               sample    = base + 16 + 64*plan_segments[channel*MAX_PLAN + slot] + LAGS + 6 + round;
@@ -2094,7 +2164,7 @@ module bhs_tb;
         pulse_channel_reset(channel, 9 + channel, channel % 2 == 0);
         if (channel % 2 == 0) begin
           for (cycle = 0; cycle < 20; cycle = cycle + 1) begin
-            @(negedge ch_clk[channel]);
+            wait_fall(channel);
             if (!stop_ack[channel]) begin
               fail("stop_ack low after a channel reset with the request high");
             end
@@ -2103,7 +2173,7 @@ module bhs_tb;
         end else begin
           cycle = 0;
           while (stop_ack[channel] && cycle < 100) begin
-            @(negedge ch_clk[channel]);
+            wait_fall(channel);
             cycle = cycle + 1;
           end
           $display("[%0t] channel %0d stop_ack fell %0d cycles after its reset", $time, channel, cycle);
@@ -2262,7 +2332,7 @@ module bhs_tb;
       wait_sample(channel, 2*sf_len[channel]);
       quiesce_channel(channel);
       while (plan_active[channel]) begin
-        @(posedge ch_clk[channel]);
+        wait_rise(channel);
       end
       end_epoch(channel);
       #(2000.0);
@@ -2270,15 +2340,15 @@ module bhs_tb;
 
       // reset while stopped, with the clock stopped around it
       stop_request(channel, 1'b0);
-      @(negedge ch_clk[channel]);
+      wait_fall(channel);
       ch_clock_run[channel] = 1'b0;
       #(1300.0);
       ch_clock_run[channel] = 1'b1;
-      repeat (4) @(posedge ch_clk[channel]);
+      repeat (4) wait_rise(channel);
       #2.1;
       pulse_channel_reset(channel, 12, 1'b1);
       for (cycle = 0; cycle < 50; cycle = cycle + 1) begin
-        @(negedge ch_clk[channel]);
+        wait_fall(channel);
         if (!stop_ack[channel]) begin
           fail("stop_ack fell after a reset of a stopped channel");
         end
@@ -2337,7 +2407,7 @@ module bhs_tb;
         end
         for (channel = 0; channel < 4; channel = channel + 1) begin
           while (!stop_ack[channel]) begin
-            @(negedge ch_clk[channel]);
+            wait_fall(channel);
           end
           end_epoch(channel);
         end
