@@ -193,12 +193,13 @@ Stop and restart
    * - channel idle
      - ``chN_stop_ack`` rises; ``ch_clkN`` may then stop
    * - ``chN_stop_req`` falls in the first cycle of a stable ``ch_clkN``
-     - the channel restarts; ``chN_stop_ack`` falls within 64 cycles of that cycle, one cycle after the first derotated sample
+     - the channel restarts; with a valid sample on every cycle, ``chN_stop_ack`` falls within 64 cycles of that cycle, one cycle after the first derotated sample
    * - after the restart
      - the top replays the configuration; the channel starts no dwell before the next superframe mark
 
 A request withdrawn before the acknowledge still completes the stop, and the channel then restarts at once.
 A stop cuts a dwell at the first guard sample or segment start that arrives while the stop is requested.
+A dwell whose last segment is under way when the stop is requested is not cut: it completes, with its detection.
 A dwell cut before any of its totals is written (in its guard or at its first segment start) gives its ``fresh`` flag back to the beam, so the beam's next dwell still starts fresh.
 The channel raises ``idle`` only after its last message handshake has completed, so a stop waits while ``fab_rst_n`` holds the report crossing's acknowledge high.
 The SRAMs, the configuration mirror, the ``fresh`` and initialized flags, the status counters and the crossing endpoints keep their state through a stop.
@@ -307,7 +308,7 @@ Writes always land there, reads return it, and the top keeps each channel's mirr
    * - 0
      - ``CH_CTRL``
      - 0 ``ENABLE``
-     - 1 arms the timebase alignment and lets dwells start; 0 drops the alignment, an armed alignment and the held descriptor, and a running dwell completes (a descriptor received while ``ENABLE`` is 0 is held)
+     - 1 arms the timebase alignment and lets dwells start, and a write of 1 while the timebase is aligned changes nothing; 0 drops the alignment, an armed alignment and the held descriptor, and a running dwell completes (a descriptor received while ``ENABLE`` is 0 is held)
      - on receipt
    * - 1
      - ``SF_LEN``
@@ -342,7 +343,8 @@ Writes always land there, reads return it, and the top keeps each channel's mirr
 
 Unlisted bits read 0 and ignore writes.
 Any write to a channel's registers marks that register for sending, and the top sends marked registers in increasing ``i``.
-After a channel's run state rises (after ``chN_rst_n``, a stop, or ``fab_rst_n``), the top sends all ten registers, ending with ``CH_CTRL``, before any other command to that channel.
+After a channel's run state rises (after ``chN_rst_n``, a stop, or ``fab_rst_n``), the top replays the channel's configuration before any other command to that channel: ``CH_CTRL`` with ``ENABLE`` 0, registers 1 to 9, then ``CH_CTRL`` with its master value.
+The first ``CH_CTRL`` keeps a channel that is still aligned and holds a descriptor (after ``fab_rst_n`` alone) from starting a dwell on a half-replayed configuration.
 ``STATUS`` bit ``4 + N`` is high while any register of channel N is still to be sent or being sent.
 A write while the channel is stopped also marks the register, and it is sent with the replay.
 
@@ -374,7 +376,7 @@ Dwell table
 While ``SEQ_ENABLE`` is 1 the sequencer keeps one cursor per channel.
 Each cursor walks entries 0 to ``TABLE_LEN - 1`` and wraps, and sends its channel the next entry that names it, as soon as the channel has taken the previous descriptor.
 The table must give each channel its entries in the order of their start samples within a superframe.
-When ``SEQ_ENABLE`` rises, and when a channel's run state rises, that channel's cursor restarts at entry 0.
+When ``SEQ_ENABLE`` rises, when a channel's run state rises, and when a channel's ``CH_CTRL.ENABLE`` is written from 0 to 1, that channel's cursor restarts at entry 0.
 When ``SEQ_ENABLE`` falls, no further descriptors are sent, and descriptors already held by the channels still start.
 
 With no configuration traffic, the next descriptor reaches a channel within 1.5 us of the channel taking the previous one, provided the table holds no more than 16 entries between two entries of one channel.
@@ -451,7 +453,7 @@ A refused write changes nothing.
    * - dwell table read, log read
      - one or two wait states
    * - ``BEAM_INIT``
-     - wait states until no register of the channel is marked and the channel's command slot is free; ERROR if the run state falls while it waits
+     - wait states until no register of the channel is marked and the channel's command slot is free, so ``INIT_LO`` and ``INIT_HI`` written before it always reach the channel first; ERROR if the run state falls while it waits
 
 Superframe mark
 ===============
@@ -597,7 +599,7 @@ Requests that can meet on one address or resource, and the outcome.
    * - two writes to one configuration register before it is sent
      - the channel receives the later value
    * - prediction and the detector's write on the 64x64 state SRAM
-     - the prediction goes first and the detector's write waits in a one-word buffer; a beam's detection (its estimate and the restart of its totals) applies to the first dwell of that beam that starts 32 or more samples after the detecting dwell's last sample; a dwell of the same beam that starts sooner uses the state from before, and the order is free for starts 1 to 31 samples after
+     - the prediction goes first and the detector's write waits in a one-word buffer; a beam's detection (its estimate and the restart of its totals) applies to the first dwell of that beam that starts 32 or more samples after the detecting dwell's last sample; a dwell of the same beam that starts right after it (back-to-back) uses the state from before, and for starts 1 to 31 samples after the order is free
    * - ``BEAM_INIT`` and a dwell of the same beam in progress
      - the running dwell keeps its working copy; the initialization is written after any detector write of that dwell, so the initial word stands and the next dwell starts fresh
    * - read-window read and the accumulator or state traffic

@@ -196,7 +196,7 @@ That word is the dwell's working copy, from which the NCO is loaded and the dete
 The NCO holds its new values from the first segment sample, ``S + 16``.
 
 A beam that has not been initialized since the channel's reset runs from a zero word.
-At its first dwell the prediction writes zero to both of its words instead of reading them and treats it as fresh.
+At its first dwell the prediction writes zero to both of its words instead of reading them, treats the beam as fresh, and sets its initialized flag.
 
 The prediction has priority on the single port.
 The detector's write waits in a one-word buffer and goes to the SRAM in the first cycle the prediction leaves free.
