@@ -40,10 +40,16 @@ proc stitch_chains {count column_width} {
         lappend order [lindex $flop 0]
       }
     }
-    # A chain must not end on a synchronizer's first stage.
-    if {[string match *stage1* [[lindex $order end] getName]]} {
-      set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    # A chain must end on a flop with a live reset, so that scan_out is known
+    # after reset in functional mode, and never on a synchronizer's first
+    # stage. The nearest such flop moves to the end.
+    for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
+      set inst [lindex $order $last]
+      if {![string match *stage1* [$inst getName]] && [has_live_reset $inst]} {
+        break
+      }
     }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     connect_chain $order scan_in\[$chain\] scan_out\[$chain\]
     puts "Scan chain $chain: [llength $order] flops"
   }
@@ -59,21 +65,57 @@ proc connect_chain {order input output} {
     set previous [[$inst findITerm Q] getNet]
   }
 
-  # The output port was tied low until now. Its tie cell goes with the tie.
+  # The output port was tied low until now. The tie and any buffers that
+  # repair put after it go too, because a net left behind under the port's
+  # name would drive the port a second time in the written netlist.
   set port [$block findBTerm $output]
   set tied [$port getNet]
   $port disconnect
   $port connect $previous
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    foreach iterm [$tied getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
-        odb::dbInst_destroy [$iterm getInst]
+  if {$tied ne "NULL"} {
+    remove_dangling $tied
+  }
+}
+
+proc remove_dangling {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
       }
     }
-    if {[llength [$tied getITerms]] == 0} {
-      odb::dbNet_destroy $tied
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    if {[$input getSigType] eq "SIGNAL"} {
+      remove_dangling $input
     }
   }
+}
+
+proc has_live_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$reset getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc port_net {name} {
