@@ -598,6 +598,8 @@ Requests that can meet on one address or resource, and the outcome.
      - the register applies from the first dwell that starts after the channel receives ``CFG_WRITE``; a write made less than 1 us before a dwell start may take effect at that dwell or the next, and the order is free; the register read returns the new value at once
    * - two writes to one configuration register before it is sent
      - the channel receives the later value
+   * - ``CH_CTRL.ENABLE`` written 0 and back to 1 before the 0 has been sent
+     - the channel receives only the 1, so it keeps its alignment and its held descriptor, which starts before the restarted cursor's entry 0
    * - prediction and the detector's write on the 64x64 state SRAM
      - the prediction goes first and the detector's write waits in a one-word buffer; a beam's detection (its estimate and the restart of its totals) applies to the first dwell of that beam that starts 32 or more samples after the detecting dwell's last sample; a dwell of the same beam that starts right after it (back-to-back) uses the state from before, and for starts 1 to 31 samples after the order is free
    * - ``BEAM_INIT`` and a dwell of the same beam in progress

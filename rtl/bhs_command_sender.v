@@ -46,6 +46,7 @@ module bhs_command_sender (
   reg         run_last;
   reg  [9:0]  marks;
   reg         replay;
+  reg         replay_disable;   // the replay's opening CH_CTRL with ENABLE 0 is due
   reg         credit;
   reg  [1:0]  epoch;
   reg         beam_valid;
@@ -66,6 +67,8 @@ module bhs_command_sender (
   wire        start;
   wire        start_beam;
   wire        start_config;
+  wire        start_disable;
+  wire        start_master;
   wire        start_read;
   wire        start_dwell;
   wire        credit_return;
@@ -79,8 +82,10 @@ module bhs_command_sender (
   assign run_rise = run_state && !run_last;
 
   // GROUP CHOICE
-  // A replay sends CH_CTRL last. The channel is then enabled only after the
-  // rest of its configuration has arrived.
+  // A replay opens with CH_CTRL forced to 0 and ends with its master value.
+  // A channel left aligned and holding a descriptor by fab_rst_n alone then
+  // drops both before any other register changes, and is enabled again only
+  // after the rest of its configuration has arrived.
   always @(*) begin
     mark_index = 4'd0;
     for (index = 9; index >= 1; index = index - 1) begin
@@ -88,19 +93,21 @@ module bhs_command_sender (
         mark_index = index[3:0];
       end
     end
-    if (!replay && marks[0]) begin
+    if ((!replay && marks[0]) || replay_disable) begin
       mark_index = 4'd0;
     end
   end
 
-  assign mark_value = config_words[32 * mark_index +: 32];
+  assign mark_value = replay_disable ? 32'd0 : config_words[32 * mark_index +: 32];
 
-  assign start        = run_state && !busy && !run_rise;
-  assign start_beam   = start && beam_valid;
-  assign start_config = start && !beam_valid && (marks != 10'd0);
-  assign start_read   = start && !beam_valid && (marks == 10'd0) && read_valid;
-  assign start_dwell  = start && !beam_valid && (marks == 10'd0) && !read_valid && !replay
-                        && descriptor_valid && credit && seq_enable && config_words[0];
+  assign start         = run_state && !busy && !run_rise;
+  assign start_beam    = start && beam_valid;
+  assign start_config  = start && !beam_valid && (marks != 10'd0);
+  assign start_disable = start_config && replay_disable;
+  assign start_master  = start_config && !replay_disable;
+  assign start_read    = start && !beam_valid && (marks == 10'd0) && read_valid;
+  assign start_dwell   = start && !beam_valid && (marks == 10'd0) && !read_valid && !replay
+                         && descriptor_valid && credit && seq_enable && config_words[0];
 
   // A BEAM_INIT is queued only when no register is marked. It then carries the
   // INIT words written before it and goes ahead of later marks.
@@ -109,29 +116,34 @@ module bhs_command_sender (
   // SLOTS AND MARKS
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_last   <= 1'b0;
-      marks      <= 10'd0;
-      replay     <= 1'b0;
-      beam_valid <= 1'b0;
-      beam       <= 5'd0;
-      read_valid <= 1'b0;
-      word       <= 10'd0;
-      tag        <= 1'b0;
+      run_last       <= 1'b0;
+      marks          <= 10'd0;
+      replay         <= 1'b0;
+      replay_disable <= 1'b0;
+      beam_valid     <= 1'b0;
+      beam           <= 5'd0;
+      read_valid     <= 1'b0;
+      word           <= 10'd0;
+      tag            <= 1'b0;
     end else begin
       run_last <= run_state;
 
       if (run_rise) begin
-        marks  <= {10{1'b1}};
-        replay <= 1'b1;
+        marks          <= {10{1'b1}};
+        replay         <= 1'b1;
+        replay_disable <= 1'b1;
       end else begin
         for (index = 0; index < 10; index = index + 1) begin
           if (config_written[index]) begin
             marks[index] <= 1'b1;
-          end else if (start_config && (mark_index == index[3:0])) begin
+          end else if (start_master && (mark_index == index[3:0])) begin
             marks[index] <= 1'b0;
           end
         end
-        if (start_config && (mark_index == 4'd0)) begin
+        if (start_disable) begin
+          replay_disable <= 1'b0;
+        end
+        if (start_master && (mark_index == 4'd0)) begin
           replay <= 1'b0;
         end
       end
@@ -259,7 +271,10 @@ module bhs_command_sender (
     .ack        (msg_ack)
   );
 
-  assign pending         = (marks != 10'd0) || (busy && group_config);
+  // The marks are set one cycle after the run state rises, so that cycle
+  // counts as pending too, or STATUS could show a running channel whose
+  // replay has not begun.
+  assign pending         = run_rise || (marks != 10'd0) || (busy && group_config);
   assign read_tag        = tag;
   assign descriptor_take = start_dwell;
 

@@ -5,6 +5,7 @@ module bhs_sequencer (
   input          enable,
   input  [8:0]   table_length,
   input  [3:0]   run_state,
+  input  [3:0]   channel_enable,    // CH_CTRL.ENABLE of each channel in the master copy
   output         sequence_start,
 
   // next descriptor of each channel
@@ -24,6 +25,7 @@ module bhs_sequencer (
 
   reg         enable_last;
   reg  [3:0]  run_last;
+  reg  [3:0]  channel_enable_last;
   reg  [7:0]  cursor [0:3];
   reg  [3:0]  buffer_valid;
   reg  [29:0] buffer [0:3];
@@ -54,11 +56,13 @@ module bhs_sequencer (
   // RESTART EVENTS
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_last <= 1'b0;
-      run_last    <= 4'd0;
+      enable_last         <= 1'b0;
+      run_last            <= 4'd0;
+      channel_enable_last <= 4'd0;
     end else begin
-      enable_last <= enable;
-      run_last    <= run_state;
+      enable_last         <= enable;
+      run_last            <= run_state;
+      channel_enable_last <= channel_enable;
     end
   end
 
@@ -66,7 +70,9 @@ module bhs_sequencer (
 
   always @(*) begin
     for (channel = 0; channel < 4; channel = channel + 1) begin
-      restart[channel] = sequence_start || (run_state[channel] && !run_last[channel]) || !enable || !run_state[channel];
+      restart[channel] = sequence_start || (run_state[channel] && !run_last[channel])
+                         || (channel_enable[channel] && !channel_enable_last[channel])
+                         || !enable || !run_state[channel];
       busy[channel]    = (issued && (issued_channel == channel[1:0])) || (captured && (captured_channel == channel[1:0]));
       wanting[channel] = !restart[channel] && !buffer_valid[channel] && !busy[channel] && (table_length != 9'd0);
     end

@@ -72,6 +72,7 @@ module bhs_top (
   wire [1279:0] config_words;
   wire [39:0]   config_written;
   wire [3:0]    pending;
+  wire [3:0]    channel_enable;
   wire          log_clear;
   wire [8:0]    log_count;
   wire [31:0]   log_dropped;
@@ -538,12 +539,15 @@ module bhs_top (
     .count            (superframe_count)
   );
 
+  assign channel_enable = {config_words[960], config_words[640], config_words[320], config_words[0]};
+
   bhs_sequencer u_sequencer (
     .clk              (fab_clk),
     .rst_n            (fab_rst_n),
     .enable           (seq_enable),
     .table_length     (table_length),
     .run_state        (run_state),
+    .channel_enable   (channel_enable),
     .sequence_start   (sequence_start),
     .descriptor_valid (descriptor_valid),
     .descriptors      (descriptors),
