@@ -103,7 +103,9 @@
       "+test=reset_stopped",
       "+test=superframe_phase",
       "+test=ahb",
-      "+test=state"
+      "+test=state",
+      "+test=cut",
+      "+test=rules"
     ]
   },
   "spec": "doc/spec.rst",

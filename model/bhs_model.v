@@ -369,6 +369,11 @@ module bhs_model #(
         fresh[channel][beam] = 1'b0;
       end
       flags_known[channel][beam] = 1'b1;
+
+      // A dwell cut before its first total is written gives the flag back
+      if (segments_done == 0) begin
+        fresh[channel][beam] = take_fresh;
+      end
       if (late_detection) begin
         apply_deferred(channel, beam);
       end
@@ -512,6 +517,17 @@ module bhs_model #(
           report_queue[slot][63] = 1'b1;
           report_slack[channel]  = report_slack[channel] + 1;
         end
+      end
+    end
+  endtask
+
+  // SF_COUNT restarts from 0 after fab_rst_n
+  task clear_stamps;
+    input integer channel;
+    integer position;
+    begin
+      for (position = queue_head[channel]; position < queue_tail[channel]; position = position + 1) begin
+        report_queue[channel*QUEUE_DEPTH + (position % QUEUE_DEPTH)][61:48] = 14'd0;
       end
     end
   endtask

@@ -218,6 +218,7 @@ module bhs_tb;
   integer    sample_index [0:3];
   reg [3:0]  armed;                // alignment armed in the channel
   reg [31:0] gap_state    [0:3];
+  integer    sample_quota [0:3];   // valid samples still allowed, or -1 for no limit
   integer    driven_valid [0:3];   // valid samples driven in total
 
   // Signal bursts: a chip sequence at a lag of a dwell, with a Doppler rotation
@@ -489,7 +490,7 @@ module bhs_tb;
         stop_at[channel]     = -1;
         check_stop_placement(channel, stop_sample[channel]);
       end
-      if (align_hold[channel]) begin
+      if (align_hold[channel] || sample_quota[channel] == 0) begin
         axis_tvalid[channel] = 1'b0;
       end else begin
         gap_state[channel] = mix32(gap_state[channel] + 32'h6d2b79f5);
@@ -497,6 +498,9 @@ module bhs_tb;
         axis_tvalid[channel] = valid;
         if (valid) begin
           driven_valid[channel] = driven_valid[channel] + 1;
+          if (sample_quota[channel] > 0) begin
+            sample_quota[channel] = sample_quota[channel] - 1;
+          end
           if (epoch_live[channel]) begin
             data = stimulus(channel, sample_index[channel]);
             model.put_sample(channel, sample_index[channel], data);
@@ -901,10 +905,17 @@ module bhs_tb;
         entry   = {high, low};
         channel = entry[48:47];
         matched = -1;
-        for (position = 0; position < model.queue_length(channel) && matched < 0; position = position + 1) begin
+        // An optional report may repeat a later one, so a match with a
+        // report that must be logged is preferred.
+        for (position = 0; position < model.queue_length(channel); position = position + 1) begin
           expected = model.queue_peek(channel, position);
           if (entry[46:0] == expected[46:0]) begin
-            matched = position;
+            if (matched < 0 || !expected[63]) begin
+              matched = position;
+            end
+            if (!expected[63]) begin
+              position = model.queue_length(channel);
+            end
           end else if (!expected[63]) begin
             position = model.queue_length(channel);
           end
@@ -1335,8 +1346,11 @@ module bhs_tb;
       if (cycles > 64) begin
         fail("restart took more than 64 cycles");
       end
+      restart_cycles[channel] = cycles;
     end
   endtask
+
+  integer restart_cycles [0:3];
 
   // Replay, alignment at a pulse of its own, and the plan from entry 0
   task rejoin;
@@ -1504,6 +1518,7 @@ module bhs_tb;
       sample_index[channel_loop] = 0;
       driven_valid[channel_loop] = 0;
       gap_percent[channel_loop]  = 0;
+      sample_quota[channel_loop] = -1;
       noise_amp[channel_loop]    = 20;
       gap_state[channel_loop]    = channel_loop * 1000;
       sf_len[channel_loop]       = 1400;
@@ -1540,6 +1555,10 @@ module bhs_tb;
       run_ahb;
     end else if (test_name == "state") begin
       run_state;
+    end else if (test_name == "cut") begin
+      run_cut;
+    end else if (test_name == "rules") begin
+      run_rules;
     end else begin
       fail("unknown test");
     end
@@ -1654,6 +1673,7 @@ module bhs_tb;
     begin
       for (channel = 0; channel < 4; channel = channel + 1) begin
         model.make_all_optional(channel);
+        model.clear_stamps(channel);
         armed[channel] = 1'b0;
         if (plan_active[channel]) begin
           plan_last[channel] = sample_index[channel];
@@ -2433,6 +2453,31 @@ module bhs_tb;
   endtask
 
   // AHB-LITE RUN
+  function [31:0] config_mask;
+    input integer register;
+    begin
+      case (register)
+        REG_CH_CTRL:   config_mask = 32'h0000_0001;
+        REG_SF_LEN:    config_mask = 32'h000f_ffff;
+        REG_THRESHOLD: config_mask = 32'h0001_ffff;
+        REG_DET_CFG:   config_mask = 32'h0000_00f7;
+        default:       config_mask = 32'hffff_ffff;
+      endcase
+    end
+  endfunction
+
+  function [31:0] walk_pattern;
+    input integer channel;
+    input integer register;
+    input integer step;
+    begin
+      walk_pattern = mix32(channel*10 + register + 77);
+      if (step % 2) begin
+        walk_pattern = ~walk_pattern;
+      end
+    end
+  endfunction
+
   task expect_mask;
     input [15:0] address;
     input [31:0] mask;
@@ -2492,7 +2537,6 @@ module bhs_tb;
     reg [31:0] data;
     reg [31:0] low;
     reg [31:0] high;
-    reg [31:0] mask;
     reg [31:0] dropped;
     reg [63:0] old_entry;
     reg [63:0] expected;
@@ -2519,15 +2563,37 @@ module bhs_tb;
       ahb_write(ADDR_TABLE_LEN, 32'h0);
       for (channel = 0; channel < 4; channel = channel + 1) begin
         for (register = 0; register < 10; register = register + 1) begin
-          case (register)
-            REG_CH_CTRL:   mask = 32'h0000_0001;
-            REG_SF_LEN:    mask = 32'h000f_ffff;
-            REG_THRESHOLD: mask = 32'h0001_ffff;
-            REG_DET_CFG:   mask = 32'h0000_00f7;
-            default:       mask = 32'hffff_ffff;
-          endcase
-          expect_mask(config_address(channel, register), mask);
+          expect_mask(config_address(channel, register), config_mask(register));
         end
+      end
+
+      // Distinct complementary patterns in all forty registers. Each pass is
+      // read back twice, with one more write in between, so that a bit
+      // disturbed by writes to other registers shows whatever their number.
+      for (step = 0; step < 4; step = step + 1) begin
+        if (step % 2 == 0) begin
+          for (channel = 0; channel < 4; channel = channel + 1) begin
+            for (register = 0; register < 10; register = register + 1) begin
+              ahb_write(config_address(channel, register), walk_pattern(channel, register, step / 2));
+            end
+          end
+        end else begin
+          ahb_write(config_address(0, REG_THRESHOLD), walk_pattern(0, REG_THRESHOLD, step / 2));
+        end
+        for (channel = 0; channel < 4; channel = channel + 1) begin
+          for (register = 0; register < 10; register = register + 1) begin
+            expect_read(config_address(channel, register),
+                        walk_pattern(channel, register, step / 2) & config_mask(register));
+          end
+        end
+      end
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        for (register = 0; register < 10; register = register + 1) begin
+          ahb_write(config_address(channel, register), 32'd0);
+        end
+      end
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        wait_config_sent(channel);
       end
       idle_transfer(2'b00);
       idle_transfer(2'b01);
@@ -2820,6 +2886,304 @@ module bhs_tb;
       check_beam(3, 7);
       check_beam(3, 8);
       for (channel = 0; channel < 4; channel = channel + 1) begin
+        check_counters(channel);
+      end
+    end
+  endtask
+
+  // CUT RUN
+  // The next dwell of a channel that starts at least margin samples from now
+  task next_dwell;
+    input  integer channel;
+    input  integer margin;
+    output integer first_sample;
+    output integer beam;
+    output integer segments;
+    integer start;
+    begin
+      plan_position(channel, first_sample, beam, segments, start);
+      while (sample_index[channel] + margin > first_sample) begin
+        wait_rise(channel);
+        plan_position(channel, first_sample, beam, segments, start);
+      end
+    end
+  endtask
+
+  // The four channels are copies of one partition, so under the same stimulus
+  // in their own clock domain they restart in the same number of cycles.
+  task restart_alike;
+    integer channel;
+    begin
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        stop_request(channel, 1'b0);
+        restart_channel(channel, 0.0);
+        wait_running(channel);
+      end
+      for (channel = 1; channel < 4; channel = channel + 1) begin
+        if (restart_cycles[channel] != restart_cycles[0]) begin
+          $display("[%0t] channel %0d restarts in %0d cycles, channel 0 in %0d", $time, channel,
+                   restart_cycles[channel], restart_cycles[0]);
+          fail("channels restart in different numbers of cycles");
+        end
+      end
+    end
+  endtask
+
+  // Reset a channel while samples flow, then offer it exactly count samples
+  task exact_sample_count;
+    input integer channel;
+    input integer count;
+    reg [31:0] samples;
+    reg [31:0] cycles;
+    reg        error;
+    integer    release_rise;
+    integer    cycle;
+    begin
+      wait_rise(channel);
+      #(DRIVE / 2.0);
+      sample_quota[channel] = 0;
+      pulse_channel_reset(channel, 8, 1'b0);
+      release_rise = rise_count[channel];
+      for (cycle = 0; cycle < 100; cycle = cycle + 1) begin
+        wait_fall(channel);
+        if (!stop_ack[channel]) begin
+          fail("stop_ack fell before any sample was derotated");
+        end
+      end
+      wait_rise(channel);
+      #(DRIVE / 2.0);
+      sample_quota[channel] = count;
+      cycle = 0;
+      while (stop_ack[channel] && cycle < 100) begin
+        wait_fall(channel);
+        cycle = cycle + 1;
+      end
+      if (stop_ack[channel]) begin
+        fail("stop_ack never fell after the samples");
+      end
+      repeat (40) wait_rise(channel);
+      wait_running(channel);
+      window_read(channel, 640, samples, error);
+      window_read(channel, 649, cycles, error);
+      $display("[%0t] channel %0d after its reset: %0d samples derotated of %0d offered, %0d cycles",
+               $time, channel, samples, count, cycles);
+      if (samples !== count) begin
+        fail("samples derotated after a reset differ from those offered");
+      end
+      if (cycles < count || cycles > rise_count[channel] - release_rise) begin
+        fail("gated clock count after a reset out of range");
+      end
+      sample_quota[channel] = -1;
+    end
+  endtask
+
+  // Hold the request high on a running clock after the acknowledge
+  task long_stop;
+    input integer channel;
+    input integer hold_cycles;
+    reg [31:0] samples_before;
+    reg [31:0] cycles_before;
+    reg [31:0] samples_after;
+    reg [31:0] cycles_after;
+    reg        error;
+    integer    rise_before;
+    integer    open_cycles;
+    integer    cycle;
+    begin
+      rise_before = rise_count[channel];
+      window_read(channel, 640, samples_before, error);
+      window_read(channel, 649, cycles_before, error);
+      stop_request(channel, 1'b0);
+      for (cycle = 0; cycle < hold_cycles; cycle = cycle + 1) begin
+        wait_fall(channel);
+        if (!stop_ack[channel]) begin
+          fail("stop_ack fell while stop_req was held high");
+        end
+      end
+      restart_channel(channel, 0.0);
+      wait_running(channel);
+      window_read(channel, 640, samples_after, error);
+      window_read(channel, 649, cycles_after, error);
+      open_cycles = rise_count[channel] - rise_before - hold_cycles + 2;
+      $display("[%0t] channel %0d stopped for %0d cycles: %0d gated cycles and %0d samples of at most %0d",
+               $time, channel, hold_cycles, cycles_after - cycles_before, samples_after - samples_before,
+               open_cycles);
+      if (cycles_after - cycles_before > open_cycles) begin
+        fail("gated clock ran while the channel was stopped");
+      end
+      if (samples_after - samples_before > open_cycles) begin
+        fail("samples taken while the channel was stopped");
+      end
+    end
+  endtask
+
+  // Channel 2 hops every 300 samples with a detection at every dwell, and
+  // channel 3 has one short dwell per superframe.
+  task cut_plan;
+    integer channel;
+    integer index;
+    begin
+      clear_plans;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        cfg_sf_len[channel]    = 1500;
+        sf_len[channel]        = 1500;
+        cfg_threshold[channel] = 17'd0;
+        cfg_scale[channel]     = 3'd2;
+        cfg_gain[channel]      = 4'd1;
+        noise_amp[channel]     = 20;
+        next_random(ref_sof[channel][31:0]);
+        next_random(ref_sof[channel][63:32]);
+        next_random(ref_hdr[channel][31:0]);
+        next_random(ref_hdr[channel][63:32]);
+      end
+      for (index = 0; index < 5; index = index + 1) begin
+        set_plan(2, index, 16 + 300*index, 6, 1);
+      end
+      make_beam(2, 6, 16, 1, 0, 0, 0, 0);
+      make_beam(2, 20, 16, 1, 0, 0, 0, 0);
+      cfg_gain[2] = 4'd6;
+
+      // A steep rate makes the NCO's starting frequency differ from one
+      // dwell to the next, so a dwell without its own prediction shows.
+      beam_word[2*32 + 6][47:32] = 16'h6000;
+
+      set_plan(3, 0, 200, 9, 1);
+      make_beam(3, 9, 200, 1, 0, 0, 0, 0);
+    end
+  endtask
+
+  // Disable a channel between two short dwells
+  task disable_between;
+    input integer channel;
+    integer first_sample;
+    integer beam;
+    integer segments;
+    begin
+      next_dwell(channel, 0, first_sample, beam, segments);
+      wait_sample(channel, first_sample + 16 + 64*segments + LAGS + 20);
+      write_config(channel, REG_CH_CTRL, 32'd0);
+      plan_last[channel] = sample_index[channel];
+      while (plan_active[channel]) begin
+        wait_rise(channel);
+      end
+      end_epoch(channel);
+      #(3000.0);
+    end
+  endtask
+
+  task run_cut;
+    integer    step;
+    integer    first_sample;
+    integer    beam;
+    integer    segments;
+    begin
+      restart_alike;
+      exact_sample_count(2, 37);
+      long_stop(2, 1200);
+
+      cut_plan;
+      start_traffic(4'b1100);
+      init_beam(2, 20, beam_word[2*32 + 20]);
+
+      // BEAM_INIT of another beam swept across the dwell starts of channel 2
+      for (step = 0; step < 60; step = step + 1) begin
+        next_dwell(2, 70, first_sample, beam, segments);
+        wait_sample(2, first_sample - 60);
+        #(1.0 + 7.0*step);
+        ahb_write(ADDR_BEAM_INIT, {22'd0, 2'd2, 3'd0, 5'd20});
+        model.beam_init(2, 20, beam_word[2*32 + 20]);
+        if (step % 8 == 7) begin
+          check_log;
+        end
+      end
+      next_dwell(2, 0, first_sample, beam, segments);
+      wait_sample(2, first_sample + 16 + 64*segments + LAGS + 40);
+      check_log;
+
+      // channel 3 reset swept across the beats of its report
+      for (step = 0; step < 30; step = step + 1) begin
+        next_dwell(3, 0, first_sample, beam, segments);
+        wait_sample(3, first_sample + 16 + 64*segments);
+        #(40.0 + 20.0*step);
+        pulse_channel_reset(3, 8, 1'b0);
+        wait_running(3);
+        check_window(3, 648);
+        check_log;
+        rejoin(3);
+      end
+
+      disable_between(2);
+      disable_between(3);
+      check_reports_done;
+      check_counters(2);
+      check_counters(3);
+      check_beam(2, 6);
+      check_beam(2, 20);
+      check_beam(3, 9);
+    end
+  endtask
+
+  // INTERFACE RULES RUN
+  task run_rules;
+    integer channel;
+    integer beam;
+    integer base;
+    integer index;
+    begin
+      standard_plan(1400);
+      cfg_threshold[2] = 17'd0;
+      start_traffic(4'b1111);
+
+      // ENABLE written 1 again while aligned changes nothing
+      wait_sample(0, 500);
+      write_config(0, REG_CH_CTRL, 32'd1);
+
+      // a fresh beam's dwell cut in its guard keeps its fresh flag
+      beam = plan_beam[1*MAX_PLAN];
+      wait_sample(1, plan_start[1*MAX_PLAN + 1] + 100);
+      init_beam(1, beam, beam_word[1*32 + beam]);
+      stop_case(1, sf_len[1] + plan_start[1*MAX_PLAN] + 5, 1'b0, 0.0, 1'b0, 1'b0);
+
+      // a stop in the last segment does not cut the dwell
+      base = sf_len[2] + plan_start[2*MAX_PLAN + 3];
+      stop_case(2, base + 16 + 64*(plan_segments[2*MAX_PLAN + 3] - 1) + 20, 1'b0, 0.0, 1'b0, 1'b0);
+
+      // ENABLE from 0 to 1 with SEQ_ENABLE held restarts the cursor at entry 0
+      base = (sample_index[3] / sf_len[3] + 1) * sf_len[3];
+      wait_sample(3, base + plan_start[3*MAX_PLAN + 1] + 25);
+      quiesce_channel(3);
+      while (plan_active[3]) begin
+        wait_rise(3);
+      end
+      end_epoch(3);
+      wait_config_sent(3);
+      write_config(3, REG_CH_CTRL, 32'd1);
+      wait_config_sent(3);
+      #(1000.0);
+      armed[3] = 1'b1;
+      superframe;
+
+      wait_sample(3, sf_len[3] + 200);
+      wait_sample(0, 4*sf_len[0] + 100);
+      quiesce_all;
+      check_reports_done;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        check_counters(channel);
+        for (index = 0; index < 4; index = index + 1) begin
+          check_beam(channel, plan_beam[channel*MAX_PLAN + index]);
+        end
+      end
+
+      // fab_rst_n alone with every channel's next dwell due during the replay
+      start_traffic(4'b1111);
+      wait_sample(0, sf_len[0] + plan_start[2] - 200);
+      pulse_fabric_reset(8);
+      check_fabric_reset_values;
+      wait_plans_done;
+      #(3000.0);
+      check_reports_done;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        wait_running(channel);
         check_counters(channel);
       end
     end
