@@ -48,6 +48,8 @@ else
   echo "FAIL  top_mutants  (not run, the bench fails)"
 fi
 
+run top_coverage signoff_run signoff/bhs_top.toml "$OUT/top_coverage" --only coverage
+
 # FLOW
 run channel_flow make ci-flow
 run top_synth make build/bhs_top/1_synth.v
