@@ -41,11 +41,12 @@ endef
 
 FORCE:
 
-# Both modes are checked and timed from their own constraints.
+# Both modes are checked and timed from their own constraints. The level is
+# the pattern's stem unless a second argument names it.
 define mode_checks
 for mode in func shift; do \
-  LEVEL=$* BUILD=build/$* STAGE=$(1) MODE=$$mode $(OPENROAD) flow/modes.tcl > build/$*/logs/$(1).$$mode.log \
-    || { grep -A20 "CHECK" build/$*/logs/$(1).$$mode.log; exit 1; }; \
+  LEVEL=$(or $(2),$*) BUILD=build/$(or $(2),$*) STAGE=$(1) MODE=$$mode $(OPENROAD) flow/modes.tcl > build/$(or $(2),$*)/logs/$(1).$$mode.log \
+    || { grep -A20 "CHECK" build/$(or $(2),$*)/logs/$(1).$$mode.log; exit 1; }; \
 done
 endef
 
@@ -87,16 +88,156 @@ build/%/3_place.odb: build/%/place.digest
 	$(call mode_checks,3_place)
 	@cat build/$*/reports/3_place.summary
 
+# CHANNEL BACK END
+# Each stage restarts from the database of the stage before it.
+CHANNEL := build/bhs_channel
+CHANNEL_SETUP := flow/bhs_channel/setup.tcl constraints/bhs_channel.func.sdc constraints/bhs_channel.shift.sdc $(LIBRARY)
+
+$(CHANNEL)/cts.digest: $(CHANNEL)/3_place.odb flow/cts.tcl flow/bhs_channel/clock.tcl flow/modes.tcl $(CHANNEL_SETUP) FORCE
+	@$(digest)
+
+$(CHANNEL)/4_cts.odb: $(CHANNEL)/cts.digest
+	LEVEL=bhs_channel BUILD=$(CHANNEL) $(OPENROAD) flow/cts.tcl > $(CHANNEL)/logs/4_cts.log \
+	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/4_cts.log; exit 1; }
+	$(call mode_checks,4_cts,bhs_channel)
+	@cat $(CHANNEL)/reports/4_cts.summary
+
+$(CHANNEL)/global_route.digest: $(CHANNEL)/4_cts.odb flow/global_route.tcl $(CHANNEL_SETUP) FORCE
+	@$(digest)
+
+$(CHANNEL)/5_1_global_route.odb: $(CHANNEL)/global_route.digest
+	LEVEL=bhs_channel BUILD=$(CHANNEL) $(OPENROAD) flow/global_route.tcl > $(CHANNEL)/logs/5_1_global_route.log \
+	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/5_1_global_route.log; exit 1; }
+	$(call mode_checks,5_1_global_route,bhs_channel)
+	@cat $(CHANNEL)/reports/5_1_global_route.summary
+
+$(CHANNEL)/route.digest: $(CHANNEL)/5_1_global_route.odb flow/route.tcl $(CHANNEL_SETUP) FORCE
+	@$(digest)
+
+$(CHANNEL)/5_route.odb: $(CHANNEL)/route.digest
+	LEVEL=bhs_channel BUILD=$(CHANNEL) $(OPENROAD) flow/route.tcl > $(CHANNEL)/logs/5_route.log \
+	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/5_route.log; exit 1; }
+	@cat $(CHANNEL)/reports/5_route.route
+
+$(CHANNEL)/finish.digest: $(CHANNEL)/5_route.odb flow/finish.tcl $(CHANNEL_SETUP) FORCE
+	@$(digest)
+
+$(CHANNEL)/6_final.odb $(CHANNEL)/6_final.def $(CHANNEL)/6_final.spef &: $(CHANNEL)/finish.digest
+	LEVEL=bhs_channel BUILD=$(CHANNEL) $(OPENROAD) flow/finish.tcl > $(CHANNEL)/logs/6_final.log \
+	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/6_final.log; exit 1; }
+	$(call mode_checks,6_final,bhs_channel)
+	@cat $(CHANNEL)/reports/6_final.summary
+
+# The kit's KLayout technology, with the LEFs named relative to the DEF's
+# folder, since KLayout resolves them from there.
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+CHANNEL_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(bhs_channel_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
+CHANNEL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(bhs_channel_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
+
+$(CHANNEL)/klayout.lyt: $(KLAYOUT_TECH)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(CHANNEL_LEFS) --reference-dir $(CHANNEL) --map-files $(KLAYOUT_TECH)/sg13g2.map
+
+# The SRAM layouts hold empty bit-cell placeholders, which the merge allows.
+$(CHANNEL)/6_final.gds: $(CHANNEL)/6_final.def $(CHANNEL)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=bhs_channel -rd in_def=$(CHANNEL)/6_final.def -rd in_files="$(CHANNEL_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(CHANNEL)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(CHANNEL)/logs/6_gds.log \
+	  || { grep "ERROR" $(CHANNEL)/logs/6_gds.log; exit 1; }
+
+runs/bhs_channel.png: $(CHANNEL)/6_final.gds flow/layout_picture.py
+	klayout -zz -rd gds=$< -rd lyp=$(KLAYOUT_TECH)/sg13g2.lyp -rd out=$@ -rd width=800 -r flow/layout_picture.py
+
+cts-bhs_channel: $(CHANNEL)/4_cts.odb
+global-route-bhs_channel: $(CHANNEL)/5_1_global_route.odb
+route-bhs_channel: $(CHANNEL)/5_route.odb
+final-bhs_channel: $(CHANNEL)/6_final.odb
+gds-bhs_channel: $(CHANNEL)/6_final.gds
+picture-bhs_channel: runs/bhs_channel.png
+
+# TOP BACK END
+# The top's own scan chains are stitched with its clock trees. The GDS waits
+# for the partition's, which is merged into it.
+TOP := build/bhs_top
+TOP_SETUP := flow/bhs_top/setup.tcl flow/bhs_top/report.tcl constraints/bhs_top.func.sdc constraints/bhs_top.shift.sdc $(LIBRARY)
+
+$(TOP)/cts.digest: $(TOP)/3_place.odb flow/bhs_top/clock.tcl flow/bhs_top/scan.tcl flow/bhs_top/skew.tcl flow/modes.tcl $(TOP_SETUP) FORCE
+	@$(digest)
+
+$(TOP)/4_cts.odb: $(TOP)/cts.digest
+	LEVEL=bhs_top BUILD=$(TOP) $(OPENROAD) flow/bhs_top/clock.tcl > $(TOP)/logs/4_cts.log \
+	  || { grep "CHECK\|ERROR" $(TOP)/logs/4_cts.log; exit 1; }
+	$(call mode_checks,4_cts,bhs_top)
+	@cat $(TOP)/reports/4_cts.summary $(TOP)/reports/4_cts.clocks
+
+$(TOP)/global_route.digest: $(TOP)/4_cts.odb flow/bhs_top/global_route.tcl $(TOP_SETUP) FORCE
+	@$(digest)
+
+$(TOP)/5_1_global_route.odb: $(TOP)/global_route.digest
+	LEVEL=bhs_top BUILD=$(TOP) $(OPENROAD) flow/bhs_top/global_route.tcl > $(TOP)/logs/5_1_global_route.log \
+	  || { grep "CHECK\|ERROR" $(TOP)/logs/5_1_global_route.log; exit 1; }
+	$(call mode_checks,5_1_global_route,bhs_top)
+	@grep -A10 "Final congestion" $(TOP)/logs/5_1_global_route.log | tail -10
+	@cat $(TOP)/reports/5_1_global_route.summary
+
+$(TOP)/route.digest: $(TOP)/5_1_global_route.odb flow/bhs_top/route.tcl $(TOP_SETUP) FORCE
+	@$(digest)
+
+$(TOP)/5_route.odb: $(TOP)/route.digest
+	LEVEL=bhs_top BUILD=$(TOP) $(OPENROAD) flow/bhs_top/route.tcl > $(TOP)/logs/5_route.log \
+	  || { grep "CHECK\|ERROR" $(TOP)/logs/5_route.log; exit 1; }
+	@cat $(TOP)/reports/5_route.route
+
+$(TOP)/finish.digest: $(TOP)/5_route.odb flow/bhs_top/finish.tcl $(TOP_SETUP) FORCE
+	@$(digest)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/finish.digest
+	LEVEL=bhs_top BUILD=$(TOP) $(OPENROAD) flow/bhs_top/finish.tcl > $(TOP)/logs/6_final.log \
+	  || { grep "CHECK\|ERROR" $(TOP)/logs/6_final.log; exit 1; }
+	$(call mode_checks,6_final,bhs_top)
+	@cat $(TOP)/reports/6_final.summary $(TOP)/reports/6_final.clocks
+
+TOP_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef build/bhs_channel/bhs_channel.lef \
+  $(foreach macro,$(bhs_top_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
+TOP_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(bhs_top_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds) build/bhs_channel/6_final.gds
+
+$(TOP)/klayout.lyt: $(KLAYOUT_TECH)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TOP_LEFS) --reference-dir $(TOP) --map-files $(KLAYOUT_TECH)/sg13g2.map
+
+# The partition's layout is read last and replaces the library cells that it
+# also holds, which are the same kit cells, so that no shape is doubled.
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(TOP_GDS) flow/bhs_top/stream.py
+	klayout -zz -rd design_name=bhs_top -rd in_def=$(TOP)/6_final.def -rd in_files="$(TOP_GDS)" \
+	  -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -r flow/bhs_top/stream.py > $(TOP)/logs/6_gds.log \
+	  || { grep "ERROR" $(TOP)/logs/6_gds.log; exit 1; }
+
+$(TOP)/layout.png: $(TOP)/6_final.gds flow/layout_picture.py
+	klayout -zz -rd gds=$< -rd lyp=$(KLAYOUT_TECH)/sg13g2.lyp -rd out=$@ -rd width=1200 -r flow/layout_picture.py
+
+cts-bhs_top: $(TOP)/4_cts.odb
+global-route-bhs_top: $(TOP)/5_1_global_route.odb
+route-bhs_top: $(TOP)/5_route.odb
+final-bhs_top: $(TOP)/6_final.odb
+gds-bhs_top: $(TOP)/6_final.gds
+
 # PARTITION VIEWS
-# An abstract and a timing model of the placed partition, with ideal clocks,
-# for the top's floorplan and first timing. Each corner is written in a session
-# of its own, because a session with both gives every view the slow timing.
-build/bhs_channel/bhs_channel.lef: build/bhs_channel/3_place.odb flow/abstract.tcl
-	LEVEL=bhs_channel BUILD=build/bhs_channel CORNERS=slow VIEW=lef $(OPENROAD) flow/abstract.tcl \
+# An abstract and a timing model of the partition with its own tree, from the
+# routed database (CHANNEL_VIEW_STAGE=6_final, with extracted parasitics) or,
+# until it closes, from the clock tree stage. Each corner is written in a
+# session of its own, because a session with several gives every view the
+# slow timing.
+CHANNEL_VIEW_STAGE ?= 4_cts
+CHANNEL_VIEW_INPUTS := $(CHANNEL)/$(CHANNEL_VIEW_STAGE).odb $(if $(filter 6_final,$(CHANNEL_VIEW_STAGE)),$(CHANNEL)/6_final.spef)
+
+build/bhs_channel/bhs_channel.lef: $(CHANNEL_VIEW_INPUTS) flow/abstract.tcl
+	LEVEL=bhs_channel BUILD=build/bhs_channel STAGE=$(CHANNEL_VIEW_STAGE) CORNERS=slow VIEW=lef $(OPENROAD) flow/abstract.tcl \
 	  > build/bhs_channel/logs/abstract.log
 
-build/bhs_channel/bhs_channel_%.lib: build/bhs_channel/3_place.odb flow/abstract.tcl
-	LEVEL=bhs_channel BUILD=build/bhs_channel CORNERS=$* VIEW=lib $(OPENROAD) flow/abstract.tcl \
+build/bhs_channel/bhs_channel_%.lib: $(CHANNEL_VIEW_INPUTS) flow/abstract.tcl
+	LEVEL=bhs_channel BUILD=build/bhs_channel STAGE=$(CHANNEL_VIEW_STAGE) CORNERS=$* VIEW=lib $(OPENROAD) flow/abstract.tcl \
 	  > build/bhs_channel/logs/model_$*.log
 
 # FLOORPLAN CHECK
@@ -110,7 +251,7 @@ $(foreach level,$(LEVELS),$(eval global-place-$(level): build/$(level)/3_1_globa
 $(foreach level,$(LEVELS),$(eval place-$(level): build/$(level)/3_place.odb))
 $(foreach level,$(LEVELS),$(eval check-floorplan-$(level): build/$(level)/floorplan_check.rpt))
 
-views-bhs_channel: $(bhs_top_BLOCKS)
+views-bhs_channel: $(bhs_top_BLOCKS) $(if $(filter 6_final,$(CHANNEL_VIEW_STAGE)),$(CHANNEL)/6_final.gds)
 
 # CHECKS IN CI
 # The partition through global placement, with the stage's own checks, then
@@ -137,4 +278,7 @@ test:
 
 $(foreach level,$(LEVELS),$(eval clean-$(level): ; rm -rf build/$(level)/*))
 
-.PHONY: FORCE ci-flow check-floorplan check-floorplan-bad-case test views-bhs_channel $(foreach stage,synth floorplan global-place place check-floorplan clean,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: FORCE ci-flow check-floorplan check-floorplan-bad-case test views-bhs_channel cts-bhs_channel global-route-bhs_channel route-bhs_channel final-bhs_channel gds-bhs_channel picture-bhs_channel cts-bhs_top global-route-bhs_top route-bhs_top final-bhs_top gds-bhs_top $(foreach stage,synth floorplan global-place place check-floorplan clean,$(addprefix $(stage)-,$(LEVELS)))
+
+include mk/checks.mk
+include mk/release.mk

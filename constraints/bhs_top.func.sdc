@@ -84,16 +84,16 @@ set from_channels [get_pins {u_channel*/msg_out_req u_channel*/msg_out_type[*] u
 # Commands, report acknowledges and the superframe mark leave fab_clk
 # registers for the channels' synchronizers. The top keeps 5.0 ns of the
 # ch_clk period and the partition the rest, so the bound is the top's share.
-set_max_delay 5.0 -ignore_clock_latency -to $to_channels
+set_max_delay 5.0 -ignore_clock_latency -through $to_channels
 # The same paths have no hold relation to the channel clocks.
-set_false_path -hold -to $to_channels
+set_false_path -hold -through $to_channels
 
 # Reports and command acknowledges leave the partitions for fab_clk
 # synchronizers. The partition's clock-to-output arc is part of the path, so
 # the bound is the whole ch_clk period.
-set_max_delay 7.2727 -ignore_clock_latency -through $from_channels
+set_max_delay 7.2727 -ignore_clock_latency -through $from_channels -to [get_clocks fab_clk]
 # The same paths have no hold relation to fab_clk.
-set_false_path -hold -through $from_channels
+set_false_path -hold -through $from_channels -to [get_clocks fab_clk]
 
 # The stop controllers' run state reaches the fabric through a two-stage
 # synchronizer, bounded to one ch_clk period as the messages are.

@@ -63,15 +63,15 @@ set from_channels [get_pins {u_channel*/msg_out_req u_channel*/msg_out_type[*] u
 # Commands, report acknowledges and the superframe mark leave fab_clk
 # registers for the channels' synchronizers. The bounds keep their functional
 # values, because the wires are the same in shift.
-set_max_delay 5.0 -ignore_clock_latency -to $to_channels
+set_max_delay 5.0 -ignore_clock_latency -through $to_channels
 # The same paths have no hold relation to the channel clocks.
-set_false_path -hold -to $to_channels
+set_false_path -hold -through $to_channels
 
 # Reports and command acknowledges leave the partitions for fab_clk
 # synchronizers, bounded to the whole functional ch_clk period.
-set_max_delay 7.2727 -ignore_clock_latency -through $from_channels
+set_max_delay 7.2727 -ignore_clock_latency -through $from_channels -to [get_clocks fab_clk]
 # The same paths have no hold relation to fab_clk.
-set_false_path -hold -through $from_channels
+set_false_path -hold -through $from_channels -to [get_clocks fab_clk]
 
 # The stop controllers' run state reaches the fabric through a two-stage
 # synchronizer, bounded to one functional ch_clk period.

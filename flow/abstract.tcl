@@ -2,7 +2,8 @@ set level $::env(LEVEL)
 source flow/$level/setup.tcl
 source flow/lib/setup.tcl
 
-read_db $build/3_place.odb
+set stage $::env(STAGE)
+read_db $build/$stage.odb
 source $platform/setRC.tcl
 
 if {$::env(VIEW) eq "lef"} {
@@ -18,18 +19,20 @@ if {$::env(VIEW) eq "lef"} {
   puts -nonewline $file $text
   close $file
 } else {
-  # Sign-off's functional constraints, as the top will see the partition.
-  read_sdc $sdc_func
-  estimate_parasitics -placement
-
-  # Before the tree is built, the clock net is one huge fanout whose wire
-  # delay would enter the model as insertion. A trial tree, built here and
-  # not saved, gives the model a first estimate of the partition's latency.
-  clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 -apply_ndr none
+  # Sign-off's functional constraints on the partition with its own tree,
+  # and extracted parasitics once it is routed.
   set ::clock_tree_built 1
   read_sdc $sdc_func
-  estimate_parasitics -placement
+  if {[file exists $build/$stage.spef]} {
+    read_spef $build/$stage.spef
+  } else {
+    estimate_parasitics -placement
+  }
+
+  # The clock port's driving cell would enter every arc of the model, and the
+  # top times its own driver, so the port is given a sharp edge instead.
+  set_input_transition 0.0 [get_ports ch_clk]
+
   set corner $::env(CORNERS)
   write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
 }

@@ -10,9 +10,19 @@ set stage $::env(STAGE)
 set mode $::env(MODE)
 read_db $build/$stage.odb
 source $platform/setRC.tcl
+# From the clock tree on, port budgets count from the propagated clock.
+if {[string index $stage 0] >= 4} {
+  set ::clock_tree_built 1
+}
 check_constraints_match [list [set sdc_$mode]]
 check_constrained
-estimate_parasitics -placement
+if {[file exists $build/$stage.spef]} {
+  read_spef $build/$stage.spef
+} elseif {[string index $stage 0] >= 5} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set summary [open $build/reports/$stage.$mode.summary w]
 write_slacks $summary

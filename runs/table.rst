@@ -42,7 +42,7 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - not routed
      - not routed
      - about 359,000 (46.6%)
-   * - current
+   * - 007
      - bhs_channel
      - placement, scan chains stitched
      - -0.051
@@ -51,7 +51,7 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - not routed
      - not routed
      - 358,945
-   * - 006, current
+   * - 006
      - bhs_top
      - placement, partition models estimated
      - +0.227 (ch_clk2), +0.406 (fab_clk)
@@ -60,3 +60,66 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - not routed
      - not routed
      - 231,164
+   * - 009, current
+     - bhs_top
+     - clock trees, scan stitched, partition models estimated
+     - +0.100 (ch_clk2), +0.176 (fab_clk)
+     - 0.000
+     - +0.069 (fast), +0.118 (slow)
+     - not routed
+     - not routed
+     - 292,704
+   * - 010
+     - bhs_top
+     - global route, committed placement
+     - not reported
+     - not reported
+     - not reported
+     - 22,864
+     - not routed
+     - 292,704
+   * - 010
+     - bhs_top
+     - global route, scratch placement with the top region fenced, after repair
+     - -2.647 (ahb_hrdata)
+     - -4.5 (endpoints)
+     - +0.070
+     - 1,015 before repair, 2,721 after
+     - not routed
+     - about 300,000
+   * - 011, current
+     - bhs_channel
+     - clock tree, repaired (carry-save prediction)
+     - +0.031
+     - 0.000
+     - +0.087 (fast), +0.196 (slow)
+     - not routed
+     - not routed
+     - 408,115 (52.3%)
+   * - 012
+     - bhs_channel
+     - global route, advised adjustments
+     - not reported
+     - not reported
+     - not reported
+     - 12,783 (stopped)
+     - not routed
+     - 408,115
+   * - 012
+     - bhs_channel
+     - global route, column fences in placement
+     - not reported
+     - not reported
+     - not reported
+     - 44,637
+     - not routed
+     - about 410,000
+   * - 012, current
+     - bhs_channel
+     - global route, overflow allowed over the SRAMs, after repair
+     - -2.704 (reply_data)
+     - -175.8
+     - -1.274 (fast), -0.983 (slow)
+     - 8,550 over the SRAMs, 1,161 elsewhere
+     - not routed
+     - 423,073 (54.2%)

@@ -84,3 +84,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "synthesis"
 reason = "scan flops and clock-gate test enables are mapped in synthesis; chains are stitched after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["msg_in_req", "msg_out_ack", "sf_mark"]
+reason = "command request, report acknowledge and superframe mark come from fab_clk registers in the top and each enters through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["msg_in_type", "msg_in_data"]
+reason = "the sender holds type and payload from the request's rise to the acknowledge's rise, and the receiver captures them only on its synchronized request"

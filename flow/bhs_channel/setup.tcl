@@ -32,8 +32,15 @@ set topmetal1_pitch 50.0       ;# at least one strap of each net over the 64 um 
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer Metal5
+set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+set antenna_diode sg13g2_antennanp
 
 # PLACEMENT
 set place_density 0.62
 set scan_chains 4
 set scan_column_width 40.0
+
+# CLOCK TREE AND REPAIR
+set setup_margin 0.05
+set hold_margin 0.1            ;# 0.03 ns of margin left nothing at sign-off

@@ -28,7 +28,7 @@ proc clock_slacks {side corner} {
 }
 
 proc write_slacks {channel} {
-  foreach {side corner label} {max slow setup_slow min fast hold_fast} {
+  foreach {side corner label} {max slow setup_slow min fast hold_fast min slow hold_slow} {
     foreach row [clock_slacks $side $corner] {
       lassign $row name wns tns count
       puts $channel [format "%s %s wns %.3f tns %.3f failing %d" $label $name $wns $tns $count]
@@ -70,4 +70,71 @@ proc report_stage {stage} {
   report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/$stage.hold_fast.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.rpt
   check_setup -verbose > $reports/$stage.check_setup.rpt
+}
+
+# Clock latency at the register and SRAM clock pins, one corner at a time.
+proc report_clock_tree {stage} {
+  set reports $::build/reports
+  file mkdir $reports
+  file delete $reports/$stage.clock.rpt
+  foreach corner $::corners {
+    report_clock_latency -scenes $corner -include_internal_latency >> $reports/$stage.clock.rpt
+  }
+}
+
+# Markers left by the detailed router, wire length and antenna count.
+proc report_route {stage} {
+  set reports $::build/reports
+  set markers 0
+  if {[file exists $reports/${stage}_drc.rpt]} {
+    set file [open $reports/${stage}_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  set length 0.0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      set length [expr {$length + [ord::dbu_to_microns [$wire getLength]]}]
+    }
+  }
+  set summary [open $reports/$stage.route w]
+  puts $summary [format "router_markers %d\nantenna_nets %d\nwire_length_um %.0f" $markers [check_antennas] $length]
+  close $summary
+  puts [exec cat $reports/$stage.route]
+}
+
+# Global-route overflow from a congestion report, split by whether the cell
+# lies over a macro.
+proc report_overflow {file} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    }
+  }
+  set over 0
+  set outside 0
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  foreach {match overflow x0 y0 x1 y1} [regexp -all -inline {overflow:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set covered 0
+    foreach box $macros {
+      lassign $box mx0 my0 mx1 my1
+      if {$x > $mx0 && $x < $mx1 && $y > $my0 && $y < $my1} {
+        set covered 1
+      }
+    }
+    if {$covered} {
+      incr over $overflow
+    } else {
+      incr outside $overflow
+    }
+  }
+  puts "OVERFLOW over macros $over, elsewhere $outside"
+  return $outside
 }

@@ -1,0 +1,24 @@
+set level $::env(LEVEL)
+source flow/$level/setup.tcl
+source flow/lib/setup.tcl
+source flow/lib/report.tcl
+
+set ::clock_tree_built 1
+load_stage 5_route
+
+# FINAL DATABASE
+# Written before extraction, because extract_parasitics drops the router's
+# patches from the database.
+global_connect
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells $fill_cells $build/6_final.v
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+
+report_clock_tree 6_final
+report_stage 6_final
