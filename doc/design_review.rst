@@ -22,7 +22,7 @@ Findings
      - Four channels hopping at one superframe edge saw their dwell-start strobes 4 to 11 cycles late after a table read and a crossing, so the NCO was loaded about 27 cycles after the hop, against 16.
      - serious
      - Descriptors are sent ahead of time and the strobe is the channel's own event at the start sample.
-     - RTL assertion in the channel that the NCO holds its new values by sample S + 16; bench run ``test=workload`` with simultaneous hops, totals compared with the model.
+     - RTL assertion in the channel that the NCO holds its new values by sample S + 16, active in every bench run; bench run ``test=workload`` with simultaneous hops, totals compared with the model.
    * - R2
      - An asynchronous strobe landed one or two samples apart in different superframes, so totals at one lag mixed dwells with different timing and the model could not predict them.
      - serious
@@ -42,12 +42,12 @@ Findings
      - The stop hold cleared the crossing endpoints, which logged phantom or zeroed reports and lost or replayed dwell starts.
      - serious
      - Endpoints are reset only by their own domain's reset, and the root gate freezes them during a stop.
-     - Bench run ``test=stop_restart``, with stops placed in each phase of each handshake.
+     - Bench runs ``test=stop_restart``, with stops placed against command, report, descriptor and read traffic, and ``test=cut``.
    * - R6
      - After ``fab_rst_n`` alone a channel saw a toggle edge and started a dwell for beam 0; after ``chN_rst_n`` alone the channel ran on zeroed configuration.
      - serious
      - Four-phase handshakes started only by a request's rising edge, held payloads without reset, and a configuration master copy replayed after every reset and restart.
-     - Bench runs ``test=reset_each`` and ``test=reset_min``.
+     - Bench runs ``test=reset_each``, ``test=reset_min`` and ``test=rules`` (replay after ``fab_rst_n`` alone).
    * - R7
      - The stop controller had no defined state when its clock stopped or when ``chN_rst_n`` asserted during a stop, and opened the gate on a starting clock.
      - serious
@@ -62,17 +62,17 @@ Findings
      - In shift mode the stop hold, itself a scan flop, reset the channel's datapath on every other shift cycle.
      - serious
      - The hold is gated off by ``test_mode``.
-     - Scan shift simulation through every chain with a 0101 pattern (after chain stitching).
+     - Scan shift simulation through every chain with a 0101 pattern, with ``hold`` toggling in the partition: passes on the clock-tree netlists of both levels (run 013); not yet run on the final netlists.
    * - R10
      - Wide parallel crossings put about 250 to 290 nets across the cut beside the top region, against 128 to 190 usable tracks.
      - serious
      - 16-bit message crossings, channels 2 and 3 mirrored, and the south strip sized from the counted nets at 60% track use.
-     - Global routing of the top with no overflow; floorplan check in CI.
+     - Global routing of the top with no overflow: not met, 22,864 overflows as placed and 1,015 with the top region fenced (run 010); floorplan check in CI.
    * - R11
      - The first-cut sizes did not follow from 52% utilization and ignored the growth from the clock tree, repair and hold chains.
      - serious
      - One cell area for both levels, free area sized as 1.2 times the synthesized area plus hold chains over 0.52, partition and die derived together.
-     - Utilization measured on the final layout by the floorplan check.
+     - Utilization measured on the final layout by the floorplan check: 52.3% after the partition's clock tree (run 011); no final layout yet.
    * - m1
      - The detector's state write met the prediction on the single-port 64x64.
      - minor
@@ -92,7 +92,7 @@ Findings
      - Rotated SRAM supply bars run parallel to the Metal5 straps, so a crossing macro grid makes no via.
      - minor
      - Straps laid over the bars, or stacked vias from TopMetal1.
-     - ``signoff`` macros and grid checks on the first routed partition.
+     - Every SRAM supply bar reached by a via stack and both nets connected by ``check_power_grid`` at placement (run 002); ``signoff`` macros and grid checks wait for the first routed partition.
    * - m5
      - Sample-input hold is checked at slow as well as fast.
      - minor
