@@ -33,15 +33,15 @@ Open:
 
 ## Targets and results
 
-Figures from commit COMMIT. Placed and clock-tree figures use placement parasitics.
+Figures from commit d25fb6b and the runs it names. Placed and clock-tree figures use placement parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | ch_clk setup at slow, 137.5 MHz, 5% OCV | WNS >= 0 (placement: >= -0.36 ns) | +0.031 ns after the partition's clock tree; -2.43 ns after global route | 011, 012 |
 | fab_clk setup at slow, 100 MHz | WNS >= 0 (placement: >= -0.50 ns) | +0.176 ns after the top's clock trees | 009 |
 | hold at fast and slow | WNS >= 0 | partition +0.087 / +0.196 ns, top +0.069 / +0.118 ns after the trees | 009, 011 |
-| clock insertion, port to any flop or SRAM | <= 4.6 ns | 3.09 ns in the partition; up to 3.47 ns at the top through the partition's estimated model | 009, 011 |
-| clock skew per domain | <= 0.6 ns | 0.56 ns in the partition; 0.534 ns (ch_clkN) and 0.497 ns (fab_clk) at the top | 009, 011 |
+| clock insertion, port to any flop or SRAM, flat | <= 4.6 ns | 2.29 to 2.94 ns, pin loads only | 013 |
+| clock skew per domain, flat | <= 0.6 ns | 0.56 ns in the partition alone; flat through both trees 0.428 to 0.694 ns on ch_clkN and 0.793 ns on fab_clk, pin loads only | 011, 013 |
 | partition utilization | 52% +/- 2 | 52.3% after the clock tree; not yet measured on a final layout | 011 |
 | gaps between channels 0-1 and 2-3 | <= 25 um | 20.16 and 19.68 um | 006 |
 | die outline | 5:1 | 5,107.20 x 1,016.82 um (5.02:1) | 004 |
@@ -50,6 +50,7 @@ Figures from commit COMMIT. Placed and clock-tree figures use placement parasiti
 | samples derotated per 1,000 cycles | >= 1000 | 1000 | bench `test=workload` |
 | accumulator updates per complete segment | >= 100% | 100% | bench `test=workload` |
 | restart, stop_req low to stop_ack low | <= 64 cycles | 12 cycles | bench `test=stop_restart` |
+| scan shift through every chain, 0101 | all chains | 4 partition chains and 20 top chains pass on the clock-tree netlists | 013 |
 | global route overflow, top (R10) | 0 | 22,864 as placed; 1,015 with the top region fenced | 010 |
 | global route overflow, partition | 0 | 9,711 | 012 |
 | static IR drop, partition / top | 2.0% / 1.0% | not measured (not routed) | |
