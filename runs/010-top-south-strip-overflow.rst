@@ -54,8 +54,58 @@ The repair's 217 buffers raised the overflow from 1,015 to 2,721.
 Incremental global routing after repair ran for over half an hour on one core without finishing, so the stage now routes again from scratch (four minutes).
 The antenna repair that followed also rerouted incrementally and had not finished after 40 minutes, so antennas are now repaired only after detailed routing.
 
+Timing and clocks at global route
+---------------------------------
+
+After the repair and the second global route, the fenced top read at global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ch_clk0
+     - ch_clk1
+     - ch_clk2
+     - ch_clk3
+     - fab_clk
+   * - setup WNS at slow (ns)
+     - +0.080
+     - -0.489
+     - -0.557
+     - +0.072
+     - -3.251 (TNS -129.8)
+   * - hold WNS at fast (ns)
+     - +0.133
+     - +0.009
+     - -0.255
+     - +0.157
+     - -0.030
+   * - skew at slow (ns)
+     - 0.562
+     - 1.200
+     - 1.252
+     - 0.562
+     - 0.588
+   * - insertion at slow (ns)
+     - 3.294
+     - 3.948
+     - 3.963
+     - 3.295
+     - 2.173
+
+The worst ``fab_clk`` paths are the ``fab_rst_n`` recovery paths to ``u_command_sender0``.
+The stop controllers of channels 1 and 2 now arrive 1.0 ns later than at placement, because their clock runs from the north pin to the south strip across the partition on TopMetal1 and the routed wire is far longer than the placement estimate.
+The skew balancing therefore has to be repeated on routed parasitics, or the stop controllers' clock has to be planned along a fixed route.
+
+Detailed routing
+----------------
+
+Detailed routing of the fenced top started from this database with the router's default of 64 iterations.
+It reported 29,160 violations after the first iteration and 12,413 after the second, and had not converged when this record was written.
+The partitions' M1 to M5 keep-out leaves the strip the only east-west path below TopMetal1, and the violations follow the overflow there.
+
 Not run
 -------
 
-Detailed routing, so there is no DRC count for the top.
+No detailed route finished, so there is no DRC count, GDS or picture for the top, and sign-off has not run beyond the checks of run 009.
 Every figure here rests on the partition's estimated abstract and models.

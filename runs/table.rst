@@ -85,7 +85,7 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - -4.5 (endpoints)
      - +0.070
      - 1,015 before repair, 2,721 after
-     - not routed
+     - 12,413 after two detailed-route iterations, stopped
      - about 300,000
    * - 011, current
      - bhs_channel
