@@ -20,12 +20,14 @@ bhs_channel_BLACKBOXES :=
 bhs_channel_BLACKBOX_PARAMETERS :=
 bhs_channel_BLOCKS :=
 bhs_channel_PERIOD_PS := 7273
+bhs_channel_KEEP_HIERARCHY := 1
 
 bhs_top_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 bhs_top_BLACKBOXES := bhs_channel
 bhs_top_BLACKBOX_PARAMETERS := LAGS
 bhs_top_BLOCKS := build/bhs_channel/bhs_channel.lef build/bhs_channel/bhs_channel_slow.lib build/bhs_channel/bhs_channel_typ.lib build/bhs_channel/bhs_channel_fast.lib
 bhs_top_PERIOD_PS := 7273
+bhs_top_KEEP_HIERARCHY := 0
 
 SYNTH_SCRIPTS := flow/synth.tcl flow/scan_map.v flow/abc.script flow/abc.constr
 LIBRARY := flow/lib/setup.tcl flow/lib/report.tcl flow/lib/checks.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl
@@ -56,7 +58,7 @@ build/%/synth.digest: $(RTL) $(SYNTH_SCRIPTS) FORCE
 
 build/%/1_synth.v: build/%/synth.digest
 	DESIGN=$* FLOW_DIR=flow REPORTS=build/$*/reports NETLIST=$@ \
-	PERIOD_PS=$($*_PERIOD_PS) RTL_FILES="$(RTL)" BLACKBOXES="$($*_BLACKBOXES)" BLACKBOX_PARAMETERS="$($*_BLACKBOX_PARAMETERS)" \
+	PERIOD_PS=$($*_PERIOD_PS) KEEP_HIERARCHY=$($*_KEEP_HIERARCHY) RTL_FILES="$(RTL)" BLACKBOXES="$($*_BLACKBOXES)" BLACKBOX_PARAMETERS="$($*_BLACKBOX_PARAMETERS)" \
 	STDCELL_LIB=$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	MACRO_LIBS="$(foreach macro,$(sort $(foreach level,$(LEVELS),$($(level)_MACROS))),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)" \
 	$(YOSYS) -c flow/synth.tcl > build/$*/logs/1_synth.log
@@ -102,7 +104,7 @@ $(CHANNEL)/4_cts.odb: $(CHANNEL)/cts.digest
 	$(call mode_checks,4_cts,bhs_channel)
 	@cat $(CHANNEL)/reports/4_cts.summary
 
-$(CHANNEL)/global_route.digest: $(CHANNEL)/4_cts.odb flow/global_route.tcl $(CHANNEL_SETUP) FORCE
+$(CHANNEL)/global_route.digest: $(CHANNEL)/4_cts.odb flow/global_route.tcl flow/bhs_channel/routing.tcl $(CHANNEL_SETUP) FORCE
 	@$(digest)
 
 $(CHANNEL)/5_1_global_route.odb: $(CHANNEL)/global_route.digest
@@ -232,6 +234,9 @@ gds-bhs_top: $(TOP)/6_final.gds
 CHANNEL_VIEW_STAGE ?= 4_cts
 CHANNEL_VIEW_INPUTS := $(CHANNEL)/$(CHANNEL_VIEW_STAGE).odb $(if $(filter 6_final,$(CHANNEL_VIEW_STAGE)),$(CHANNEL)/6_final.spef)
 
+# FREEZE_CHANNEL_VIEWS=1 takes the views as they stand, so that the top can
+# be built while the partition's own stages run in another make.
+ifneq ($(FREEZE_CHANNEL_VIEWS),1)
 build/bhs_channel/bhs_channel.lef: $(CHANNEL_VIEW_INPUTS) flow/abstract.tcl
 	LEVEL=bhs_channel BUILD=build/bhs_channel STAGE=$(CHANNEL_VIEW_STAGE) CORNERS=slow VIEW=lef $(OPENROAD) flow/abstract.tcl \
 	  > build/bhs_channel/logs/abstract.log
@@ -239,6 +244,7 @@ build/bhs_channel/bhs_channel.lef: $(CHANNEL_VIEW_INPUTS) flow/abstract.tcl
 build/bhs_channel/bhs_channel_%.lib: $(CHANNEL_VIEW_INPUTS) flow/abstract.tcl
 	LEVEL=bhs_channel BUILD=build/bhs_channel STAGE=$(CHANNEL_VIEW_STAGE) CORNERS=$* VIEW=lib $(OPENROAD) flow/abstract.tcl \
 	  > build/bhs_channel/logs/model_$*.log
+endif
 
 # FLOORPLAN CHECK
 build/%/floorplan_check.rpt: build/%/3_place.odb scripts/check_floorplan.tcl flow/$$*/setup.tcl

@@ -131,3 +131,28 @@ Second pass
      - serious
      - A beam's totals restart (the first segment of its next dwell overwrites) after each detection and after a ``BEAM_INIT`` command, which writes the beam's initial state word; a beam not initialized since reset runs from a zero word and starts fresh.
      - Bench run ``test=state`` (signal that disappears, uninitialized beam).
+
+Layout findings
+===============
+
+Faults in the plan that only the layout showed, with the change made and the run that measured it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - With the detector and the crossing endpoints in a logic column east of bank 1, about 1,300 nets crossed each bank, and the partition's global route overflowed in the channels above and below the SRAM columns (9,711 overflows).
+     - serious
+     - Bank 1 stands at the east edge; every unit but the read-add-write shares the west column, held there by unit fences in global placement, which needs the partition synthesized with its hierarchy. 204 nets cross bank 0 and none crosses bank 1.
+     - Runs 012 and 014, global placement and global route.
+   * - L2
+     - An 80 um middle column could not carry the read-add-write's nets to the west column on its two vertical layers, and a tie cell for each of the SRAMs' 717 tied pins left wires of some 370 um along the bank edges.
+     - serious
+     - The middle column is 120 um wide, and up to eight tied pins share a tie cell beside the pin edge. Overflow fell from 22,733 to 1,339, 944 of it at the SRAM pin edges.
+     - Run 014, global route.

@@ -38,7 +38,7 @@ The requirements accept 8 to 24 and plan 16.
 Two 256-word banks hold 16 lags of 32 beams at most, so the RTL accepts 8 to 16.
 ``bhs_top`` instantiates the channels without a parameter override, so the default value of ``LAGS`` is the product's.
 
-Trial synthesis at the slow corner, with every flop a scan flop, gave these sizes (runs 001 and 006).
+Trial synthesis at the slow corner, with every flop a scan flop, gave these sizes (runs 001 and 006, and run 014 for the synthesis that keeps the partition's hierarchy).
 
 .. list-table::
    :header-rows: 1
@@ -47,18 +47,19 @@ Trial synthesis at the slow corner, with every flop a scan flop, gave these size
      - Planned cells
      - Synthesized cells
      - Standard-cell area (um2)
-   * - ``bhs_channel``, ``LAGS`` = 16
+   * - ``bhs_channel``, ``LAGS`` = 16, hierarchy kept
      - 17,000
-     - 16,618
-     - 326,870
-   * - ``bhs_top``, own logic
+     - 18,441
+     - 339,683
+   * - ``bhs_top``, own logic, flat
      - 14,000
-     - 7,714
-     - 210,233
+     - 7,895
+     - 211,158
 
+Flat, the partition mapped to 16,618 cells; keeping its hierarchy, which the floorplan needs, costs about 6% in cells and 4% in area.
 A channel at ``LAGS`` = 8 maps to about 2,500 cells fewer than at 16, so 16 is the value in range that comes nearest the planned 17,000, and we keep it.
-The top's own logic is about 55% of its planned size.
-We correct the plan to 7,700 cells for the top, which makes the block about 74,000 cells, and size the top region from the synthesized area.
+The top's own logic is about 56% of its planned size.
+We correct the plan to 7,900 cells for the top, which makes the block about 82,000 cells, and size the top region from the synthesized area.
 
 Channel datapath
 ================
@@ -342,22 +343,28 @@ Inside a partition the SRAMs stand upright in columns that fill most of its heig
    * - state SRAM, R90, pins east
      - beam state, 64x64
    * - logic
-     - prediction, NCO, correlators (samples enter at the north edge here)
+     - dwell control, prediction, NCO, derotator, correlators, commands and detector (samples enter at the north edge here)
    * - accumulator bank 0, R90, pins east
      -
-   * - logic, about 80 um
-     - read-add-write for both banks, reset gating and root clock gate at its north end
-   * - accumulator bank 1, R270, pins west
-     -
-   * - logic
-     - detector, crossing endpoints, south pins at the east end
+   * - logic, 120 um
+     - read-add-write for both banks
+   * - accumulator bank 1, R270, pins west, at the east edge
+     - the message endpoints and the south pins lie below it
+
+The plan had a third logic column east of bank 1 for the detector and the crossing endpoints.
+Counted from the partition's instance ports, the detector shares 268 bits with prediction, commands and dwell control, and commands shares 463 with dwell control and prediction, so either unit east of the banks put those nets across both banks, whose channels overflowed (run 012).
+Bank 1 therefore stands at the east edge and every unit but the read-add-write shares the west column, so that only about 200 nets cross bank 0 and none crosses bank 1 (run 014).
+Synthesis keeps the partition's hierarchy, so that each cell carries its unit's instance path, and global placement holds each unit in its column; the top is synthesized flat.
+The glue, the message endpoints and the buffers that repair adds are free.
+The middle column is 120 um wide, against about 80 in the plan, because Metal2 and Metal4 are its only vertical layers and the read-add-write's nets to the west column reach the channels above and below the banks through it (run 014).
+Tie cells for the SRAMs' tied pins are shared by up to eight pins along the pin edge, since a tie cell for each pin left 717 wires of some 370 um along the bank edges (run 014).
 
 Each region's free area (core less macros) is 1.2 times its synthesized standard-cell area with scan, plus the hold delay chains, divided by 0.52.
 The partition height is the SRAM column plus the north and south channels, and its width follows from the area.
 
-- Partition core: 1.2 x (326,870 + 6,891) / 0.52 + 243,022 (SRAMs) = 1,013,240 um2, with 6,891 um2 allowed for hold chains.
-- Top region: 1.2 x (210,233 + 2,776) / 0.52 + 142,669 (SRAMs) = 634,228 um2.
-- The SRAM column is 784.48 um tall. Channels of 68 um above and below it make the partition 1,107.36 x 929.88 um and the die 5,107.20 x 1,016.82 um, which is 5.02:1. Thinner channels make the die longer than 5:1 (run 004).
+- Partition core: 1.2 x (339,692 + 6,891) / 0.52 + 243,022 (SRAMs) = 1,042,829 um2, with 6,891 um2 allowed for hold chains.
+- Top region: 1.2 x (211,173 + 2,776) / 0.52 + 142,669 (SRAMs) = 636,398 um2.
+- The SRAM column is 784.48 um tall. Channels of 76 um above and below it make the partition 1,121.28 x 945.00 um and the die 5,155.68 x 1,031.94 um, which is 5.00:1. Thinner channels make the die longer than 5:1 (runs 004 and 014).
 - The south strip is 56.70 um: 139 nets cross the cut beside the top region, which take 48.7 um at 60% of the Metal3 and Metal5 tracks, plus two rows for the stop controllers.
 - The gaps between channels 0 and 1 and between 2 and 3 are 20 um.
 

@@ -7,8 +7,22 @@ source flow/lib/scan.tcl
 load_stage 2_floorplan
 
 # GLOBAL PLACEMENT
-global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+set timing_driven [expr {[info exists place_timing_driven] && !$place_timing_driven ? {} : {-timing_driven}}]
+global_placement -density $place_density {*}$timing_driven -routability_driven -pad_left 1 -pad_right 1
 global_connect
+
+# FENCES
+# Fences hold units in their columns through global placement only. The
+# detailed placer treats a fence as closed to every cell outside its group,
+# so the buffers that later repairs insert beside fenced cells could not be
+# legalized (DPL-0036 on 1,154 repair buffers).
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # SCAN CHAINS
 if {$scan_chains > 0} {

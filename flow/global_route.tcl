@@ -2,14 +2,12 @@ set level $::env(LEVEL)
 source flow/$level/setup.tcl
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
+source flow/$level/routing.tcl
 
 set ::clock_tree_built 1
 load_stage 4_cts
 
 # GLOBAL ROUTE
-# Metal2 is kept lightest because the SRAM pins are reached on it against its
-# preferred direction. The other adjustments sit below the usual 0.5 and 0.15
-# to give the channels above and below the SRAMs more tracks.
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

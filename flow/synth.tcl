@@ -16,7 +16,16 @@ foreach lib $::env(MACRO_LIBS) {
 }
 
 # ELABORATION
+# With KEEP_HIERARCHY = 1 the hierarchy is kept through mapping, so that
+# every cell carries its unit's instance path and the floorplan can place
+# whole units in their columns. It costs cross-boundary optimization: the
+# partition grew from 17,323 to 18,444 cells and the top from 7,714 to 9,598,
+# so only the partition, whose units are fenced, keeps it.
+set keep_hierarchy [expr {[info exists ::env(KEEP_HIERARCHY)] && $::env(KEEP_HIERARCHY)}]
 set slang_args [list -D SYNTHESIS --top $top --ignore-assertions]
+if {$keep_hierarchy} {
+  lappend slang_args --keep-hierarchy
+}
 foreach module $::env(BLACKBOXES) {
   lappend slang_args --blackboxed-module $module
 }
@@ -25,7 +34,7 @@ setattr -unset init
 hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
-synth -top $top -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $top {*}[expr {$keep_hierarchy ? {} : {-flatten}}] -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $top -run fine:
 renames -wire
 opt -purge
@@ -41,6 +50,14 @@ opt
 setundef -zero
 abc -script $::env(FLOW_DIR)/abc.script -liberty $stdcell_lib {*}$dont_use_args \
   -D $::env(PERIOD_PS) -constr $::env(FLOW_DIR)/abc.constr
+
+# FLATTENING
+# Mapped cells get public names inside their module first, so that
+# flattening prefixes them with the instance path (u_correlators._12_).
+if {$keep_hierarchy} {
+  renames -enumerate -pattern _%_
+  flatten
+}
 splitnets
 opt_clean -purge
 

@@ -192,16 +192,17 @@ verdict [expr {$supply_layers eq $supply_pin_layer}] "supply pins on $supply_pin
 
 if {$level eq "bhs_channel"} {
   # SOUTH PINS AT THE EAST END
-  set east_end [um [[[lindex [by_master RM_IHPSG13_2P_256x32_c2_bm_bist] 1] getBBox] xMax]]
+  # Bank 1 stands at the east edge, so the south pins lie below it.
+  set east_start [um [[[lindex [by_master RM_IHPSG13_2P_256x32_c2_bm_bist] 1] getBBox] xMin]]
   set west_of_end {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND} || [regexp $north_pattern $name]} continue
-    if {[um [[$bterm getBBox] xMin]] < $east_end} {
+    if {[um [[$bterm getBBox] xMin]] < $east_start} {
       lappend west_of_end $name
     }
   }
-  verdict [expr {[llength $west_of_end] == 0}] "south pins east of bank 1: [llength $west_of_end] west of it"
+  verdict [expr {[llength $west_of_end] == 0}] "south pins below bank 1 at the east end: [llength $west_of_end] west of it"
 
   # SCAN CHAINS
   # Each chain is followed from its input port through SCD and Q to its

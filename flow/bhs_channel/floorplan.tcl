@@ -56,26 +56,65 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # COLUMNS
-# West to east: state SRAM, prediction and NCO, bank 0, read-add-write,
-# bank 1, detector and crossings. Both banks face the middle column.
-set logic_width [expr {$core_width - $macro_width - $middle_column}]
-set west_width [expr {$west_share * $logic_width}]
+# West to east: state SRAM, the logic column, bank 0, read-add-write, bank 1.
+# Bank 1 stands at the east edge. Run 012 found that an east logic column
+# made every unit that talks to dwell control, prediction and commands send
+# its nets across both banks; the detector and the configuration have about
+# 500 such nets. Both banks still face the middle column.
 set macro_y [snap [expr {$die_margin_y + $channel_south}] 0.42]
+set core_east [expr {$die_margin_x + $core_width}]
 
 set x [place_upright $state_ram [snap $die_margin_x 0.48] $macro_y R90]
-set x [snap [expr {$x + [lindex [upright_size $state_ram] 0] + $west_width}] 0.48]
-set x [place_upright $bank0 $x $macro_y R90]
-set west_column [list [expr {$die_margin_x + [lindex [upright_size $state_ram] 0]}] $x]
-set x [snap [expr {$x + [lindex [upright_size $bank0] 0] + $middle_column}] 0.48]
-set x [place_upright $bank1 $x $macro_y R270]
-set east_column [list [expr {$x + [lindex [upright_size $bank1] 0]}] [expr {$die_margin_x + $core_width}]]
+set west_x0 [expr {$x + [lindex [upright_size $state_ram] 0]}]
+set bank1_x [snap [expr {$core_east - [lindex [upright_size $bank1] 0]}] 0.48]
+set bank1_x [place_upright $bank1 $bank1_x $macro_y R270 $core_east]
+set bank0_x [snap [expr {$bank1_x - $middle_column - [lindex [upright_size $bank0] 0]}] 0.48]
+set bank0_x [place_upright $bank0 $bank0_x $macro_y R90 [expr {$bank1_x - $middle_column}]]
+set west_column [list $west_x0 $bank0_x]
+set middle_x0 [expr {$bank0_x + [lindex [upright_size $bank0] 0]}]
+set middle_column_box [list $middle_x0 $bank1_x]
+set east_column [list $bank1_x $core_east]
+
+# UNIT FENCES
+# Each unit's cells carry its instance path. The read-add-write goes to the
+# middle column and every other unit to the west column; the glue, the
+# message endpoints and the buffers that repair adds are left free. The
+# fences are inclusive: free cells may enter them.
+proc unit_fence {name box prefixes} {
+  lassign $box x0 y0 x1 y1
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach prefix $prefixes {
+      if {[string match "$prefix.*" [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        set master [$inst getMaster]
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        break
+      }
+    }
+  }
+  set free [expr {($x1 - $x0) * ($y1 - $y0)}]
+  puts [format "FENCE %s %d cells, %.0f um2 in %.0f um2 (%.1f%%)" $name $count $area $free [expr {100.0 * $area / $free}]]
+}
+set core_y0 $die_margin_y
+set core_y1 [expr {$die_margin_y + $core_height}]
+unit_fence middle [list [expr {$middle_x0 + $macro_halo_x}] $core_y0 [expr {$bank1_x - $macro_halo_x}] $core_y1] $middle_units
+unit_fence west [list [expr {$west_x0 + $macro_halo_x}] $core_y0 [expr {$bank0_x - $macro_halo_x}] $core_y1] $west_units
 
 # Rows stop at the keep-out around each macro.
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # PINS
-# Samples and the clock enter above the prediction column. Everything else
-# leaves at the east end of the south edge, facing the top region.
+# Samples and the clock enter above the logic column. Everything else
+# leaves at the east end of the south edge, below bank 1, facing the top region.
 set north_pins [get_ports {ch_clk axis_tvalid axis_tdata[*]}]
 set south_pins {}
 foreach port [get_ports *] {
@@ -93,6 +132,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 # TIES
 repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
+tie_sram_pins [concat $state_ram $banks] $macro_halo_x
 
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -6,12 +6,13 @@ set sdc_shift constraints/bhs_channel.shift.sdc
 # FLOORPLAN
 set utilization 0.52
 set growth 1.2                 ;# clock tree, repair and hold buffers after synthesis
-set channel_north 68.0         ;# above the SRAM column, sized for a 5:1 die
-set channel_south 68.0         ;# below the SRAM column
+set channel_north 76.0         ;# above the SRAM column, sized for a 5:1 die
+set channel_south 76.0         ;# below the SRAM column
 set macro_halo_x 8.0
 set macro_halo_y 4.0
-set middle_column 80.0         ;# read-add-write between the two banks
-set west_share 0.6             ;# share of the free logic width west of bank 0
+set middle_column 120.0        ;# read-add-write between the two banks (run 014)
+set middle_units {u_accumulator}
+set west_units {u_dwell u_prediction u_nco u_derotator u_correlators u_commands u_detector}
 set die_margin_x 4.32
 set die_margin_y 3.78
 set pin_layer_vertical Metal4
@@ -30,9 +31,10 @@ set topmetal1_width 3.2
 set topmetal1_pitch 50.0       ;# at least one strap of each net over the 64 um state SRAM
 
 # ROUTING
+# The global router's layer adjustments are in routing.tcl, which only the
+# routing stages read.
 set min_routing_layer Metal2
 set max_routing_layer Metal5
-set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp
 

@@ -99,13 +99,51 @@ set region_x1 [expr {$region_x0 + $region_width}]
 # SRAMS
 # Both stand upright at the region's sides with their pins facing inwards:
 # the dwell table on the west side beside the sequencer, the detection log on
-# the east side beside the merge.
-set sram_y [snap [expr {$die_margin_y + $strip_height}] 0.42]
-place_upright $dwell_table [snap [expr {$region_x0 + $macro_halo_x}] 0.48] $sram_y R90
-set log_width [lindex [upright_size $detection_log] 0]
-place_upright $detection_log [snap [expr {$region_x1 - $macro_halo_x - $log_width}] 0.48] $sram_y R270
+# the east side beside the merge. They hang from the top of the core, so
+# that the region's south part, where the partitions' message pins and the
+# register port are, has no SRAM in it. Standing on the south strip, they cut
+# the region's logic from the strip below them, and nets between the two
+# detoured around the SRAMs (0.6 pF on one command sender net, run 015).
+set core_top [expr {$die_margin_y + $core_height}]
+lassign [upright_size $dwell_table] table_width table_height
+lassign [upright_size $detection_log] log_width log_height
+set table_y [snap [expr {$core_top - $macro_halo_y - $table_height}] 0.42]
+set log_y [snap [expr {$core_top - $macro_halo_y - $log_height}] 0.42]
+if {$table_y + $table_height > $core_top || $log_y + $log_height > $core_top} {
+  set table_y [expr {$table_y - 0.42}]
+  set log_y [expr {$log_y - 0.42}]
+}
+place_upright $dwell_table [snap [expr {$region_x0 + $macro_halo_x}] 0.48] $table_y R90
+place_upright $detection_log [snap [expr {$region_x1 - $macro_halo_x - $log_width}] 0.48] $log_y R270
 
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width 20
+
+# TIES
+# Made before the fence, so that the SRAMs' tie cells are held in the top
+# region too. Left free, the detection log's BIST ties went under channel 2
+# and their nets crossed the partition below TopMetal1.
+repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
+tie_sram_pins [list $dwell_table $detection_log] $macro_halo_x
+
+# REGION
+# The top's own logic, the stop controllers aside, is held between channels 1
+# and 2 during global placement. Left free, timing-driven placement put the
+# report receivers of channels 2 and 3 in the south strip under channel 2,
+# 488 nets crossed the cut beside the detection log, and global routing
+# overflowed there. The fence holds through every placement stage.
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block fabric]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [ord::microns_to_dbu $region_x0] [$core yMin] [ord::microns_to_dbu $region_x1] [$core yMax]
+set group [odb::dbGroup_create $region fabric]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || [string match u_stop_control* $name]} continue
+  if {[string match u_* $name] || [string match _* $name]} {
+    $group addInst $inst
+  }
+}
 
 # PINS
 # Samples and each clock sit above the partition pins they feed. Resets, stop
@@ -149,10 +187,6 @@ foreach port [get_ports *] {
 }
 set_io_pin_constraint -pin_names $fabric -region bottom:[expr {$region_x0 + 20}]-[expr {$region_x1 - 20}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.96
-
-# TIES
-repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
 
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

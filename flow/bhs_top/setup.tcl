@@ -47,5 +47,9 @@ set max_routing_layer TopMetal1
 
 # PLACEMENT
 set place_density 0.6
+# The timing-driven pass stopped in its virtual rebuffering (RSZ-2008, wire
+# step options empty) once the fabric was fenced; the fence, not timing,
+# decides where the fabric goes, and repair follows in the place stage.
+set place_timing_driven 0
 set scan_chains 0              ;# the top's chains join the partitions' when the top is stitched
 set scan_column_width 40.0

@@ -91,13 +91,14 @@ proc strap_inside {net low high} {
   return [expr {$left + $::topmetal1_width <= $high - 2.0}]
 }
 
-proc place_upright {inst x y orientation} {
+proc place_upright {inst x y orientation {east_limit ""}} {
   $inst setOrient $orientation
   set spans [supply_spans $inst]
   set best ""
   for {set step 0} {$step * 0.48 < $::topmetal1_pitch / 2} {incr step} {
     foreach candidate [list [expr {$x + $step * 0.48}] [expr {$x - $step * 0.48}]] {
       if {$candidate < $::strap_origin} continue
+      if {$east_limit ne "" && $candidate + [lindex [upright_size $inst] 0] > $east_limit + 1e-6} continue
       set covered 1
       foreach span $spans {
         lassign $span net low high
@@ -120,3 +121,88 @@ proc place_upright {inst x y orientation} {
   return $best
 }
 
+
+# SRAM TIES
+# The SRAM wrappers tie off the BIST and mask pins, some 350 for each
+# two-port bank. repair_tie_fanout gives every pin its own tie cell, and the
+# placer, which cannot put cells over an SRAM, left them at the ends of the
+# columns with a median of 370 um of wire each, along the edges that the
+# read-add-write needs (run 014). Here each run of up to eight tied pins of a
+# kind along an SRAM's pin edge shares one tie cell, placed just outside the
+# edge beside them; eight is the library's fanout limit. It runs after
+# repair_tie_fanout, which would split the shared cells again, and removes
+# the tie cells that it leaves without a load.
+proc tie_sram_pins {srams halo_x} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set made 0
+  set moved 0
+  set removed 0
+  foreach inst $srams {
+    set edge [$inst getBBox]
+    set pins [dict create]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set kind [[[$driver getInst] getMaster] getName]
+      if {$kind ni {sg13g2_tielo sg13g2_tiehi}} continue
+      set box [$iterm getBBox]
+      dict lappend pins $kind [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    dict for {kind list} $pins {
+      set master [$db findMaster $kind]
+      set output [expr {$kind eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]
+      set list [lsort -integer -index 2 $list]
+      for {set first 0} {$first < [llength $list]} {incr first 8} {
+        set chunk [lrange $list $first [expr {$first + 7}]]
+        set x 0
+        set y 0
+        foreach pin $chunk {
+          set x [expr {$x + [lindex $pin 1]}]
+          set y [expr {$y + [lindex $pin 2]}]
+        }
+        set x [expr {$x / [llength $chunk]}]
+        set y [expr {$y / [llength $chunk]}]
+        set name "[$inst getName]_tie_[incr made]"
+        set tie [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType SIGNAL
+        [$tie findITerm $output] connect $net
+        foreach pin $chunk {
+          set iterm [lindex $pin 0]
+          set old [$iterm getNet]
+          $iterm disconnect
+          $iterm connect $net
+          incr moved
+          set loads 0
+          foreach other [$old getITerms] {
+            if {[$other isInputSignal]} {
+              incr loads
+            }
+          }
+          if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+            set driver [$old getFirstOutput]
+            odb::dbNet_destroy $old
+            if {$driver ne "NULL"} {
+              odb::dbInst_destroy [$driver getInst]
+              incr removed
+            }
+          }
+        }
+        # Beside the pin edge, outside the keep-out.
+        set gap [ord::microns_to_dbu [expr {$halo_x + 1.0}]]
+        if {abs($x - [$edge xMax]) < abs($x - [$edge xMin])} {
+          set tx [expr {[$edge xMax] + $gap}]
+        } else {
+          set tx [expr {[$edge xMin] - $gap - [$master getWidth]}]
+        }
+        $tie setLocation $tx [expr {int($y)}]
+        $tie setPlacementStatus PLACED
+      }
+    }
+  }
+  puts "SRAM TIES $made tie cells for $moved pins, $removed single-pin tie cells removed"
+}

@@ -1,0 +1,6 @@
+# Global router layer adjustments of the partition, read by its routing
+# stages only, so that changing them reroutes without placing again.
+# Metal2 and Metal4 are the only vertical layers, and the middle column
+# between the banks must carry the read-add-write's nets to the channels
+# above and below them on those two alone, so both are derated lightly.
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
