@@ -113,7 +113,7 @@ $(CHANNEL)/5_1_global_route.odb: $(CHANNEL)/global_route.digest
 	$(call mode_checks,5_1_global_route,bhs_channel)
 	@cat $(CHANNEL)/reports/5_1_global_route.summary
 
-$(CHANNEL)/route.digest: $(CHANNEL)/5_1_global_route.odb flow/route.tcl $(CHANNEL_SETUP) FORCE
+$(CHANNEL)/route.digest: $(CHANNEL)/5_1_global_route.odb flow/route.tcl flow/lib/route_report.tcl flow/bhs_channel/routing.tcl $(CHANNEL_SETUP) FORCE
 	@$(digest)
 
 $(CHANNEL)/5_route.odb: $(CHANNEL)/route.digest
@@ -121,7 +121,17 @@ $(CHANNEL)/5_route.odb: $(CHANNEL)/route.digest
 	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/5_route.log; exit 1; }
 	@cat $(CHANNEL)/reports/5_route.route
 
-$(CHANNEL)/finish.digest: $(CHANNEL)/5_route.odb flow/finish.tcl $(CHANNEL_SETUP) FORCE
+# The last repairs are an ECO on the routed database, timed from extracted
+# parasitics; only the nets of changed cells are routed again.
+$(CHANNEL)/eco.digest: $(CHANNEL)/5_route.odb flow/eco.tcl flow/lib/route_report.tcl $(CHANNEL_SETUP) FORCE
+	@$(digest)
+
+$(CHANNEL)/5_2_eco.odb: $(CHANNEL)/eco.digest
+	LEVEL=bhs_channel BUILD=$(CHANNEL) $(OPENROAD) flow/eco.tcl > $(CHANNEL)/logs/5_2_eco.log \
+	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/5_2_eco.log; exit 1; }
+	@cat $(CHANNEL)/reports/5_2_before_eco.summary $(CHANNEL)/reports/5_2_eco.route
+
+$(CHANNEL)/finish.digest: $(CHANNEL)/5_2_eco.odb flow/finish.tcl $(CHANNEL_SETUP) FORCE
 	@$(digest)
 
 $(CHANNEL)/6_final.odb $(CHANNEL)/6_final.def $(CHANNEL)/6_final.spef &: $(CHANNEL)/finish.digest
@@ -154,6 +164,7 @@ runs/bhs_channel.png: $(CHANNEL)/6_final.gds flow/layout_picture.py
 cts-bhs_channel: $(CHANNEL)/4_cts.odb
 global-route-bhs_channel: $(CHANNEL)/5_1_global_route.odb
 route-bhs_channel: $(CHANNEL)/5_route.odb
+eco-bhs_channel: $(CHANNEL)/5_2_eco.odb
 final-bhs_channel: $(CHANNEL)/6_final.odb
 gds-bhs_channel: $(CHANNEL)/6_final.gds
 picture-bhs_channel: runs/bhs_channel.png
@@ -183,7 +194,7 @@ $(TOP)/5_1_global_route.odb: $(TOP)/global_route.digest
 	@grep -A10 "Final congestion" $(TOP)/logs/5_1_global_route.log | tail -10
 	@cat $(TOP)/reports/5_1_global_route.summary
 
-$(TOP)/route.digest: $(TOP)/5_1_global_route.odb flow/bhs_top/route.tcl $(TOP_SETUP) FORCE
+$(TOP)/route.digest: $(TOP)/5_1_global_route.odb flow/bhs_top/route.tcl flow/lib/route_report.tcl $(TOP_SETUP) FORCE
 	@$(digest)
 
 $(TOP)/5_route.odb: $(TOP)/route.digest
@@ -191,7 +202,17 @@ $(TOP)/5_route.odb: $(TOP)/route.digest
 	  || { grep "CHECK\|ERROR" $(TOP)/logs/5_route.log; exit 1; }
 	@cat $(TOP)/reports/5_route.route
 
-$(TOP)/finish.digest: $(TOP)/5_route.odb flow/bhs_top/finish.tcl $(TOP_SETUP) FORCE
+# The last repairs are an ECO on the routed database, timed from extracted
+# parasitics; only the nets of changed cells are routed again.
+$(TOP)/eco.digest: $(TOP)/5_route.odb flow/eco.tcl flow/lib/route_report.tcl $(TOP_SETUP) FORCE
+	@$(digest)
+
+$(TOP)/5_2_eco.odb: $(TOP)/eco.digest
+	LEVEL=bhs_top BUILD=$(TOP) $(OPENROAD) flow/eco.tcl > $(TOP)/logs/5_2_eco.log \
+	  || { grep "CHECK\|ERROR" $(TOP)/logs/5_2_eco.log; exit 1; }
+	@cat $(TOP)/reports/5_2_before_eco.summary $(TOP)/reports/5_2_eco.route
+
+$(TOP)/finish.digest: $(TOP)/5_2_eco.odb flow/bhs_top/finish.tcl $(TOP_SETUP) FORCE
 	@$(digest)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/finish.digest
@@ -222,6 +243,7 @@ $(TOP)/layout.png: $(TOP)/6_final.gds flow/layout_picture.py
 cts-bhs_top: $(TOP)/4_cts.odb
 global-route-bhs_top: $(TOP)/5_1_global_route.odb
 route-bhs_top: $(TOP)/5_route.odb
+eco-bhs_top: $(TOP)/5_2_eco.odb
 final-bhs_top: $(TOP)/6_final.odb
 gds-bhs_top: $(TOP)/6_final.gds
 
@@ -284,7 +306,7 @@ test:
 
 $(foreach level,$(LEVELS),$(eval clean-$(level): ; rm -rf build/$(level)/*))
 
-.PHONY: FORCE ci-flow check-floorplan check-floorplan-bad-case test views-bhs_channel cts-bhs_channel global-route-bhs_channel route-bhs_channel final-bhs_channel gds-bhs_channel picture-bhs_channel cts-bhs_top global-route-bhs_top route-bhs_top final-bhs_top gds-bhs_top $(foreach stage,synth floorplan global-place place check-floorplan clean,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: FORCE ci-flow check-floorplan check-floorplan-bad-case test views-bhs_channel cts-bhs_channel global-route-bhs_channel route-bhs_channel eco-bhs_channel final-bhs_channel gds-bhs_channel picture-bhs_channel cts-bhs_top global-route-bhs_top route-bhs_top eco-bhs_top final-bhs_top gds-bhs_top $(foreach stage,synth floorplan global-place place check-floorplan clean,$(addprefix $(stage)-,$(LEVELS)))
 
 include mk/checks.mk
 include mk/release.mk

@@ -4,7 +4,7 @@ source flow/lib/setup.tcl
 source flow/lib/report.tcl
 
 set ::clock_tree_built 1
-load_stage 5_route
+load_stage 5_2_eco
 
 # FINAL DATABASE
 # Written before extraction, because extract_parasitics drops the router's

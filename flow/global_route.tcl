@@ -11,28 +11,27 @@ load_stage 4_cts
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# The global router blocks Metal5 over the SRAMs, although their LEF
-# obstructs only Metal1 to Metal4 and the detailed router uses Metal5 there.
-# Its overflow over the SRAMs is therefore allowed, and only the overflow
-# outside them is counted against the stage.
+# The stock global router (FastRoute) gives no capacity over the SRAMs on any
+# layer: its Metal5 resources equal the core less the SRAMs, with or without
+# the grid's vias onto their supply bars and with their Metal4 obstructions
+# removed, although their LEF obstructs only Metal1 to Metal4 (run 016).
+# Every net between the middle and the west column then detoured around
+# bank 0 through the channels, and setup read -2.57 ns before repair on the
+# paths that cross it. CUGR routes over the SRAMs on Metal5, and read
+# -0.51 ns on the same placement. A second CUGR call in one session adds to
+# the first one's usage (8,098 overflows) and loses the clock guides
+# (GRT-0076), so this stage routes once, repairs on those routes, and the
+# route stage routes the repaired database again before detailed routing.
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion.rpt -allow_congestion -verbose
-report_overflow $build/reports/5_1_congestion.rpt
+global_route -use_cugr -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_stage 5_1_before_repair
 
 # REPAIR
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion
 
 # Antennas are repaired after detailed routing. Here each round reroutes
 # the changed nets through the congested channels, and one round ran for
@@ -45,7 +44,9 @@ global_connect
 check_placement -verbose
 check_supplies
 
-estimate_parasitics -global_routing
+# Repaired nets have no route here, so the stage's figures come from
+# placement parasitics.
+estimate_parasitics -placement
 report_clock_tree 5_1_global_route
 report_stage 5_1_global_route
 save_stage 5_1_global_route

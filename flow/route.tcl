@@ -2,9 +2,22 @@ set level $::env(LEVEL)
 source flow/$level/setup.tcl
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
+source flow/lib/route_report.tcl
 
 set ::clock_tree_built 1
 load_stage 5_1_global_route
+
+# GLOBAL ROUTE
+# The repaired database is routed again by CUGR, which uses Metal5 over the
+# SRAMs (see the global route stage), and detailed routing follows its guides.
+source flow/$level/routing.tcl
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -use_cugr -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_stage 5_route_global
 
 # DETAILED ROUTE
 # The iterations are bounded, so that a congested layout still reaches
@@ -28,6 +41,6 @@ check_antennas -report_file $build/reports/5_route_antennas.rpt
 global_connect
 check_placement -verbose
 check_supplies
-report_route 5_route
 save_stage 5_route
+report_route 5_route
 finish_checks

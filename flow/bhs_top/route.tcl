@@ -2,6 +2,7 @@ set level bhs_top
 source flow/bhs_top/setup.tcl
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
+source flow/lib/route_report.tcl
 
 set ::clock_tree_built 1
 load_stage 5_1_global_route
@@ -29,6 +30,6 @@ check_antennas -report_file $build/reports/5_route_antennas.rpt
 global_connect
 check_placement -verbose
 check_supplies
-report_route 5_route
 save_stage 5_route
+report_route 5_route
 finish_checks

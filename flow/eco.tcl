@@ -1,0 +1,93 @@
+set level $::env(LEVEL)
+source flow/$level/setup.tcl
+source flow/lib/setup.tcl
+source flow/lib/report.tcl
+source flow/lib/route_report.tcl
+if {$level eq "bhs_top"} {
+  source flow/bhs_top/report.tcl
+}
+
+set ::clock_tree_built 1
+load_stage 5_route
+set block [ord::get_db_block]
+if {![info exists fill_cells]} {
+  set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+}
+
+# ECO ON THE ROUTED DATABASE
+# Timing is read from extracted parasitics of the routed wires, and what is
+# left of setup and hold is repaired by sizing and buffers. Only cells that
+# repair adds, resizes or moves change place, and only their nets are routed
+# again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage 5_2_before_eco
+
+proc instance_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  return $state
+}
+
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 0.05
+}
+
+remove_fillers
+set before [instance_state]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
+# Cells that repair resized may move, like the ones it added; the rest stay.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets on a new, resized or moved cell lose their wires and are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+global_route -end_incremental -allow_congestion
+
+detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -droute_end_iter 24 -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+save_stage 5_2_eco
+report_route 5_2_eco
+finish_checks
