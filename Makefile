@@ -7,6 +7,10 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 THREADS := 4
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
+# Detailed routing and the ECO run on six threads. Thread counts are fixed,
+# so that a stage repeats exactly.
+ROUTE_THREADS := 6
+OPENROAD_ROUTE := openroad -no_init -threads $(ROUTE_THREADS) -exit
 YOSYS := yosys
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -117,17 +121,17 @@ $(CHANNEL)/route.digest: $(CHANNEL)/5_1_global_route.odb flow/route.tcl flow/lib
 	@$(digest)
 
 $(CHANNEL)/5_route.odb: $(CHANNEL)/route.digest
-	LEVEL=bhs_channel BUILD=$(CHANNEL) $(OPENROAD) flow/route.tcl > $(CHANNEL)/logs/5_route.log \
+	LEVEL=bhs_channel BUILD=$(CHANNEL) $(OPENROAD_ROUTE) flow/route.tcl > $(CHANNEL)/logs/5_route.log \
 	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/5_route.log; exit 1; }
 	@cat $(CHANNEL)/reports/5_route.route
 
 # The last repairs are an ECO on the routed database, timed from extracted
 # parasitics; only the nets of changed cells are routed again.
-$(CHANNEL)/eco.digest: $(CHANNEL)/5_route.odb flow/eco.tcl flow/lib/route_report.tcl $(CHANNEL_SETUP) FORCE
+$(CHANNEL)/eco.digest: $(CHANNEL)/5_route.odb flow/eco.tcl flow/lib/route_report.tcl flow/bhs_channel/routing.tcl $(CHANNEL_SETUP) FORCE
 	@$(digest)
 
 $(CHANNEL)/5_2_eco.odb: $(CHANNEL)/eco.digest
-	LEVEL=bhs_channel BUILD=$(CHANNEL) $(OPENROAD) flow/eco.tcl > $(CHANNEL)/logs/5_2_eco.log \
+	LEVEL=bhs_channel BUILD=$(CHANNEL) $(OPENROAD_ROUTE) flow/eco.tcl > $(CHANNEL)/logs/5_2_eco.log \
 	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/5_2_eco.log; exit 1; }
 	@cat $(CHANNEL)/reports/5_2_before_eco.summary $(CHANNEL)/reports/5_2_eco.route
 
@@ -198,17 +202,17 @@ $(TOP)/route.digest: $(TOP)/5_1_global_route.odb flow/bhs_top/route.tcl flow/lib
 	@$(digest)
 
 $(TOP)/5_route.odb: $(TOP)/route.digest
-	LEVEL=bhs_top BUILD=$(TOP) $(OPENROAD) flow/bhs_top/route.tcl > $(TOP)/logs/5_route.log \
+	LEVEL=bhs_top BUILD=$(TOP) $(OPENROAD_ROUTE) flow/bhs_top/route.tcl > $(TOP)/logs/5_route.log \
 	  || { grep "CHECK\|ERROR" $(TOP)/logs/5_route.log; exit 1; }
 	@cat $(TOP)/reports/5_route.route
 
 # The last repairs are an ECO on the routed database, timed from extracted
 # parasitics; only the nets of changed cells are routed again.
-$(TOP)/eco.digest: $(TOP)/5_route.odb flow/eco.tcl flow/lib/route_report.tcl $(TOP_SETUP) FORCE
+$(TOP)/eco.digest: $(TOP)/5_route.odb flow/eco.tcl flow/lib/route_report.tcl flow/bhs_top/routing.tcl $(TOP_SETUP) FORCE
 	@$(digest)
 
 $(TOP)/5_2_eco.odb: $(TOP)/eco.digest
-	LEVEL=bhs_top BUILD=$(TOP) $(OPENROAD) flow/eco.tcl > $(TOP)/logs/5_2_eco.log \
+	LEVEL=bhs_top BUILD=$(TOP) $(OPENROAD_ROUTE) flow/eco.tcl > $(TOP)/logs/5_2_eco.log \
 	  || { grep "CHECK\|ERROR" $(TOP)/logs/5_2_eco.log; exit 1; }
 	@cat $(TOP)/reports/5_2_before_eco.summary $(TOP)/reports/5_2_eco.route
 

@@ -3,6 +3,11 @@ source flow/$level/setup.tcl
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/route_report.tcl
+source flow/$level/routing.tcl
+# Reading a routed database back into the detailed router stopped on a
+# boundary pin's wire at both levels (DRT-1010, a non-orthogonal wire), so
+# every level's ECO routes all nets again after its repairs (run 016).
+set eco_reroute_all 1
 if {$level eq "bhs_top"} {
   source flow/bhs_top/report.tcl
 }
@@ -42,7 +47,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-global_route -start_incremental
+if {!$eco_reroute_all} {
+  global_route -start_incremental
+}
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
 # Cells that repair resized may move, like the ones it added; the rest stay.
@@ -59,11 +66,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets on a new, resized or moved cell lose their wires and are routed again.
+# Nets on a new, resized or moved cell lose their wires and are routed
+# again, or every signal net where the level routes all again.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+  if {!$eco_reroute_all && [dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -80,9 +88,25 @@ foreach net [dict values $touched] {
   }
 }
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
-global_route -end_incremental -allow_congestion
+if {$eco_reroute_all} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  route_globally
+} else {
+  global_route -end_incremental -allow_congestion
+}
 
-detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -droute_end_iter 24 -verbose 1
+set route_args [list -output_drc $build/reports/5_2_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  global_connect
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $build/reports/5_2_eco_antennas.rpt
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

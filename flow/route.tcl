@@ -20,9 +20,8 @@ estimate_parasitics -global_routing
 report_stage 5_route_global
 
 # DETAILED ROUTE
-# The iterations are bounded, so that a congested layout still reaches
-# sign-off with its markers counted.
-set route_iterations 24
+# The iterations are bounded (routing.tcl), so that a congested layout still
+# reaches sign-off with its markers counted.
 set route_args [list -output_drc $build/reports/5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 detailed_route {*}$route_args
 

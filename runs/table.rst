@@ -60,7 +60,7 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - not routed
      - not routed
      - 231,164
-   * - 009, current
+   * - 009
      - bhs_top
      - clock trees, scan stitched, partition models estimated
      - +0.100 (ch_clk2), +0.176 (fab_clk)
@@ -87,7 +87,7 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - 1,015 before repair, 2,721 after
      - 12,413 after two detailed-route iterations, stopped
      - about 300,000
-   * - 011, current
+   * - 011
      - bhs_channel
      - clock tree, repaired (carry-save prediction)
      - +0.031
@@ -114,7 +114,7 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - 44,637
      - not routed
      - about 410,000
-   * - 012, current
+   * - 012
      - bhs_channel
      - global route, overflow allowed over the SRAMs, after repair
      - -2.704 (reply_data)
@@ -123,3 +123,48 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - 8,550 over the SRAMs, 1,161 elsewhere
      - not routed
      - 423,073 (54.2%)
+   * - 014
+     - bhs_channel
+     - global route, units fenced, bank 1 at the east edge, shared SRAM ties, 120 um middle column (FastRoute)
+     - -2.572 before repair
+     - -763.4 before repair
+     - -1.095 (fast) before repair
+     - 1,043 over the SRAMs, 296 elsewhere
+     - not routed
+     - 433,892 (54.2%)
+   * - 015
+     - bhs_top
+     - global route, fabric fenced, shared SRAM ties, SRAMs at the north end, after repair
+     - -0.477 (ahb_hrdata)
+     - -1.780
+     - +0.037 (fast)
+     - 0
+     - not routed
+     - 277,164
+   * - 016
+     - bhs_channel
+     - global route by CUGR, after repair (placement parasitics)
+     - -0.231
+     - -0.231
+     - +0.094 (fast), +0.171 (slow)
+     - 1,653 (CUGR)
+     - not routed
+     - 420,785 (52.6%)
+   * - 016
+     - bhs_channel
+     - detailed route, ten iterations
+     - -0.829 (CUGR estimate before detailed routing)
+     - -1.296
+     - +0.037 (fast)
+     - 1,653 (CUGR)
+     - 465 (461 Metal5 shorts over bank 0)
+     - 420,785
+   * - 016
+     - bhs_top
+     - detailed route, before the ECO, extracted
+     - +0.296 (ch_clk0), +1.979 (fab_clk)
+     - 0.000
+     - -0.392 (fast), -0.908 (slow)
+     - 0
+     - 0 markers, 0 antenna nets
+     - 278,024

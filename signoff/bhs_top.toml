@@ -33,6 +33,7 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 [[macro]]
 name = "bhs_channel"
 lef = "build/bhs_channel/bhs_channel.lef"
+gds = "build/bhs_channel/6_final.gds"
 lib = { slow = "build/bhs_channel/bhs_channel_slow.lib", typical = "build/bhs_channel/bhs_channel_typ.lib", fast = "build/bhs_channel/bhs_channel_fast.lib" }
 
 # SCAN
