@@ -24,6 +24,20 @@ if {![info exists fill_cells]} {
 # left of setup and hold is repaired by sizing and buffers. Only cells that
 # repair adds, resizes or moves change place, and only their nets are routed
 # again.
+# A level whose ECO is off (eco_enabled 0 in its routing.tcl) passes its
+# routed database on unchanged, saved before extraction, which drops the
+# router's patches (7,323 Metal2 minimum-area misses at sign-off when it
+# came first), and reports its timing after it.
+if {!$eco_enabled} {
+  save_stage 5_2_eco
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  report_stage 5_2_before_eco
+  report_route 5_2_eco
+  finish_checks
+  exit
+}
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage 5_2_before_eco

@@ -157,6 +157,7 @@ define_pdn_grid -macro -name sram -cells $macros -halo {0 0} -voltage_domains CO
 add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 
 pdngen
+thin_sram_vias $banks 4
 
 puts [format "FLOORPLAN die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, hold estimate %.0f um2, macros %.0f um2" \
   $die_width $die_height $core_width $core_height $cell_area $hold_area $macro_area]

@@ -5,7 +5,11 @@
 # above and below them on those two alone, so both are derated lightly.
 set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 
-# The ECO routes every net again (see flow/eco.tcl).
+# The ECO routes every net again (see flow/eco.tcl), but on the partition
+# its CUGR route, in a session that had read the routed database, left
+# nets without guides (GRT-0076 on bank_read_address[6]), so the partition's
+# ECO is off until its repairs are routed in a session of their own.
+set eco_enabled 0
 
 proc route_globally {} {
   global_route -use_cugr -allow_congestion -verbose

@@ -206,3 +206,43 @@ proc tie_sram_pins {srams halo_x} {
   }
   puts "SRAM TIES $made tie cells for $moved pins, $removed single-pin tie cells removed"
 }
+
+# SRAM SUPPLY VIAS
+# The macro grid drops a via stack from every TopMetal1 strap onto every
+# supply bar of its net that it crosses. Over an SRAM, Metal5 is the only
+# routing layer, and those landings leave it few tracks across: the first
+# routed partition had 461 Metal5 shorts over bank 0 (run 016). Only every
+# keep-th bar of each net keeps its stacks here, spread evenly along the
+# macro; the others are reached through the SRAM's own bars.
+proc thin_sram_vias {srams keep} {
+  set block [ord::get_db_block]
+  set removed 0
+  set kept 0
+  foreach inst $srams {
+    set box [$inst getBBox]
+    foreach name {VDD VSS} {
+      set net [$block findNet $name]
+      set stacks [dict create]
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia]} continue
+          if {[$sbox xMin] < [$box xMin] || [$sbox xMax] > [$box xMax] || [$sbox yMin] < [$box yMin] || [$sbox yMax] > [$box yMax]} continue
+          dict lappend stacks [expr {([$sbox yMin] + [$sbox yMax]) / 2}] $sbox
+        }
+      }
+      set index 0
+      foreach y [lsort -integer [dict keys $stacks]] {
+        if {$index % $keep == 0} {
+          incr kept [llength [dict get $stacks $y]]
+        } else {
+          foreach sbox [dict get $stacks $y] {
+            odb::dbSBox_destroy $sbox
+            incr removed
+          }
+        }
+        incr index
+      }
+    }
+  }
+  puts "SRAM VIAS kept $kept, removed $removed"
+}
