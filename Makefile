@@ -241,7 +241,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(TOP_GDS) flow/bhs_to
 	  -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -r flow/bhs_top/stream.py > $(TOP)/logs/6_gds.log \
 	  || { grep "ERROR" $(TOP)/logs/6_gds.log; exit 1; }
 
-$(TOP)/layout.png: $(TOP)/6_final.gds flow/layout_picture.py
+runs/bhs_top.png: $(TOP)/6_final.gds flow/layout_picture.py
 	klayout -zz -rd gds=$< -rd lyp=$(KLAYOUT_TECH)/sg13g2.lyp -rd out=$@ -rd width=1200 -r flow/layout_picture.py
 
 cts-bhs_top: $(TOP)/4_cts.odb
@@ -250,14 +250,16 @@ route-bhs_top: $(TOP)/5_route.odb
 eco-bhs_top: $(TOP)/5_2_eco.odb
 final-bhs_top: $(TOP)/6_final.odb
 gds-bhs_top: $(TOP)/6_final.gds
+picture-bhs_top: runs/bhs_top.png
 
 # PARTITION VIEWS
 # An abstract and a timing model of the partition with its own tree, from the
-# routed database (CHANNEL_VIEW_STAGE=6_final, with extracted parasitics) or,
-# until it closes, from the clock tree stage. Each corner is written in a
-# session of its own, because a session with several gives every view the
-# slow timing.
-CHANNEL_VIEW_STAGE ?= 4_cts
+# routed database with extracted parasitics, or from the clock tree stage
+# (CHANNEL_VIEW_STAGE=4_cts) to start the top early. Each corner is written
+# in a session of its own, because a session with several gives every view
+# the slow timing. A top laid out on the clock tree stage's abstract crossed
+# the routed partition's edge obstructions (run 017).
+CHANNEL_VIEW_STAGE ?= 6_final
 CHANNEL_VIEW_INPUTS := $(CHANNEL)/$(CHANNEL_VIEW_STAGE).odb $(if $(filter 6_final,$(CHANNEL_VIEW_STAGE)),$(CHANNEL)/6_final.spef)
 
 # FREEZE_CHANNEL_VIEWS=1 takes the views as they stand, so that the top can
@@ -310,7 +312,7 @@ test:
 
 $(foreach level,$(LEVELS),$(eval clean-$(level): ; rm -rf build/$(level)/*))
 
-.PHONY: FORCE ci-flow check-floorplan check-floorplan-bad-case test views-bhs_channel cts-bhs_channel global-route-bhs_channel route-bhs_channel eco-bhs_channel final-bhs_channel gds-bhs_channel picture-bhs_channel cts-bhs_top global-route-bhs_top route-bhs_top eco-bhs_top final-bhs_top gds-bhs_top $(foreach stage,synth floorplan global-place place check-floorplan clean,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: FORCE ci-flow check-floorplan check-floorplan-bad-case test views-bhs_channel cts-bhs_channel global-route-bhs_channel route-bhs_channel eco-bhs_channel final-bhs_channel gds-bhs_channel picture-bhs_channel cts-bhs_top global-route-bhs_top route-bhs_top eco-bhs_top final-bhs_top gds-bhs_top picture-bhs_top $(foreach stage,synth floorplan global-place place check-floorplan clean,$(addprefix $(stage)-,$(LEVELS)))
 
 include mk/checks.mk
 include mk/release.mk

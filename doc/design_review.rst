@@ -62,17 +62,17 @@ Findings
      - In shift mode the stop hold, itself a scan flop, reset the channel's datapath on every other shift cycle.
      - serious
      - The hold is gated off by ``test_mode``.
-     - Scan shift simulation through every chain with a 0101 pattern, with ``hold`` toggling in the partition: passes on the clock-tree netlists of both levels (run 013); not yet run on the final netlists.
+     - Scan shift simulation through every chain with a 0101 pattern, with ``hold`` toggling in the partition: passed on the clock-tree netlists of both levels (run 013); fails on the final netlists of run 017, where the partition's inferred clock gates kept their test enable tied low after the synthesis began to keep the hierarchy; with the synthesis fixed it passes at the partition's global placement (run 017), and the final layout is still to be rebuilt.
    * - R10
      - Wide parallel crossings put about 250 to 290 nets across the cut beside the top region, against 128 to 190 usable tracks.
      - serious
      - 16-bit message crossings, channels 2 and 3 mirrored, and the south strip sized from the counted nets at 60% track use.
-     - Global routing of the top with no overflow: not met, 22,864 overflows as placed and 1,015 with the top region fenced (run 010); floorplan check in CI.
+     - Global routing of the top with no overflow: met, 0 overflows with the fabric fenced, shared SRAM ties and the SRAMs at the region's north end (run 015); the top routed with no marker (run 016); floorplan check in CI.
    * - R11
      - The first-cut sizes did not follow from 52% utilization and ignored the growth from the clock tree, repair and hold chains.
      - serious
      - One cell area for both levels, free area sized as 1.2 times the synthesized area plus hold chains over 0.52, partition and die derived together.
-     - Utilization measured on the final layout by the floorplan check: 52.3% after the partition's clock tree (run 011); no final layout yet.
+     - Utilization measured on the final layout by the floorplan check: 52.6% on the routed partition (run 017), within 52% +/- 2.
    * - m1
      - The detector's state write met the prediction on the single-port 64x64.
      - minor
@@ -92,12 +92,12 @@ Findings
      - Rotated SRAM supply bars run parallel to the Metal5 straps, so a crossing macro grid makes no via.
      - minor
      - Straps laid over the bars, or stacked vias from TopMetal1.
-     - Every SRAM supply bar reached by a via stack and both nets connected by ``check_power_grid`` at placement (run 002); ``signoff`` macros and grid checks wait for the first routed partition.
+     - Every SRAM supply bar reached by a via stack and both nets connected by ``check_power_grid`` at placement (run 002); on the routed partition, with stacks on every fourth bar of each net over the banks (run 016), ``signoff`` macros, grid and IR drop pass (run 017).
    * - m5
      - Sample-input hold is checked at slow as well as fast.
      - minor
      - The delay chains cover the insertion at both corners.
-     - ``signoff`` hold at both corners.
+     - ``signoff`` hold at both corners: the partition's hold is met at +0.013 ns (run 017), and its sample inputs are among the paths it times.
    * - m6
      - The SRAM data-input hold is about 1.05 ns at slow, not 0.85.
      - minor

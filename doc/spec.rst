@@ -367,6 +367,9 @@ The partition height is the SRAM column plus the north and south channels, and i
 - The SRAM column is 784.48 um tall. Channels of 76 um above and below it make the partition 1,121.28 x 945.00 um and the die 5,155.68 x 1,031.94 um, which is 5.00:1. Thinner channels make the die longer than 5:1 (runs 004 and 014).
 - The south strip is 56.70 um: 139 nets cross the cut beside the top region, which take 48.7 um at 60% of the Metal3 and Metal5 tracks, plus two rows for the stop controllers.
 - The gaps between channels 0 and 1 and between 2 and 3 are 20 um.
+- On the first routed partition the utilization script measured 52.6% (run 017), within the 52% +/- 2 that sized it, so the die outline stays 5,155.68 x 1,031.94 um at 5.00:1.
+
+RTL freeze is not yet declared: the top's gate-level simulation fails from random starts (run 017), and its cause, which may lie in the RTL, is open.
 
 Power
 =====

@@ -43,6 +43,11 @@ opt -purge
 # Registers sharing an enable get one gating cell. Its test enable is tied
 # low here and joined to scan_en below, so that shift clocks every flop.
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 8
+# Inferred gates are marked here, because the names that told them from the
+# RTL's own gates ($-prefixed) are made public when the hierarchy is kept,
+# and their test enables were then left tied low, so that shift stopped
+# at every gated register (scan flush, run 017).
+setattr -set bhs_inferred_gate 1 t:sg13g2_slgcp_1 {n:$*} %i
 
 # MAPPING
 dfflibmap -liberty $stdcell_lib {*}$dont_use_args
@@ -69,7 +74,7 @@ foreach path [split [string trim $scan_cells] "\n"] {
   connect -port [lindex [split $path /] end] SCE scan_en
 }
 # Only inferred gates: the root gate of the RTL keeps test_mode.
-set inferred_gates [tee -q -s result.string select -list t:sg13g2_slgcp_1 {n:$*} %i]
+set inferred_gates [tee -q -s result.string select -list t:sg13g2_slgcp_1 a:bhs_inferred_gate %i]
 foreach path [split [string trim $inferred_gates] "\n"] {
   if {$path ne ""} {
     connect -port [lindex [split $path /] end] SCE scan_en

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Setup is the worst slack at slow with OCV and the functional constraints, hold the worst at fast, both with ideal clocks and placement parasitics. Overflow and DRC figures come with routing. Area is placed standard-cell area.
+Setup is the worst slack at slow with OCV and the functional constraints, hold the worst at fast. Up to run 013 they use ideal clocks and placement parasitics; later rows say which parasitics, and run 017 gives sign-off's own figures on extracted parasitics. Overflow and DRC figures come with routing. Area is placed standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +168,21 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - 0
      - 0 markers, 0 antenna nets
      - 278,024
+   * - 017
+     - bhs_channel
+     - final layout, whole sign-off run (no ECO)
+     - -0.536
+     - -3.175
+     - +0.013
+     - 1,653 (CUGR)
+     - 0 router markers; sign-off DRC and LVS clean; 1 antenna net
+     - 421,600 (52.6%)
+   * - 017
+     - bhs_top
+     - final layout after the ECO, whole sign-off run
+     - -1.987 (ahb_hwdata to the SRAMs)
+     - -26.1
+     - met
+     - 0
+     - 0 router markers; LVS 11 faults at a partition edge
+     - 280,180

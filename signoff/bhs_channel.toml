@@ -82,8 +82,8 @@ load_ff = 10
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "scan flops and clock-gate test enables are mapped in synthesis; chains are stitched after placement"
+stage = "layout"
+reason = "scan flops and clock-gate test enables are mapped in synthesis, and the chains are stitched after global placement, so the final netlist's shift paths differ from the synthesized one's"
 
 # CROSSINGS
 [[crossing]]

@@ -6,56 +6,60 @@ Each chain feeds a channel partition (`bhs_channel`, placed four times) that der
 The top level (`bhs_top`) runs the hop plan from a 256-entry dwell table, merges the reports into a 256-entry log, owns the 32-bit AHB-Lite register port on the 100 MHz fabric clock, and stops and restarts each channel on request while the others run.
 The channels run at 137.5 MHz on their own clocks, and the block holds 14 SRAMs.
 
-![bhs_top after its clock trees: channels 0 to 3 as dark blocks, the top's own cells between channels 1 and 2 and in the south strip, the dwell table and the detection log beside them](runs/bhs_top_placed.png)
+![bhs_top routed: channels 0 to 3, the top's own logic between channels 1 and 2 with the dwell table and the detection log at its sides](runs/bhs_top.png)
 
-The picture shows cell placement after the clock trees (`make pictures`); the routed layout does not exist yet.
+The picture is the top's GDS with the four routed partitions merged in (run 017); `runs/bhs_channel.png` is the partition alone.
 
-The specification is in `doc/spec.rst` and `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and the run records in `runs/`.
+The specification is in `doc/spec.rst` and `doc/interface.rst`, the review of the plan and the findings of the layout in `doc/design_review.rst`, and the run records in `runs/`.
 
 ## Status
 
-The design is at full size at both levels and has no sign-off yet: no level has had a whole `signoff` run, so nothing is signed off.
+Both levels have a GDS and a whole `signoff` run (run 017), and neither is signed off: both runs end SIGNOFF FAIL, with the open items in `signoff/pending`. RTL freeze is not declared, because the top's gate-level simulation fails from random starts and its cause, which may lie in the RTL, is not yet found.
 
 Closed:
 
-- the specification, the interface document and the review table, with a test or run named for every finding;
-- the RTL of both levels (`LAGS` = 16), a bit-exact reference model and a self-checking testbench of eleven runs, which pass under `signoff` at both levels with lock and design;
-- mutants (30 of 30 in the `all` draw, 18 of 20 in `control`) and coverage (90% of lines and branches) at the top level;
-- synthesis with scan flops, floorplan, power grid and placement of both levels, with placed timing inside the 5% target; clock trees at both levels; scan chains stitched at both levels;
-- the project's own checks (scan flush, four-state reset check, flat timing, clock tree, utilization and gaps, TopMetal2 spacing), each seen to fail on a bad case.
+- the specification, the interface document and the review table, with a test or run named for every finding, and the layout findings L1 and L2;
+- the RTL of both levels (`LAGS` = 16), a bit-exact reference model and a self-checking testbench of eleven runs, which pass under `signoff` at both levels; mutants and coverage pass;
+- both levels placed, clock-tree built, routed and streamed to GDS: the partition with no router marker and one antenna net, the top with no marker and no antenna net;
+- at sign-off, on both levels: structure, crossings, placement, grid, parasitics, routing, power, IR drop, RTL against the final netlist, corners, constraints; on the partition also DRC, LVS, macros, gate-level simulation and equivalence (with the scan chains declared as inserted at layout, run 017);
+- the project's own checks on the final layout: partition utilization 52.6%, gaps 20.16 and 19.68 um, outline 5.00:1, TopMetal2 spacing, the four-state reset check on the final netlists, and flat clock insertion (at most 3.161 ns against 4.6).
 
-Open:
+Open (figures in `signoff/pending` and run 017):
 
-- routing. The partition's global route overflows over and between its SRAM columns (9,711 overflows, run 012), and the top's south strip overflows where fabric logic was placed under the partitions (run 010). The fixes lie in the floorplan and in hierarchical synthesis with unit fences, not in router settings, and are the next work;
-- detailed routing, GDS, routed partition views, the whole `signoff` run at each level, and the own checks on the final layout, none of which has been reached;
-- RTL freeze, which waits for the first whole sign-off run.
-
+- scan: in this layout the partition's inferred clock gates have their test enable tied low, so no chain through a partition shifts (the flush fails); the synthesis script is fixed and the flush passes at the partition's global placement, and both levels must be rebuilt from it;
+- timing: the partition misses setup by 0.536 ns and recovery by 0.225 ns, the top setup by 1.987 ns (AHB-Lite write data into the SRAMs) and output setup by 1.387 ns (`ahb_hrdata`); flat, setup misses by 2.151 ns and the channel resets' recovery by 1.074 ns; flat skew is 0.907 ns on `ch_clk0` and `ch_clk3` and 0.616 ns on `ch_clk1` and `ch_clk2`, against 0.6;
+- electrical: slew on the SRAMs' tied BIST pins in the partition, and slew and load on the message wires between the top and the partitions;
+- one antenna net in the partition; the partition's ECO stage is off (run 016);
+- the top's LVS and macros checks: the top was laid out on the partition's clock-tree abstract, whose edge obstructions are 2.5 um short of the routed partition's; the flow now builds the top on the routed partition's views;
+- the top's gate-level simulation, and the top's `levels` check, which waits for a signed-off partition;
+- RTL freeze, `make signoff` and `make handoff` from a clean checkout (written, not yet run), and `runs/signoff.csv`.
 
 ## Targets and results
 
-Figures from commit d25fb6b and the runs it names. Placed and clock-tree figures use placement parasitics.
+Figures from the layout that commit 219aa3c built, and the runs they name. Timing is sign-off's, at slow with 5% OCV for setup and at fast for hold, on extracted parasitics, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| ch_clk setup at slow, 137.5 MHz, 5% OCV | WNS >= 0 (placement: >= -0.36 ns) | +0.031 ns after the partition's clock tree; -2.43 ns after global route | 011, 012 |
-| fab_clk setup at slow, 100 MHz | WNS >= 0 (placement: >= -0.50 ns) | +0.176 ns after the top's clock trees | 009 |
-| hold at fast and slow | WNS >= 0 | partition +0.087 / +0.196 ns, top +0.069 / +0.118 ns after the trees | 009, 011 |
-| clock insertion, port to any flop or SRAM, flat | <= 4.6 ns | 2.29 to 2.94 ns, pin loads only | 013 |
-| clock skew per domain, flat | <= 0.6 ns | 0.56 ns in the partition alone; flat through both trees 0.428 to 0.694 ns on ch_clkN and 0.793 ns on fab_clk, pin loads only | 011, 013 |
-| partition utilization | 52% +/- 2 | 52.3% after the clock tree; not yet measured on a final layout | 011 |
-| gaps between channels 0-1 and 2-3 | <= 25 um | 20.16 and 19.68 um | 006 |
-| die outline | 5:1 | 5,107.20 x 1,016.82 um (5.02:1) | 004 |
-| cells, partition (`LAGS` = 16) | planned 17,000, limit 34,000 | 16,618 at synthesis | 001 |
-| cells, top's own logic | planned 14,000, limit 28,000 | 7,714 at synthesis (plan corrected to 7,700) | 006 |
+| ch_clk setup, partition, 137.5 MHz | WNS >= 0 | -0.536 ns (26 endpoints); recovery -0.225 ns | 017 |
+| fab_clk setup, top, 100 MHz | WNS >= 0 | -1.987 ns (62 endpoints); output -1.387 ns; recovery -0.352 ns | 017 |
+| hold at fast and slow | WNS >= 0 | partition +0.013 ns; top met | 017 |
+| flat timing across the hierarchy | met | setup -2.151 ns, recovery -1.074 ns at slow; hold -0.011 ns at fast | 017 |
+| clock insertion, port to any flop or SRAM, flat | <= 4.6 ns | 3.161 ns at slow | 017 |
+| clock skew per domain, flat | <= 0.6 ns | 0.907 ns (ch_clk0), 0.616 ns (ch_clk1, ch_clk2), 0.453 ns (fab_clk) at slow | 017 |
+| partition utilization, final layout | 52% +/- 2 | 52.6% | 017 |
+| gaps between channels 0-1 and 2-3 | <= 25 um | 20.16 and 19.68 um | 017 |
+| die outline | 5:1 | 5,155.68 x 1,031.94 um (5.00:1) | 014, 017 |
+| cells, partition (`LAGS` = 16) | planned 17,000, limit 34,000 | 18,441 at synthesis, hierarchy kept | 014 |
+| cells, top's own logic | planned 14,000, limit 28,000 | 7,895 at synthesis (plan corrected to 7,900) | 014 |
 | samples derotated per 1,000 cycles | >= 1000 | 1000 | bench `test=workload` |
 | accumulator updates per complete segment | >= 100% | 100% | bench `test=workload` |
 | restart, stop_req low to stop_ack low | <= 64 cycles | 12 cycles | bench `test=stop_restart` |
-| scan shift through every chain, 0101 | all chains | 4 partition chains and 20 top chains pass on the clock-tree netlists | 013 |
-| global route overflow, top (R10) | 0 | 22,864 as placed; 1,015 with the top region fenced | 010 |
-| global route overflow, partition | 0 | 9,711 | 012 |
-| static IR drop, partition / top | 2.0% / 1.0% | not measured (not routed) | |
-| DRC, LVS, antennas | clean | not reached | |
-
+| scan shift through every chain, 0101 | all chains | fails through the partitions (clock gates' test enable tied low); passes at the partition's global placement after the fix | 017 |
+| global route overflow, top (R10) | 0 | 0 | 015 |
+| global route, partition | no overflow | 1,653 in CUGR's count; detailed route ends with no marker | 016, 017 |
+| static IR drop, partition / top | 2.0% / 1.0% | within limits at sign-off | 017 |
+| DRC, LVS, antennas | clean | partition: DRC and LVS clean, 1 antenna net; top: LVS fails at 11 points on a partition edge, no antenna net | 017 |
+| power on the workload, partition | reported | 24.7 mW | 017 |
 
 ## Building and testing
 
@@ -64,9 +68,16 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs a level off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: lock, design and bench at both levels, mutants, the partition through global placement, `signoff run --early` at both levels, the floorplan and scan check (this is what CI runs) |
+| `make test` | the landing checks: lock, design and bench at both levels, mutants, coverage, the partition through global placement, `signoff run --early` at both levels, the floorplan and scan check (this is what CI runs) |
 | `make place-bhs_channel`, `make place-bhs_top` | synthesis, floorplan and placement of a level |
-| `make own-checks` | the project's own checks on the final layout: scan flush, four-state reset check, flat timing, clock tree, utilization and gaps, TopMetal2 spacing |
+| `make gds-bhs_channel` | the partition through clock tree, global route (CUGR), detailed route, ECO stage, final database, parasitics and GDS |
+| `make views-bhs_channel` | the partition's abstract and its timing model at slow, typical and fast, each corner in a session of its own, from the routed database (`CHANNEL_VIEW_STAGE=4_cts` to start the top early) |
+| `make gds-bhs_top` | the top on the partition's views, through the same stages, with the partition's GDS merged in |
+| `make own-checks` | the project's own checks on sign-off's final netlists and parasitics: scan flush, four-state reset check, flat timing, clock tree, utilization and gaps, TopMetal2 spacing |
+| `make signoff`, `make handoff` | every level from a clean checkout to GDS, `signoff run` at each level and the own checks; then the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) under `build/handoff` (both written, not yet run from a clean checkout) |
+
+Sign-off is the `signoff` command: `signoff run signoff/bhs_channel.toml`, then `signoff run signoff/bhs_top.toml`, each writing under `build/signoff/`.
+Only SIGNOFF PASS signs a level off.
 
 `build/` holds every result and is not committed.
 Each stage is redone when the content of its inputs changes.
