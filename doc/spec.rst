@@ -369,7 +369,7 @@ The partition height is the SRAM column plus the north and south channels, and i
 - The gaps between channels 0 and 1 and between 2 and 3 are 20 um.
 - On the first routed partition the utilization script measured 52.6% (run 017), within the 52% +/- 2 that sized it, so the die outline stays 5,155.68 x 1,031.94 um at 5.00:1.
 
-RTL freeze is not yet declared: the top's gate-level simulation fails from random starts (run 017), and its cause, which may lie in the RTL, is open.
+RTL freeze is not yet declared: the top's gate-level simulation fails from random starts, because the partition's root clock gate is closed during reset and its RTL registers then see no reset edge when a reset starts low (run 017); running the partition's clock during reset would fix it and needs a review against R7 first.
 
 Power
 =====

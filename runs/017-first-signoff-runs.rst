@@ -103,4 +103,8 @@ Top gate-level simulation
 
 Every bench run fails on the top's synthesized and final netlists from three random starts, and passes from all ones.
 The top's only flops without a reset are the 76 message payload holds, which the specification leaves unreset on purpose.
-The RTL bench passes; the cause is not found yet.
+The RTL bench passes from the simulator's zero start, but the same RTL bench fails the same way from a random start (``+verilator+rand+reset+2 +verilator+seed+1``, ``test=ahb``: a window read of channel 3 never completes).
+The partition's own gate-level runs, where its netlist stands among the top's RTL and the bench also starts at random, passed all 88 runs.
+We rebuilt the RTL bench with sign-off's own Verilator command plus ``--x-initial-edge``, which lets a value set at time zero make an edge: seeds 1 and 4 of ``test=ahb``, which had failed, then passed with no mismatch.
+The partition's registers sit behind its root clock gate, which the stop controller holds closed during reset (R7). When a reset net starts low, an RTL register sees neither a falling reset edge nor a clock edge and keeps its random value; the cell models reset by level, which is why the partition's netlist passes.
+In silicon the reset acts by level, so the RTL is not wrong there, but sign-off's gate-level check fails it. The likely fix is to run the partition's clock while its reset is low, which changes the stop controller's reset behaviour that R7 fixed and so needs a review first; RTL freeze waits for it.

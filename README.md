@@ -14,7 +14,7 @@ The specification is in `doc/spec.rst` and `doc/interface.rst`, the review of th
 
 ## Status
 
-Both levels have a GDS and a whole `signoff` run (run 017), and neither is signed off: both runs end SIGNOFF FAIL, with the open items in `signoff/pending`. RTL freeze is not declared, because the top's gate-level simulation fails from random starts and its cause, which may lie in the RTL, is not yet found.
+Both levels have a GDS and a whole `signoff` run (run 017), and neither is signed off: both runs end SIGNOFF FAIL, with the open items in `signoff/pending`. RTL freeze is not declared, because the top's gate-level simulation fails from random starts: the partition's registers stay behind a root clock gate that is closed during reset, so in simulation a reset that starts low never reaches them (run 017), and the fix, running the partition's clock during reset, is an RTL change that needs review first.
 
 Closed:
 
@@ -31,7 +31,7 @@ Open (figures in `signoff/pending` and run 017):
 - electrical: slew on the SRAMs' tied BIST pins in the partition, and slew and load on the message wires between the top and the partitions;
 - one antenna net in the partition; the partition's ECO stage is off (run 016);
 - the top's LVS and macros checks: the top was laid out on the partition's clock-tree abstract, whose edge obstructions are 2.5 um short of the routed partition's; the flow now builds the top on the routed partition's views;
-- the top's gate-level simulation, and the top's `levels` check, which waits for a signed-off partition;
+- the top's gate-level simulation from random starts (cause found, fix pending review), and the top's `levels` check, which waits for a signed-off partition;
 - RTL freeze, `make signoff` and `make handoff` from a clean checkout (written, not yet run), and `runs/signoff.csv`.
 
 ## Targets and results
