@@ -156,3 +156,13 @@ Faults in the plan that only the layout showed, with the change made and the run
      - serious
      - The middle column is 120 um wide, and up to eight tied pins share a tie cell beside the pin edge. Overflow fell from 22,733 to 1,339, 944 of it at the SRAM pin edges.
      - Run 014, global route.
+   * - L3
+     - Since the partition was synthesized with its hierarchy, the test enables of its 56 inferred clock gates were tied low, so in shift mode every register behind one of them stopped and no chain through a partition flushed.
+     - serious
+     - Synthesis marks each inferred gate by an attribute as it makes it and joins that gate's test enable to ``scan_en``; the layout of run 017 predates the fix and is to be rebuilt.
+     - Scan flush: fails on the final netlists of run 017; passes at the partition's global placement with the fix (run 017).
+   * - L4
+     - From a random start, the bench fails on the top's netlists and on the RTL: the stop controller holds a partition's root clock gate closed during reset (R7), so in simulation a reset net that starts low gives the partition's RTL registers no edge at all, and they keep random values.
+     - serious
+     - Proposed, not yet made: run the partition's clock while its reset is low. It changes the reset behaviour that R7 fixed and needs review first.
+     - ``signoff`` gatesim at the top; the RTL bench from random starts passes with Verilator's ``--x-initial-edge`` (run 017).
