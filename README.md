@@ -18,7 +18,7 @@ Both levels have a GDS and a whole `signoff` run (run 017), and neither is signe
 
 Closed:
 
-- the specification, the interface document and the review table, with a test or run named for every finding, and the layout findings L1 and L2;
+- the specification, the interface document and the review table, with a test or run named for every finding, and the layout findings L1 and L2 (L3 is fixed in synthesis and awaits the rebuilt layout, L4 is open);
 - the RTL of both levels (`LAGS` = 16), a bit-exact reference model and a self-checking testbench of eleven runs, which pass under `signoff` at both levels; mutants and coverage pass;
 - both levels placed, clock-tree built, routed and streamed to GDS: the partition with no router marker and one antenna net, the top with no marker and no antenna net;
 - at sign-off, on both levels: structure, crossings, placement, grid, parasitics, routing, power, IR drop, RTL against the final netlist, corners, constraints; on the partition also DRC, LVS, macros, gate-level simulation and equivalence (with the scan chains declared as inserted at layout, run 017);
