@@ -13,7 +13,7 @@ What was built
 Sign-off verdicts
 -----------------
 
-Both runs ended SIGNOFF FAIL. Most failures were pending rows for checks that now pass ("nothing fails under the pending row: remove the row"); those rows are gone. What remains open is in ``signoff/pending``.
+The partition's run ended SIGNOFF FAIL; the top's had not ended when this record was written, with every check but drc, mutants, levels, goals, faults and record reported. Most failures were pending rows for checks that now pass ("nothing fails under the pending row: remove the row"); those rows are gone. What remains open is in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ Both runs ended SIGNOFF FAIL. Most failures were pending rows for checks that no
      - pass
    * - mutants
      - pass
-     - not run at this level (CI runs it)
+     - not reached when this record was written (CI runs them at this level and they pass)
    * - structure, crossings, placement, grid, parasitics, routing, power, ir, rtl
      - pass
      - pass
@@ -38,7 +38,7 @@ Both runs ended SIGNOFF FAIL. Most failures were pending rows for checks that no
      - pass
    * - drc
      - pass (SRAM interiors not checked: kit black boxes)
-     - see the top's report
+     - not finished when this record was written: the kit's decks had run for over 90 minutes on the top's GDS
    * - lvs
      - pass
      - 11 top wires touch the partition's Metal4 at its edge

@@ -14,7 +14,7 @@ The specification is in `doc/spec.rst` and `doc/interface.rst`, the review of th
 
 ## Status
 
-Both levels have a GDS and a whole `signoff` run (run 017), and neither is signed off: both runs end SIGNOFF FAIL, with the open items in `signoff/pending`. RTL freeze is not declared, because the top's gate-level simulation fails from random starts: the partition's registers stay behind a root clock gate that is closed during reset, so in simulation a reset that starts low never reaches them (run 017), and the fix, running the partition's clock during reset, is an RTL change that needs review first.
+Both levels have a GDS and a whole `signoff` run (run 017), and neither is signed off: the partition's run ends SIGNOFF FAIL, and the top's had reported every check but DRC (still running after 90 minutes), mutants, levels and record when this was written; the open items are in `signoff/pending`. RTL freeze is not declared, because the top's gate-level simulation fails from random starts: the partition's registers stay behind a root clock gate that is closed during reset, so in simulation a reset that starts low never reaches them (run 017), and the fix, running the partition's clock during reset, is an RTL change that needs review first.
 
 Closed:
 
@@ -58,7 +58,7 @@ Figures from the layout that commit 219aa3c built, and the runs they name. Timin
 | global route overflow, top (R10) | 0 | 0 | 015 |
 | global route, partition | no overflow | 1,653 in CUGR's count; detailed route ends with no marker | 016, 017 |
 | static IR drop, partition / top | 2.0% / 1.0% | within limits at sign-off | 017 |
-| DRC, LVS, antennas | clean | partition: DRC and LVS clean, 1 antenna net; top: LVS fails at 11 points on a partition edge, no antenna net | 017 |
+| DRC, LVS, antennas | clean | partition: DRC and LVS clean, 1 antenna net; top: LVS fails at 11 points on a partition edge, no antenna net, DRC not finished | 017 |
 | power on the workload, partition | reported | 24.7 mW | 017 |
 
 ## Building and testing
