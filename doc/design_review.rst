@@ -51,7 +51,7 @@ Findings
    * - R7
      - The stop controller had no defined state when its clock stopped or when ``chN_rst_n`` asserted during a stop, and opened the gate on a starting clock.
      - serious
-     - The controller resets into the stopped state and leaves it only after sampling ``chN_stop_req`` low on a running clock.
+     - The controller resets into the stopped state and leaves it only after sampling ``chN_stop_req`` low on a running clock. Since L4 the gate is open during the reset and for one edge after it, with the datapath held.
      - Bench run ``test=reset_stopped``, with the SRAMs compared before and after.
    * - R8
      - The first AHB-Lite access after ``fab_rst_n`` was accepted while a reset synchronizer still held the slave in reset.
@@ -162,7 +162,7 @@ Faults in the plan that only the layout showed, with the change made and the run
      - Synthesis marks each inferred gate by an attribute as it makes it and joins that gate's test enable to ``scan_en``; the layout of run 017 predates the fix and is to be rebuilt.
      - Scan flush: fails on the final netlists of run 017; passes at the partition's global placement with the fix (run 017).
    * - L4
-     - From a random start, the bench fails on the top's netlists and on the RTL: the stop controller holds a partition's root clock gate closed during reset (R7), so in simulation a reset net that starts low gives the partition's RTL registers no edge at all, and they keep random values.
+     - From a random start, the bench fails on the top's netlists and on the RTL: the stop controller holds a partition's root clock gate closed during reset (R7), so in a two-state simulation a reset net that starts low gives the partition's RTL registers no edge at all. The datapath reset (``rst_n`` and the hold register) has no guaranteed edge even when the bench starts its resets high, and logic on ``rst_n`` then samples datapath registers that still hold their start values.
      - serious
-     - Proposed, not yet made: run the partition's clock while its reset is low. It changes the reset behaviour that R7 fixed and needs review first.
-     - ``signoff`` gatesim at the top; the RTL bench from random starts passes with Verilator's ``--x-initial-edge`` (run 017).
+     - The controller's ``clk_en`` register resets to 1, so the root gate is open during the reset and for the first edge after the release, with the datapath held; it then closes unless ``chN_stop_req`` was sampled low. ``ch_clkN`` must run cleanly over that time (interface rule). Three assertions are disabled in reset. An enable from ``rst_n`` itself was rejected, because it missed the gate's setup at slow by about 0.5 ns.
+     - RTL bench from random starts, 60 of 60 runs, and from zero starts, 20 of 20 (run 018); ``signoff`` gatesim at the top.

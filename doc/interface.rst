@@ -109,7 +109,7 @@ Channel ports
    * - ``clk_en``
      - in
      - 1
-     - enable of the root clock gate, from the stop controller
+     - enable of the root clock gate, from the stop controller; high while ``rst_n`` is low
    * - ``hold``
      - in
      - 1
@@ -163,7 +163,7 @@ Resets
      - the channels, the dwell table and log SRAM contents
    * - ``chN_rst_n``
      - 8 ``ch_clkN`` cycles
-     - every register of channel N and its stop controller, which resets into the stopped state
+     - every register of channel N and its stop controller, which resets into the stopped state; the channel is clocked during the reset
      - the other channels, the top's ``fab_clk`` logic, channel N's SRAM contents
 
 The minimum lengths cover every pipeline and handshake a reset must clear.
@@ -180,6 +180,10 @@ A reset of one domain alone has these outcomes:
 - ``fab_rst_n`` alone: the master copy returns to its reset values, which disable every channel, and the top replays it to every running channel as after a restart. A report in flight is delivered whole or dropped, never logged torn. Running channels finish their current dwell.
 - ``chN_rst_n`` alone: channel N and its controller reset, ``chN_stop_ack`` rises and stays high until the controller samples ``chN_stop_req`` low, and the channel then restarts as after a stop, with configuration replay. A command in flight is delivered whole or dropped.
 
+The root gate is open while ``chN_rst_n`` is low and for the first ``ch_clkN`` edge after its release, with the datapath still held.
+``ch_clkN`` must run cleanly or stay stopped over that time, although ``chN_stop_ack`` is high.
+Word 649 counts that edge.
+
 Stop and restart
 ================
 
@@ -191,7 +195,7 @@ Stop and restart
    * - ``chN_stop_req`` rises
      - the channel finishes its segment in progress, starts no new segment or dwell, and sends every message it holds
    * - channel idle
-     - ``chN_stop_ack`` rises; ``ch_clkN`` may then stop
+     - ``chN_stop_ack`` rises; ``ch_clkN`` may then stop, except while ``chN_rst_n`` is low
    * - ``chN_stop_req`` falls in the first cycle of a stable ``ch_clkN``
      - the channel restarts; with a valid sample on every cycle, ``chN_stop_ack`` falls within 64 cycles of that cycle, one cycle after the first derotated sample
    * - after the restart
@@ -615,6 +619,6 @@ Requests that can meet on one address or resource, and the outcome.
    * - ``chN_stop_req`` withdrawn before ``chN_stop_ack``
      - the stop completes, then the channel restarts at once
    * - ``chN_rst_n`` while the channel is stopped
-     - the channel stays stopped with ``chN_stop_ack`` high; it restarts when ``chN_stop_req`` is sampled low, and its SRAMs are unchanged
+     - the channel's clock runs during the reset and for one edge after it, with the datapath held, and the channel then stays stopped with ``chN_stop_ack`` high; it restarts when ``chN_stop_req`` is sampled low, and its SRAMs are unchanged because their enables stay low
    * - ``superframe_pulse`` pulses closer than 16 ``fab_clk`` cycles
      - not allowed; a pulse within the mark's eight cycles is merged with the previous one

@@ -269,6 +269,9 @@ Clock stop and restart
 
 Each channel has a stop controller in the top, clocked by ``ch_clkN`` before the channel's root gate and reset by ``chN_rst_n`` into the stopped state.
 It drives the channel's ``stop``, ``hold`` and ``clk_en``.
+The root gate is open while ``chN_rst_n`` is asserted and for the first edge after its release, so that every register of the channel, including those behind the datapath reset, also sees clock edges in reset.
+It then closes unless ``chN_stop_req`` was already sampled low.
+``ch_clkN`` must therefore run cleanly or stay stopped while ``chN_rst_n`` is low and until that first edge, although ``chN_stop_ack`` is high.
 The channel has two resets:
 
 - ``rst_n``, from ``chN_rst_n``, clears every register of the channel (SRAMs keep their contents, although a word written while the reset asserts is undefined);
@@ -369,7 +372,7 @@ The partition height is the SRAM column plus the north and south channels, and i
 - The gaps between channels 0 and 1 and between 2 and 3 are 20 um.
 - On the first routed partition the utilization script measured 52.6% (run 017), within the 52% +/- 2 that sized it, so the die outline stays 5,155.68 x 1,031.94 um at 5.00:1.
 
-RTL freeze is not yet declared: the top's gate-level simulation fails from random starts, because the partition's root clock gate is closed during reset and its RTL registers then see no reset edge when a reset starts low (run 017); running the partition's clock during reset would fix it and needs a review against R7 first.
+The stop controller opens the root gate during reset (review finding L4), so the RTL now resets from a random start in a two-state simulator as the cells do by level: the top's RTL bench passes 60 runs of 60 from random starts (run 018).
 
 Power
 =====

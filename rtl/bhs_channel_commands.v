@@ -474,10 +474,10 @@ module bhs_channel_commands #(
   // than the shortest dwell, so one pending TAKEN is enough.
   always @(posedge clk) begin
     if (push) begin
-      assert (count != DEPTH);
+      assert (!rst_n || count != DEPTH);
     end
     if (start_now) begin
-      assert (!taken_pending || push_taken);
+      assert (!rst_n || !taken_pending || push_taken);
     end
   end
 

@@ -216,7 +216,7 @@ module bhs_detector #(
 
   always @(posedge clk) begin
     if (correction_valid) begin
-      assert (!report_valid);
+      assert (!rst_n || !report_valid);
     end
   end
 

@@ -97,7 +97,7 @@ module bhs_nco #(
   // first segment sample, S + 16, reaches the NCO.
   always @(posedge clk) begin
     if (in_valid && load) begin
-      assert (load_ready);
+      assert (!rst_n || load_ready);
     end
   end
 

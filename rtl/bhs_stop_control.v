@@ -28,14 +28,16 @@ module bhs_stop_control (
   reg       running_reg;  // source of the run state crossing
 
   // SEQUENCE
-  // Reset lands in STOPPED with the gate closed, because the clock may still
-  // be settling when the reset ends.
+  // Reset lands in STOPPED with the hold asserted. The gate stays open while
+  // the reset is asserted, so that the channel's registers also see clock
+  // edges in reset, and closes after the first edge that follows the release
+  // unless stop_req is low by then.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= STOPPED;
       stop_reg    <= 1'b1;
       hold_reg    <= 1'b1;
-      clk_en_reg  <= 1'b0;
+      clk_en_reg  <= 1'b1;
       ack_reg     <= 1'b1;
       running_reg <= 1'b0;
     end else begin
@@ -65,6 +67,8 @@ module bhs_stop_control (
           if (!stop_req) begin
             state      <= GATE_OPEN;
             clk_en_reg <= 1'b1;
+          end else begin
+            clk_en_reg <= 1'b0;
           end
         end
         GATE_OPEN: begin
