@@ -91,6 +91,7 @@ module bhs_ahb_slave (
   wire        read_only;
   wire        writable;
   wire        seq_enable_now;
+  wire        read_error;
   wire        error;
   wire        good;
   wire        waits;
@@ -116,11 +117,12 @@ module bhs_ahb_slave (
   // A CTRL write still in its data phase decides a table write queued behind it.
   assign seq_enable_now = (data_register_write && global_select[WORD_CTRL[2:0]]) ? hwdata[0] : seq_enable;
 
-  assign error = (hsize != 3'b010) || (haddr[1:0] != 2'b00)
-                 || !(is_global || is_config || is_table || is_log || is_window)
-                 || (hwrite && read_only)
-                 || (hwrite && is_table && seq_enable_now)
-                 || (!hwrite && is_window && !run_state[haddr[13:12]]);
+  assign read_error = (hsize != 3'b010) || (haddr[1:0] != 2'b00);
+  assign error      = read_error
+                      || !(is_global || is_config || is_table || is_log || is_window)
+                      || (hwrite && read_only)
+                      || (hwrite && is_table && seq_enable_now)
+                      || (!hwrite && is_window && !run_state[haddr[13:12]]);
 
   assign good  = accept && !error;
   assign waits = (is_table && !hwrite) || is_log || is_window || (is_global && hwrite && (word == WORD_BEAM_INIT));
@@ -234,11 +236,13 @@ module bhs_ahb_slave (
   assign register_write    = data_register_write;
   assign select_global     = global_select;
   assign select_config     = config_select;
-  assign table_read_start  = good && is_table && !hwrite;
+  // A read can fail only on size or alignment, so the read starts skip the
+  // full error check, which waits on hwdata of a CTRL write in its data phase.
+  assign table_read_start  = accept && !read_error && is_table && !hwrite;
   assign table_read_entry  = haddr[9:2];
   assign table_write       = data_table_write;
   assign table_write_entry = data_word[7:0];
-  assign log_read_start    = good && is_log;
+  assign log_read_start    = accept && !read_error && is_log && !hwrite;
   assign log_read_high     = haddr[2];
   assign log_read_entry    = haddr[10:3];
 
