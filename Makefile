@@ -127,12 +127,15 @@ $(CHANNEL)/5_route.odb: $(CHANNEL)/route.digest
 
 # The last repairs are an ECO on the routed database, timed from extracted
 # parasitics; only the nets of changed cells are routed again.
-$(CHANNEL)/eco.digest: $(CHANNEL)/5_route.odb flow/eco.tcl flow/lib/route_report.tcl flow/bhs_channel/routing.tcl $(CHANNEL_SETUP) FORCE
+$(CHANNEL)/eco.digest: $(CHANNEL)/5_route.odb flow/eco.tcl flow/eco_route.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/bhs_channel/routing.tcl $(CHANNEL_SETUP) FORCE
 	@$(digest)
 
 $(CHANNEL)/5_2_eco.odb: $(CHANNEL)/eco.digest
 	LEVEL=bhs_channel BUILD=$(CHANNEL) $(OPENROAD_ROUTE) flow/eco.tcl > $(CHANNEL)/logs/5_2_eco.log \
 	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/5_2_eco.log; exit 1; }
+	if test -f $(CHANNEL)/5_2_eco_repaired.odb; then \
+	  LEVEL=bhs_channel BUILD=$(CHANNEL) $(OPENROAD_ROUTE) flow/eco_route.tcl > $(CHANNEL)/logs/5_2_eco_route.log \
+	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/5_2_eco_route.log; exit 1; }; fi
 	@cat $(CHANNEL)/reports/5_2_before_eco.summary $(CHANNEL)/reports/5_2_eco.route
 
 $(CHANNEL)/finish.digest: $(CHANNEL)/5_2_eco.odb flow/finish.tcl $(CHANNEL_SETUP) FORCE
@@ -188,7 +191,7 @@ $(TOP)/4_cts.odb: $(TOP)/cts.digest
 	$(call mode_checks,4_cts,bhs_top)
 	@cat $(TOP)/reports/4_cts.summary $(TOP)/reports/4_cts.clocks
 
-$(TOP)/global_route.digest: $(TOP)/4_cts.odb flow/bhs_top/global_route.tcl $(TOP_SETUP) FORCE
+$(TOP)/global_route.digest: $(TOP)/4_cts.odb flow/bhs_top/global_route.tcl flow/reset_trees.tcl $(TOP_SETUP) FORCE
 	@$(digest)
 
 $(TOP)/5_1_global_route.odb: $(TOP)/global_route.digest
@@ -208,7 +211,7 @@ $(TOP)/5_route.odb: $(TOP)/route.digest
 
 # The last repairs are an ECO on the routed database, timed from extracted
 # parasitics; only the nets of changed cells are routed again.
-$(TOP)/eco.digest: $(TOP)/5_route.odb flow/eco.tcl flow/lib/route_report.tcl flow/bhs_top/routing.tcl $(TOP_SETUP) FORCE
+$(TOP)/eco.digest: $(TOP)/5_route.odb flow/eco.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/bhs_top/routing.tcl $(TOP_SETUP) FORCE
 	@$(digest)
 
 $(TOP)/5_2_eco.odb: $(TOP)/eco.digest

@@ -13,6 +13,7 @@ if {$level eq "bhs_top"} {
 }
 
 set ::clock_tree_built 1
+file delete -force $build/5_2_eco_repaired.odb
 load_stage 5_route
 set block [ord::get_db_block]
 if {![info exists fill_cells]} {
@@ -33,7 +34,7 @@ if {!$eco_enabled} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   report_stage 5_2_before_eco
-  report_route 5_2_eco
+  report_route 5_2_eco 5_route
   finish_checks
   exit
 }
@@ -64,6 +65,11 @@ foreach inst [$block getInsts] {
 if {!$eco_reroute_all} {
   global_route -start_incremental
 }
+source flow/reset_trees.tcl
+
+# Slew and load first: routed wires broke limits that the estimates had met
+# (run 017).
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
 # Cells that repair resized may move, like the ones it added; the rest stay.
@@ -102,6 +108,18 @@ foreach net [dict values $touched] {
   }
 }
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+
+# A level whose global router loses guides in a session that read a routed
+# database (eco_route_session separate) saves the repaired placement without
+# signal wires here, and flow/eco_route.tcl routes it in a new session.
+if {$eco_route_session eq "separate"} {
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  save_stage 5_2_eco_repaired
+  finish_checks
+  exit
+}
 if {$eco_reroute_all} {
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -115,9 +133,19 @@ set route_args [list -output_drc $build/reports/5_2_eco_drc.rpt -droute_end_iter
 detailed_route {*}$route_args
 
 # ANTENNAS
+# repair_antennas routes the diodes' nets again in the global router of
+# this session, whose guides then stopped the detailed router as congested
+# (DRT-0352, run 019), with the layers' derating or without it. Each round
+# therefore routes the whole level again with its diodes in place.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   global_connect
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  route_globally
   detailed_route {*}$route_args
 }
 check_antennas -report_file $build/reports/5_2_eco_antennas.rpt

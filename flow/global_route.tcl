@@ -28,7 +28,9 @@ estimate_parasitics -global_routing
 report_stage 5_1_before_repair
 
 # REPAIR
-repair_design
+# Routed wires came out longer than these routes: the bank outputs reached
+# 86.6 fF against the SRAM's 64 (run 017), hence the margins.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 detailed_placement

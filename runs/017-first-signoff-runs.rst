@@ -6,7 +6,7 @@ Both levels were taken to GDS and through a whole ``signoff run`` (``signoff run
 What was built
 --------------
 
-- Partition: the floorplan of run 014, SRAM supply via stacks on every fourth bar of each net, CUGR global route, ten detailed-route iterations, no ECO (run 016). The router ended with no marker and one antenna net. Cell area 421,605 um2, 52.6% of the free core by the project's utilization check.
+- Partition: the floorplan of run 014, SRAM supply via stacks on every fourth bar of each net, CUGR global route, ten detailed-route iterations, no ECO (run 016). Its stage report gave no marker and one antenna net, but that marker count was a zero read from a router report that the pass-through ECO stage never writes, so the router's own final count is not known; run 016 had about 250 after nine iterations. Sign-off's DRC passed. Cell area 421,605 um2, 52.6% of the free core by the project's utilization check.
 - Top: the layout of run 015, routed with no marker, then the ECO (hold repair from extracted parasitics, every net routed again, no marker, no antenna net). It was laid out against the partition's views from its clock tree stage; the sign-off run used the routed partition's views, written from its final database and extracted parasitics, one corner per session.
 - Between the top's stages, flow scripts were changed in ways that leave the top's result as it was (a procedure the top does not call, comments, the partition's ECO switch), and the build cache's digests were brought up to date by hand instead of rebuilding. A clean checkout rebuilds everything with ``make``.
 

@@ -175,7 +175,7 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - -3.175
      - +0.013
      - 1,653 (CUGR)
-     - 0 router markers; sign-off DRC and LVS clean; 1 antenna net
+     - router markers not counted (the stage report read a missing router report as zero); sign-off DRC and LVS clean; 1 antenna net
      - 421,600 (52.6%)
    * - 017
      - bhs_top

@@ -62,7 +62,10 @@ report_stage 5_1_before_repair
 # REPAIR
 # The routes are made again from scratch after repair, because an
 # incremental pass over the congested strip ran for over half an hour.
-repair_design
+# The margins allow for the second route: without them 16 pins broke the
+# slew limit after it, by up to 1.09 ns (run 019).
+repair_design -slew_margin 20 -cap_margin 20
+source flow/reset_trees.tcl
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 detailed_placement

@@ -138,6 +138,19 @@ proc tie_sram_pins {srams halo_x} {
   set made 0
   set moved 0
   set removed 0
+  set taken [dict create]
+  set row_orient [dict create]
+  set row_x ""
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] origin_x origin_y
+    dict set row_orient $origin_y [$row getOrient]
+    if {$row_x eq "" || $origin_y < $row_y} {
+      set row_x $origin_x
+      set row_y $origin_y
+      set site_width [[$row getSite] getWidth]
+      set row_height [[$row getSite] getHeight]
+    }
+  }
   foreach inst $srams {
     set edge [$inst getBBox]
     set pins [dict create]
@@ -192,15 +205,25 @@ proc tie_sram_pins {srams halo_x} {
             }
           }
         }
-        # Beside the pin edge, outside the keep-out.
+        # Beside the pin edge, outside the keep-out, on a free site of a row.
         set gap [ord::microns_to_dbu [expr {$halo_x + 1.0}]]
         if {abs($x - [$edge xMax]) < abs($x - [$edge xMin])} {
-          set tx [expr {[$edge xMax] + $gap}]
+          set tx [expr {$row_x + int(ceil(double([$edge xMax] + $gap - $row_x) / $site_width)) * $site_width}]
         } else {
-          set tx [expr {[$edge xMin] - $gap - [$master getWidth]}]
+          set tx [expr {$row_x + int(floor(double([$edge xMin] - $gap - [$master getWidth] - $row_x) / $site_width)) * $site_width}]
         }
-        $tie setLocation $tx [expr {int($y)}]
-        $tie setPlacementStatus PLACED
+        set row [expr {int(round(($y - $row_y) / double($row_height)))}]
+        while {[dict exists $taken $tx,$row]} {
+          incr row
+        }
+        dict set taken $tx,$row 1
+        set ty [expr {$row_y + $row * $row_height}]
+        $tie setOrient [dict get $row_orient $ty]
+        $tie setLocation $tx $ty
+        # Locked, because the global placer took every tie cell to the free
+        # south-east corner of the partition, hundreds of um from its pins,
+        # where their wires made a routing hot spot (run 019).
+        $tie setPlacementStatus LOCKED
       }
     }
   }

@@ -2,14 +2,19 @@
 # report_route of report.tcl, whose wire length stopped the routed top:
 # dbWire getLength returns a 64-bit handle that Tcl cannot add. The router's
 # log gives the wire length per layer.
-proc report_route {stage} {
+# A stage that routes nothing itself names the stage whose router report
+# it carries on.
+proc report_route {stage {routed_stage ""}} {
   set reports $::build/reports
-  set markers 0
-  if {[file exists $reports/${stage}_drc.rpt]} {
-    set file [open $reports/${stage}_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
+  if {$routed_stage eq ""} {
+    set routed_stage $stage
   }
+  if {![file exists $reports/${routed_stage}_drc.rpt]} {
+    error "report_route: no router report $reports/${routed_stage}_drc.rpt"
+  }
+  set file [open $reports/${routed_stage}_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
   set summary [open $reports/$stage.route w]
   puts $summary [format "router_markers %d\nantenna_nets %d" $markers [check_antennas]]
   close $summary

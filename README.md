@@ -20,7 +20,7 @@ Closed:
 
 - the specification, the interface document and the review table, with a test or run named for every finding, and the layout findings L1 and L2 (L3 is fixed in synthesis and awaits the rebuilt layout, L4 is open);
 - the RTL of both levels (`LAGS` = 16), a bit-exact reference model and a self-checking testbench of eleven runs, which pass under `signoff` at both levels; mutants and coverage pass;
-- both levels placed, clock-tree built, routed and streamed to GDS: the partition with no router marker and one antenna net, the top with no marker and no antenna net;
+- both levels placed, clock-tree built, routed and streamed to GDS: the partition with one antenna net (its router marker count was not recorded), the top with no marker and no antenna net;
 - at sign-off, on both levels: structure, crossings, placement, grid, parasitics, routing, power, IR drop, RTL against the final netlist, corners, constraints; on the partition also DRC, LVS, macros, gate-level simulation and equivalence (with the scan chains declared as inserted at layout, run 017);
 - the project's own checks on the final layout: partition utilization 52.6%, gaps 20.16 and 19.68 um, outline 5.00:1, TopMetal2 spacing, the four-state reset check on the final netlists, and flat clock insertion (at most 3.161 ns against 4.6).
 
@@ -56,7 +56,7 @@ Figures from the layout that commit 219aa3c built, and the runs they name. Timin
 | restart, stop_req low to stop_ack low | <= 64 cycles | 12 cycles | bench `test=stop_restart` |
 | scan shift through every chain, 0101 | all chains | fails through the partitions (clock gates' test enable tied low); passes at the partition's global placement after the fix | 017 |
 | global route overflow, top (R10) | 0 | 0 | 015 |
-| global route, partition | no overflow | 1,653 in CUGR's count; detailed route ends with no marker | 016, 017 |
+| global route, partition | no overflow | 1,653 in CUGR's count; sign-off DRC clean, router markers not recorded | 016, 017 |
 | static IR drop, partition / top | 2.0% / 1.0% | within limits at sign-off | 017 |
 | DRC, LVS, antennas | clean | partition: DRC and LVS clean, 1 antenna net; top: LVS fails at 11 points on a partition edge, no antenna net, DRC not finished | 017 |
 | power on the workload, partition | reported | 24.7 mW | 017 |
