@@ -159,8 +159,8 @@ Faults in the plan that only the layout showed, with the change made and the run
    * - L3
      - Since the partition was synthesized with its hierarchy, the test enables of its 56 inferred clock gates were tied low, so in shift mode every register behind one of them stopped and no chain through a partition flushed.
      - serious
-     - Synthesis marks each inferred gate by an attribute as it makes it and joins that gate's test enable to ``scan_en``; the layout of run 017 predates the fix and is to be rebuilt.
-     - Scan flush: fails on the final netlists of run 017; passes at the partition's global placement with the fix (run 017).
+     - Synthesis marks each inferred gate by an attribute as it makes it and joins that gate's test enable to ``scan_en``; both levels were rebuilt from it (run 019).
+     - Scan flush: fails on the final netlists of run 017; passes on the partition's final netlist of run 019 (4 chains of 773 to 774 flops).
    * - L4
      - From a random start, the bench fails on the top's netlists and on the RTL: the stop controller holds a partition's root clock gate closed during reset (R7), so in a two-state simulation a reset net that starts low gives the partition's RTL registers no edge at all. The datapath reset (``rst_n`` and the hold register) has no guaranteed edge even when the bench starts its resets high, and logic on ``rst_n`` then samples datapath registers that still hold their start values.
      - serious
