@@ -370,9 +370,11 @@ The partition height is the SRAM column plus the north and south channels, and i
 - The SRAM column is 784.48 um tall. Channels of 76 um above and below it make the partition 1,121.28 x 945.00 um and the die 5,155.68 x 1,031.94 um, which is 5.00:1. Thinner channels make the die longer than 5:1 (runs 004 and 014).
 - The south strip is 56.70 um: 139 nets cross the cut beside the top region, which take 48.7 um at 60% of the Metal3 and Metal5 tracks, plus two rows for the stop controllers.
 - The gaps between channels 0 and 1 and between 2 and 3 are 20 um.
-- On the first routed partition the utilization script measured 52.6% (run 017), within the 52% +/- 2 that sized it, so the die outline stays 5,155.68 x 1,031.94 um at 5.00:1.
+- On the first routed partition the utilization script measured 52.6% (run 017), and 52.4% on the rebuilt one (run 019), within the 52% +/- 2 that sized it. With the final RTL, 141 nets cross the cut beside the top region, which adds a row to the south strip, so the die outline at RTL freeze is 5,152.32 x 1,035.72 um (4.97:1).
 
-The stop controller opens the root gate during reset (review finding L4), so the RTL now resets from a random start in a two-state simulator as the cells do by level: the top's RTL bench passes 60 runs of 60 from random starts (run 018).
+The stop controller opens the root gate during reset (review finding L4), so the RTL now resets from a random start in a two-state simulator as the cells do by level: the top's RTL bench passes 60 runs of 60 from random starts (run 018), and sign-off's gate-level simulation of the top passes (run 019).
+
+RTL freeze is declared at commit e8f99ac. The last two RTL changes were the stop controller's reset state (L4) and the AHB-Lite read starts, which no longer wait on the write-only error terms (sign-off's setup report of run 017).
 
 Power
 =====

@@ -186,3 +186,21 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - 0
      - 0 router markers; LVS 11 faults at a partition edge
      - 280,180
+   * - 019
+     - bhs_channel
+     - final layout, tie cells locked, whole sign-off run (no ECO)
+     - -0.208 (recovery), -0.178 (setup)
+     - -7.7 (recovery), -1.488 (setup)
+     - +0.005 (fast)
+     - 681 (CUGR)
+     - 0 router markers; sign-off DRC, LVS and routing clean; 2 antenna nets
+     - 419,829 (52.4%)
+   * - 019
+     - bhs_top
+     - final layout on the routed partition's views, after the ECO, whole sign-off run
+     - -2.858 (u_command_sender3), output -2.258
+     - -103.4
+     - +0.006 (fast)
+     - 0
+     - 0 router markers; sign-off LVS clean, 1 TM1.b marker, 28 antenna nets
+     - 283,210

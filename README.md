@@ -8,58 +8,60 @@ The channels run at 137.5 MHz on their own clocks, and the block holds 14 SRAMs.
 
 ![bhs_top routed: channels 0 to 3, the top's own logic between channels 1 and 2 with the dwell table and the detection log at its sides](runs/bhs_top.png)
 
-The picture is the top's GDS with the four routed partitions merged in (run 017); `runs/bhs_channel.png` is the partition alone.
+The picture is the top's GDS with the four routed partitions merged in (run 019); `runs/bhs_channel.png` is the partition alone.
 
 The specification is in `doc/spec.rst` and `doc/interface.rst`, the review of the plan and the findings of the layout in `doc/design_review.rst`, and the run records in `runs/`.
 
 ## Status
 
-Both levels have a GDS and a whole `signoff` run (run 017), and neither is signed off: the partition's run ends SIGNOFF FAIL, and the top's had reported every check but DRC (still running after 90 minutes), mutants, levels and record when this was written; the open items are in `signoff/pending`. RTL freeze is not declared, because the top's gate-level simulation fails from random starts: the partition's registers stay behind a root clock gate that is closed during reset, so in simulation a reset that starts low never reaches them (run 017), and the fix, running the partition's clock during reset, is an RTL change that needs review first.
+Both levels were rebuilt in run 019 from the synthesis that fixes the scan enables of the inferred clock gates (L3), with the stop controller that runs the partition's clock during reset (L4, run 018) and SRAM tie cells locked beside their pins.
+Neither level is signed off.
+The partition's `signoff` run ends SIGNOFF OPEN: DRC, LVS, routing, gate-level simulation, equivalence and every other check pass, and what fails (two antenna nets, slew and load, recovery and setup by about 0.2 ns) is on the pending list.
+The top's run ends SIGNOFF OPEN as well: LVS, gate-level simulation from random starts, equivalence, macros, clocks and the rest pass, and setup (-2.858 ns after the ECO), slew and load, 28 antenna nets, one TopMetal1 spacing fault and the partition's own open run are on the pending list.
+RTL freeze is declared at commit e8f99ac: the last RTL changes were the stop controller's reset state (run 018) and the AHB-Lite read starts (from sign-off's setup report of run 017), and the die outline that the measured utilization gives is 5,152.32 x 1,035.72 um (4.97:1).
 
 Closed:
 
-- the specification, the interface document and the review table, with a test or run named for every finding, and the layout findings L1 and L2 (L3 is fixed in synthesis and awaits the rebuilt layout, L4 is open);
-- the RTL of both levels (`LAGS` = 16), a bit-exact reference model and a self-checking testbench of eleven runs, which pass under `signoff` at both levels; mutants and coverage pass;
-- both levels placed, clock-tree built, routed and streamed to GDS: the partition with one antenna net (its router marker count was not recorded), the top with no marker and no antenna net;
-- at sign-off, on both levels: structure, crossings, placement, grid, parasitics, routing, power, IR drop, RTL against the final netlist, corners, constraints; on the partition also DRC, LVS, macros, gate-level simulation and equivalence (with the scan chains declared as inserted at layout, run 017);
-- the project's own checks on the final layout: partition utilization 52.6%, gaps 20.16 and 19.68 um, outline 5.00:1, TopMetal2 spacing, the four-state reset check on the final netlists, and flat clock insertion (at most 3.161 ns against 4.6).
+- the specification, the interface document and the review table, with a test or run named for every finding, and the layout findings L1 to L4;
+- the RTL of both levels (`LAGS` = 16), a bit-exact reference model and a self-checking testbench of eleven runs, which pass under `signoff` at both levels, from random starts too (60 of 60 RTL runs, run 018); mutants and coverage pass;
+- both levels placed, clock-tree built, routed and streamed to GDS; the partition with no router marker and two antenna nets;
+- at sign-off on the partition (run 019): DRC, LVS, routing, macros, structure, crossings, placement, grid, parasitics, power, IR drop, gate-level simulation, equivalence, RTL against the final netlist, corners, constraints, clocks, mutants and coverage;
+- at sign-off on the top (run 019): LVS, gate-level simulation, equivalence, macros, clocks, crossings, recovery and hold, IR drop, power, mutants and coverage;
+- the project's own checks on the final layout (run 019): scan flush at both levels, the four-state reset check, partition utilization 52.4%, gaps 20.16 and 19.68 um, outline 4.97:1, TopMetal2 spacing, and flat clock insertion (at most 3.022 ns against 4.6).
 
-Open (figures in `signoff/pending` and run 017):
+Open (figures in `signoff/pending` and the runs named):
 
-- scan: in this layout the partition's inferred clock gates have their test enable tied low, so no chain through a partition shifts (the flush fails); the synthesis script is fixed and the flush passes at the partition's global placement, and both levels must be rebuilt from it;
-- timing: the partition misses setup by 0.536 ns and recovery by 0.225 ns, the top setup by 1.987 ns (AHB-Lite write data into the SRAMs) and output setup by 1.387 ns (`ahb_hrdata`); flat, setup misses by 2.151 ns and the channel resets' recovery by 1.074 ns; flat skew is 0.907 ns on `ch_clk0` and `ch_clk3` and 0.616 ns on `ch_clk1` and `ch_clk2`, against 0.6;
-- electrical: slew on the SRAMs' tied BIST pins in the partition, and slew and load on the message wires between the top and the partitions;
-- one antenna net in the partition; the partition's ECO stage is off (run 016);
-- the top's LVS and macros checks: the top was laid out on the partition's clock-tree abstract, whose edge obstructions are 2.5 um short of the routed partition's; the flow now builds the top on the routed partition's views;
-- the top's gate-level simulation from random starts (cause found, fix pending review), and the top's `levels` check, which waits for a signed-off partition;
-- RTL freeze, `make signoff` and `make handoff` from a clean checkout (written, not yet run), and `runs/signoff.csv`.
+- partition: two antenna nets, slew on 8 pins (2.856 ns against 2.507) and SRAM output load (78.5 fF against 64), recovery -0.208 ns and setup -0.178 ns at slow; its ECO stage is written but off (run 019);
+- top: setup -2.858 ns and output setup -2.258 ns at slow, slew up to 4.2 ns and load up to 464 fF on the wires to channel 3, 28 antenna nets and one TM1.b fault, all left by the ECO, which routes the whole top again after its repairs and in each antenna round (run 019);
+- flat timing across the hierarchy: setup -3.045 ns, recovery of the channel resets -0.740 ns at slow, hold -0.019 ns at fast; flat skew 0.806 ns on `ch_clk0` and 0.912 ns on `ch_clk3` (the stop controllers are clocked early), against 0.6;
+- `make signoff` and `make handoff` from a clean checkout (written, not yet run), and `runs/signoff.csv`.
 
 ## Targets and results
 
-Figures from the layout that commit 219aa3c built, and the runs they name. Timing is sign-off's, at slow with 5% OCV for setup and at fast for hold, on extracted parasitics, unless a row says otherwise.
+Figures from the layout that commit 6167a45 built (run 019), and the runs they name. Timing is sign-off's, at slow with 5% OCV for setup and at fast for hold, on extracted parasitics, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| ch_clk setup, partition, 137.5 MHz | WNS >= 0 | -0.536 ns (26 endpoints); recovery -0.225 ns | 017 |
-| fab_clk setup, top, 100 MHz | WNS >= 0 | -1.987 ns (62 endpoints); output -1.387 ns; recovery -0.352 ns | 017 |
-| hold at fast and slow | WNS >= 0 | partition +0.013 ns; top met | 017 |
-| flat timing across the hierarchy | met | setup -2.151 ns, recovery -1.074 ns at slow; hold -0.011 ns at fast | 017 |
-| clock insertion, port to any flop or SRAM, flat | <= 4.6 ns | 3.161 ns at slow | 017 |
-| clock skew per domain, flat | <= 0.6 ns | 0.907 ns (ch_clk0), 0.616 ns (ch_clk1, ch_clk2), 0.453 ns (fab_clk) at slow | 017 |
-| partition utilization, final layout | 52% +/- 2 | 52.6% | 017 |
-| gaps between channels 0-1 and 2-3 | <= 25 um | 20.16 and 19.68 um | 017 |
-| die outline | 5:1 | 5,155.68 x 1,031.94 um (5.00:1) | 014, 017 |
-| cells, partition (`LAGS` = 16) | planned 17,000, limit 34,000 | 18,441 at synthesis, hierarchy kept | 014 |
-| cells, top's own logic | planned 14,000, limit 28,000 | 7,895 at synthesis (plan corrected to 7,900) | 014 |
+| ch_clk setup, partition, 137.5 MHz | WNS >= 0 | setup -0.178 ns (16 endpoints); recovery -0.208 ns (139) | 019 |
+| fab_clk setup, top, 100 MHz | WNS >= 0 | -2.858 ns (132 endpoints); output -2.258 ns; recovery met | 019 |
+| hold at fast and slow | WNS >= 0 | partition +0.005 ns; top +0.006 ns | 019 |
+| flat timing across the hierarchy | met | setup -3.045 ns, recovery -0.740 ns at slow; hold -0.019 ns at fast | 019 |
+| clock insertion, port to any flop or SRAM, flat | <= 4.6 ns | 3.022 ns at slow | 019 |
+| clock skew per domain, flat | <= 0.6 ns | 0.806 ns (ch_clk0), 0.912 ns (ch_clk3), 0.465 and 0.491 ns (ch_clk1, ch_clk2), 0.538 ns (fab_clk) at slow | 019 |
+| partition utilization, final layout | 52% +/- 2 | 52.4% | 019 |
+| gaps between channels 0-1 and 2-3 | <= 25 um | 20.16 and 19.68 um | 019 |
+| die outline | 5:1 | 5,152.32 x 1,035.72 um (4.97:1) | 019 |
+| cells, partition (`LAGS` = 16) | planned 17,000, limit 34,000 | 18,441 at synthesis, hierarchy kept | 014, 019 |
+| cells, top's own logic | planned 14,000, limit 28,000 | 7,817 at synthesis (plan corrected to 7,900) | 019 |
 | samples derotated per 1,000 cycles | >= 1000 | 1000 | bench `test=workload` |
 | accumulator updates per complete segment | >= 100% | 100% | bench `test=workload` |
 | restart, stop_req low to stop_ack low | <= 64 cycles | 12 cycles | bench `test=stop_restart` |
-| scan shift through every chain, 0101 | all chains | fails through the partitions (clock gates' test enable tied low); passes at the partition's global placement after the fix | 017 |
-| global route overflow, top (R10) | 0 | 0 | 015 |
-| global route, partition | no overflow | 1,653 in CUGR's count; sign-off DRC clean, router markers not recorded | 016, 017 |
-| static IR drop, partition / top | 2.0% / 1.0% | within limits at sign-off | 017 |
-| DRC, LVS, antennas | clean | partition: DRC and LVS clean, 1 antenna net; top: LVS fails at 11 points on a partition edge, no antenna net, DRC not finished | 017 |
-| power on the workload, partition | reported | 24.7 mW | 017 |
+| scan shift through every chain, 0101 | all chains | pass: 4 chains in the partition, 20 at the top | 019 |
+| global route overflow, top (R10) | 0 | 0 | 015, 019 |
+| global route, partition | no overflow | 681 in CUGR's count; detailed route ends with no marker | 019 |
+| static IR drop, partition / top | 2.0% / 1.0% | 0.074% / 0.050% at sign-off (ideal supplies at the pins) | 019 |
+| DRC, LVS, antennas | clean | partition: DRC and LVS clean, 2 antenna nets; top: LVS clean, 1 TM1.b marker, 28 antenna nets | 019 |
+| power on the workload, partition / top | reported | 24.6 mW / 106.5 mW (98.6 mW of it in the four partitions) | 019 |
 
 ## Building and testing
 
