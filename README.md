@@ -83,3 +83,47 @@ Only SIGNOFF PASS signs a level off.
 
 `build/` holds every result and is not committed.
 Each stage is redone when the content of its inputs changes.
+
+## Hand-off views
+
+`make handoff` builds the views that chip integration takes, under `build/handoff`, once `make signoff` has run.
+`make handoff-views` builds the same views from the final databases and sign-off's outputs as they stand, and runs no flow stage.
+It stops when sign-off's layout is not the final database of a level, or when a GDS or the partition's abstract is older than that database.
+Neither level is signed off yet, so the views come from the best routed databases (run 019).
+
+| File | Contents |
+|---|---|
+| `gds/bhs_top.gds` | the block, top cell `bhs_top`, with the four partitions merged in |
+| `gds/bhs_channel.gds` | the partition alone, top cell `bhs_channel` |
+| `lef/bhs_top.lef` | abstract of the block, written from its final database |
+| `lef/bhs_channel.lef` | abstract of the partition, the one that the top was built on |
+| `lib/bhs_top_slow.lib`, `_typ`, `_fast` | timing models of the block in the functional mode, written against the partition's models below |
+| `lib/bhs_channel_slow.lib`, `_typ`, `_fast` | timing models of the partition in the functional mode |
+| `netlist/bhs_top.v`, `netlist/bhs_channel.v` | final netlists without physical-only cells (fill, decap, taps, antenna diodes) and without supply pins |
+| `netlist/bhs_top.physical.v`, `netlist/bhs_channel.physical.v` | final netlists with every placed cell and its supply connections |
+| `spef/bhs_top_slow.spef`, `_typ`, `_fast`, and the same for `bhs_channel` | sign-off's extraction of the final layout at each corner |
+| `sdc/bhs_top.func.sdc`, `.shift.sdc`, and the same for `bhs_channel` | constraints of each mode, written out resolved by OpenSTA |
+| `logs/` | the sessions that wrote and read the views |
+
+The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, minimum RC).
+The kit characterizes the SRAMs at -55 C for the fast corner, and the fast views use those.
+Each timing model comes from the parasitics of its own corner, in an OpenROAD session that loads that corner alone, because a session with several gives every view the slow delays.
+The models are written with a sharp edge at the clock ports instead of the constraints' driving cell, so that the chip times its own clock driver.
+The models declare `VDD` and `VSS` as plain input pins, since OpenROAD writes no supply pins into a timing model.
+
+The committed constraints source the sign-off installation's helpers, so the hand-off constraints are read against the final netlist with propagated clocks and written again with `write_sdc`.
+Every port delay then counts from the clock pin of one named register (`-reference_pin`), so these files hold only for these netlists.
+The target fails if a file still holds `source` or an absolute path.
+
+The parasitics are of the whole layout and match `*.physical.v` pin for pin.
+Against `bhs_top.v` and `bhs_channel.v` the antenna diodes' pins are missing, so the nets that hold a diode are only partly annotated (48 in the top, 19 in the partition), which moves the top's worst slack by up to 0.05 ns.
+Timing with parasitics should therefore use `*.physical.v`.
+
+We read every view back in the tool that uses it, and any failure fails the target:
+
+- LEF and Liberty in OpenROAD, with each model's pins matched against the abstract of its level;
+- each GDS in KLayout, for its top cell, its shapes and, in the block, the four partitions;
+- each netlist with each mode's constraints in a plain OpenSTA session with the kit's cells, the SRAM views and, for the top, the partition's models, at all three corners with their parasitics, through `report_checks` and `check_setup -verbose`.
+
+A warning fails the read-back, except those on supply pins and on the physical-only cells' pins, which are counted.
+`check_setup` may list only the supply ports of `*.physical.v`, which carry no timing.
