@@ -85,7 +85,7 @@ build/%/3_1_global_place.odb: build/%/global_place.digest
 	  || { grep "CHECK" build/$*/logs/3_1_global_place.log; exit 1; }
 	$(call mode_checks,3_1_global_place)
 
-build/%/place.digest: build/%/3_1_global_place.odb flow/place.tcl flow/modes.tcl $$(LEVEL_SETUP) FORCE
+build/%/place.digest: build/%/3_1_global_place.odb flow/place.tcl $$(wildcard flow/$$*/reset_tree.tcl) flow/modes.tcl $$(LEVEL_SETUP) FORCE
 	@$(digest)
 
 build/%/3_place.odb: build/%/place.digest

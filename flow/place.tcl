@@ -8,6 +8,12 @@ load_stage 3_1_global_place
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
+# RESET TREES
+# A level may build its reset nets as designed trees.
+if {[file exists flow/$level/reset_tree.tcl]} {
+  source flow/$level/reset_tree.tcl
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
