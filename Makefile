@@ -127,16 +127,21 @@ $(CHANNEL)/5_route.odb: $(CHANNEL)/route.digest
 
 # The last repairs are an ECO on the routed database, timed from extracted
 # parasitics; only the nets of changed cells are routed again.
-$(CHANNEL)/eco.digest: $(CHANNEL)/5_route.odb flow/eco.tcl flow/eco_route.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/bhs_channel/routing.tcl $(CHANNEL_SETUP) FORCE
+$(CHANNEL)/eco.digest: $(CHANNEL)/5_route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/lib/long_wires.tcl flow/bhs_channel/routing.tcl $(CHANNEL_SETUP) FORCE
 	@$(digest)
 
+# Parasitics are extracted in sessions of their own, before and after.
 $(CHANNEL)/5_2_eco.odb: $(CHANNEL)/eco.digest
+	LEVEL=bhs_channel BUILD=$(CHANNEL) STAGE=5_route NAME=5_2_before_eco $(OPENROAD) flow/extract.tcl > $(CHANNEL)/logs/5_2_before_eco.log \
+	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/5_2_before_eco.log; exit 1; }
 	LEVEL=bhs_channel BUILD=$(CHANNEL) $(OPENROAD_ROUTE) flow/eco.tcl > $(CHANNEL)/logs/5_2_eco.log \
 	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/5_2_eco.log; exit 1; }
 	if test -f $(CHANNEL)/5_2_eco_repaired.odb; then \
 	  LEVEL=bhs_channel BUILD=$(CHANNEL) $(OPENROAD_ROUTE) flow/eco_route.tcl > $(CHANNEL)/logs/5_2_eco_route.log \
 	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/5_2_eco_route.log; exit 1; }; fi
-	@cat $(CHANNEL)/reports/5_2_before_eco.summary $(CHANNEL)/reports/5_2_eco.route
+	LEVEL=bhs_channel BUILD=$(CHANNEL) STAGE=5_2_eco NAME=5_2_eco $(OPENROAD) flow/extract.tcl > $(CHANNEL)/logs/5_2_eco_timing.log \
+	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/5_2_eco_timing.log; exit 1; }
+	@cat $(CHANNEL)/reports/5_2_before_eco.summary $(CHANNEL)/reports/5_2_eco.summary $(CHANNEL)/reports/5_2_eco.route
 
 $(CHANNEL)/finish.digest: $(CHANNEL)/5_2_eco.odb flow/finish.tcl $(CHANNEL_SETUP) FORCE
 	@$(digest)
@@ -211,13 +216,22 @@ $(TOP)/5_route.odb: $(TOP)/route.digest
 
 # The last repairs are an ECO on the routed database, timed from extracted
 # parasitics; only the nets of changed cells are routed again.
-$(TOP)/eco.digest: $(TOP)/5_route.odb flow/eco.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/bhs_top/routing.tcl $(TOP_SETUP) FORCE
+$(TOP)/eco.digest: $(TOP)/5_route.odb flow/eco.tcl flow/extract.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/lib/long_wires.tcl flow/bhs_top/routing.tcl flow/bhs_top/skew.tcl $(TOP_SETUP) FORCE
 	@$(digest)
 
+# Two rounds, each timed on the wires that the round before routed.
 $(TOP)/5_2_eco.odb: $(TOP)/eco.digest
-	LEVEL=bhs_top BUILD=$(TOP) $(OPENROAD_ROUTE) flow/eco.tcl > $(TOP)/logs/5_2_eco.log \
+	LEVEL=bhs_top BUILD=$(TOP) STAGE=5_route NAME=5_2_before_eco $(OPENROAD) flow/extract.tcl > $(TOP)/logs/5_2_before_eco.log \
+	  || { grep "CHECK\|ERROR" $(TOP)/logs/5_2_before_eco.log; exit 1; }
+	LEVEL=bhs_top BUILD=$(TOP) ECO_FROM=5_route ECO_SPEF=5_2_before_eco ECO_TO=5_2_eco_1 $(OPENROAD_ROUTE) flow/eco.tcl > $(TOP)/logs/5_2_eco_1.log \
+	  || { grep "CHECK\|ERROR" $(TOP)/logs/5_2_eco_1.log; exit 1; }
+	LEVEL=bhs_top BUILD=$(TOP) STAGE=5_2_eco_1 NAME=5_2_eco_1 $(OPENROAD) flow/extract.tcl > $(TOP)/logs/5_2_eco_1_timing.log \
+	  || { grep "CHECK\|ERROR" $(TOP)/logs/5_2_eco_1_timing.log; exit 1; }
+	LEVEL=bhs_top BUILD=$(TOP) ECO_FROM=5_2_eco_1 ECO_SPEF=5_2_eco_1 ECO_TO=5_2_eco $(OPENROAD_ROUTE) flow/eco.tcl > $(TOP)/logs/5_2_eco.log \
 	  || { grep "CHECK\|ERROR" $(TOP)/logs/5_2_eco.log; exit 1; }
-	@cat $(TOP)/reports/5_2_before_eco.summary $(TOP)/reports/5_2_eco.route
+	LEVEL=bhs_top BUILD=$(TOP) STAGE=5_2_eco NAME=5_2_eco $(OPENROAD) flow/extract.tcl > $(TOP)/logs/5_2_eco_timing.log \
+	  || { grep "CHECK\|ERROR" $(TOP)/logs/5_2_eco_timing.log; exit 1; }
+	@cat $(TOP)/reports/5_2_before_eco.summary $(TOP)/reports/5_2_eco_1.summary $(TOP)/reports/5_2_eco.summary $(TOP)/reports/5_2_eco.route
 
 $(TOP)/finish.digest: $(TOP)/5_2_eco.odb flow/bhs_top/finish.tcl $(TOP_SETUP) FORCE
 	@$(digest)

@@ -133,6 +133,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
 tie_sram_pins [concat $state_ram $banks] $macro_halo_x
+place_sram_captures [concat $state_ram $banks] $macro_halo_x
 
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

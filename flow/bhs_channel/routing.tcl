@@ -5,14 +5,10 @@
 # above and below them on those two alone, so both are derated lightly.
 set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 
-# The ECO routes every net again (see flow/eco.tcl). On the partition its
-# CUGR route, in a session that had read the routed database, left nets
-# without guides (GRT-0076 on bank_read_address[6]), so the repaired
-# placement is routed in a session of its own (flow/eco_route.tcl). That
-# second route takes as long as the route stage and ended with about 500
-# markers before its antenna rounds (run 019), so the ECO stays off.
-set eco_enabled 0
-set eco_route_session separate
+# The ECO routes only the changed nets, in its own session, with the
+# parasitics extracted in a session before it (run 020).
+set eco_enabled 1
+set eco_route_session same
 
 proc route_globally {} {
   global_route -use_cugr -allow_congestion -verbose

@@ -23,8 +23,9 @@ proc clock_leaves {clock internal_min internal_max} {
 
 # A leaf whose earliest sink is more than the skew target ahead of the latest
 # sink on any other leaf gets one more buffer ahead of its sinks, round by
-# round.
-proc balance_leaves {target rounds} {
+# round. On a routed database the extracted parasitics stay (estimate 0), and
+# the short nets of the new buffers are timed without wire.
+proc balance_leaves {target rounds {estimate 1}} {
   lassign [partition_latency slow] internal_min internal_max
   for {set round 1} {$round <= $rounds} {incr round} {
     set inserted 0
@@ -47,6 +48,8 @@ proc balance_leaves {target rounds} {
     }
     puts "Skew round $round: $inserted buffers"
     if {$inserted == 0} break
-    estimate_parasitics -placement
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
   }
 }

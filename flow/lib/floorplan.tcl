@@ -230,6 +230,77 @@ proc tie_sram_pins {srams halo_x} {
   puts "SRAM TIES $made tie cells for $moved pins, $removed single-pin tie cells removed"
 }
 
+# SRAM READ CAPTURE
+# Every read data pin drives exactly one register, which must stand beside
+# the pin: the global placer left some up to 350 um away, and the wire broke
+# the pin's 64 fF load limit (run 019). Each register goes to the nearest free
+# row just outside the column of tie cells, facing its pin, and is locked.
+proc place_sram_captures {srams halo_x} {
+  set block [ord::get_db_block]
+  set placed 0
+  set taken [dict create]
+  set row_orient [dict create]
+  set row_x ""
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] origin_x origin_y
+    dict set row_orient $origin_y [$row getOrient]
+    if {$row_x eq "" || $origin_y < $row_y} {
+      set row_x $origin_x
+      set row_y $origin_y
+      set site_width [[$row getSite] getWidth]
+      set row_height [[$row getSite] getHeight]
+    }
+  }
+  set rows [dict size $row_orient]
+  set tie_width [[[ord::get_db] findMaster sg13g2_tielo] getWidth]
+  foreach inst $srams {
+    set edge [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] != 1} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] drives [llength $loads] pins, not one register"
+      }
+      set register [[lindex $loads 0] getInst]
+      if {![[$register getMaster] isSequential]} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] drives [$register getName], which is no register"
+      }
+      set width [[$register getMaster] getWidth]
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set gap [expr {[ord::microns_to_dbu [expr {$halo_x + 1.0}]] + $tie_width + $site_width}]
+      set east [expr {abs($x - [$edge xMax]) < abs($x - [$edge xMin])}]
+      if {$east} {
+        set column [expr {int(ceil(double([$edge xMax] + $gap - $row_x) / $site_width))}]
+      } else {
+        set column [expr {int(floor(double([$edge xMin] - $gap - $width - $row_x) / $site_width))}]
+      }
+      set tx [expr {$row_x + $column * $site_width}]
+      set row [expr {int(round(($y - $row_y) / double($row_height)))}]
+      set step 0
+      while {[dict exists $taken $tx,$row] && $step < $rows} {
+        incr step
+        set row [expr {$step % 2 ? $row + $step : $row - $step}]
+      }
+      dict set taken $tx,$row 1
+      set ty [expr {$row_y + $row * $row_height}]
+      $register setOrient [dict get $row_orient $ty]
+      $register setLocation $tx $ty
+      $register setPlacementStatus LOCKED
+      incr placed
+    }
+  }
+  puts "SRAM CAPTURE $placed registers placed beside their read data pins"
+}
+
 # SRAM SUPPLY VIAS
 # The macro grid drops a via stack from every TopMetal1 strap onto every
 # supply bar of its net that it crosses. Over an SRAM, Metal5 is the only

@@ -1,0 +1,30 @@
+# LONG WIRES ON SMALL DRIVERS
+# The kit has one size only of several gates (nand3, nand4, nor4, a22oi,
+# a221oi and others), so repair_timing cannot size them up, and with
+# extracted parasitics it cannot buffer (RSZ-0075). On each failing path, a
+# net longer than the limit whose driver is such a cell, or any cell of size
+# 1, gets a buffer beside the driver.
+proc buffer_long_wires {length_um buffer_cell {paths 400}} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $length_um]
+  set done [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -slack_max 0] {
+    foreach point [[$path_end path] pins] {
+      if {[$point is_top_level_port]} continue
+      set pin [sta::sta_to_db_pin $point]
+      if {$pin eq "NULL" || ![$pin isOutputSignal]} continue
+      set net [$pin getNet]
+      if {$net eq "NULL" || [dict exists $done [$net getName]]} continue
+      set master [[$pin getInst] getMaster]
+      if {![string match *_1 [$master getName]] || [$master isSequential]} continue
+      set box [$net getTermBBox]
+      if {[$box dx] + [$box dy] < $limit} continue
+      dict set done [$net getName] 1
+      lassign [[$pin getInst] getLocation] x y
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name long_wire_buffer -net_name long_wire_net
+    }
+  }
+  puts "Long wires: [dict size $done] buffered"
+}
