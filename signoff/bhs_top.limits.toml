@@ -92,3 +92,8 @@ min = 1000
 [[goal]]
 figure = "bench_accumulator_updates_pct"
 min = 100
+
+# OUTLINE: fixed at RTL freeze, from 52% partition utilization at 4.97:1 (5,152.32 x 1,035.72 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5336400
