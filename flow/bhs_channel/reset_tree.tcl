@@ -192,7 +192,17 @@ proc build_reset_tree {net label} {
 # port instead, the slowest register was 0.14 ns later at slow.
 proc build_port_reset_trees {port} {
   set block [ord::get_db_block]
-  set loads [input_loads [[$block findBTerm $port] getNet]]
+  set port_net [[$block findBTerm $port] getNet]
+  # Timing-driven global placement may have buffered the port net already
+  # (two sg13g2_buf_1 in run 020): those go, and one port buffer drives all.
+  set loads [input_loads $port_net]
+  if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+    strip_buffers $port_net
+    set port_net [[$block findBTerm $port] getNet]
+    insert_buffer -net [get_nets [$port_net getName]] -buffer_cell sg13g2_buf_16 \
+      -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+    set loads [input_loads [[$block findBTerm $port] getNet]]
+  }
   if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
     error "reset tree: $port must drive exactly one port buffer"
   }
