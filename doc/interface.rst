@@ -160,11 +160,11 @@ Resets
    * - ``fab_rst_n``
      - 8 ``fab_clk`` cycles
      - every ``fab_clk`` register: the register file and master copy, sequencer (disabled), merge, log count and drop count, the fab ends of all crossings
-     - the channels, the dwell table and log SRAM contents
+     - the channels
    * - ``chN_rst_n``
      - 8 ``ch_clkN`` cycles
      - every register of channel N and its stop controller, which resets into the stopped state; the channel is clocked during the reset
-     - the other channels, the top's ``fab_clk`` logic, channel N's SRAM contents
+     - the other channels, the top's ``fab_clk`` logic, channel N's SRAM contents if the channel was stopped
 
 The minimum lengths cover every pipeline and handshake a reset must clear.
 A four-phase transfer cut by a reset of either end has its request or acknowledge seen by the other end within three of that end's cycles, and 8 cycles of the slower ``fab_clk`` (80 ns) or of ``ch_clkN`` (58 ns) cover three cycles of the other clock with margin.
@@ -177,8 +177,8 @@ Samples are ignored while ``chN_rst_n`` is low.
 
 A reset of one domain alone has these outcomes:
 
-- ``fab_rst_n`` alone: the master copy returns to its reset values, which disable every channel, and the top replays it to every running channel as after a restart. A report in flight is delivered whole or dropped, never logged torn. Running channels finish their current dwell.
-- ``chN_rst_n`` alone: channel N and its controller reset, ``chN_stop_ack`` rises and stays high until the controller samples ``chN_stop_req`` low, and the channel then restarts as after a stop, with configuration replay. A command in flight is delivered whole or dropped.
+- ``fab_rst_n`` alone: the master copy returns to its reset values, which disable every channel, and the top replays it to every running channel as after a restart. A report in flight is delivered whole or dropped, never logged torn. Running channels finish their current dwell. Any word of the dwell table and the log may be undefined afterwards, so software must write the dwell table again and treat the log as empty.
+- ``chN_rst_n`` alone: channel N and its controller reset, ``chN_stop_ack`` rises and stays high until the controller samples ``chN_stop_req`` low, and the channel then restarts as after a stop, with configuration replay. A command in flight is delivered whole or dropped. If the channel was running, any word of its accumulator banks and state SRAM may be undefined afterwards, so software must send ``BEAM_INIT`` for every beam in use, which also restarts its totals. A channel reset while stopped keeps its SRAM contents, because their enables are low and its clock gate is closed.
 
 The root gate is open while ``chN_rst_n`` is low and for the first ``ch_clkN`` edge after its release, with the datapath still held.
 ``ch_clkN`` must run cleanly or stay stopped over that time, although ``chN_stop_ack`` is high.
@@ -243,7 +243,7 @@ Registers answer with zero wait states, and windows with wait states.
      - ``STATUS``
      - R
      - 0
-     - bits 3:0 run state of channels 0 to 3, bits 7:4 configuration replay or update pending for channels 0 to 3
+     - bits 3:0 run state of channels 0 to 3, bits 7:4 commands pending for channels 0 to 3 (configuration replay or update, or ``DROP``)
    * - 0x0010
      - ``LOG_COUNT``
      - R
@@ -312,7 +312,12 @@ Writes always land there, reads return it, and the top keeps each channel's mirr
    * - 0
      - ``CH_CTRL``
      - 0 ``ENABLE``
-     - 1 arms the timebase alignment and lets dwells start, and a write of 1 while the timebase is aligned changes nothing; 0 drops the alignment, an armed alignment and the held descriptor, and a running dwell completes (a descriptor received while ``ENABLE`` is 0 is held)
+     - 1 arms the timebase alignment and lets dwells start, and a write of 1 while the timebase is aligned changes nothing; 0 drops the alignment, an armed alignment, the pending timebase correction and the held descriptor, and a running dwell completes (a descriptor received while ``ENABLE`` is 0 is held)
+     - on receipt
+   * -
+     -
+     - 1 ``TRACK``
+     - 1 measures every later superframe mark and corrects the timebase between dwells (see *Timebase tracking*); 0 ignores later marks and clears the pending correction
      - on receipt
    * - 1
      - ``SF_LEN``
@@ -349,13 +354,15 @@ Unlisted bits read 0 and ignore writes.
 Any write to a channel's registers marks that register for sending, and the top sends marked registers in increasing ``i``.
 After a channel's run state rises (after ``chN_rst_n``, a stop, or ``fab_rst_n``), the top replays the channel's configuration before any other command to that channel: ``CH_CTRL`` with ``ENABLE`` 0, registers 1 to 9, then ``CH_CTRL`` with its master value.
 The first ``CH_CTRL`` keeps a channel that is still aligned and holds a descriptor (after ``fab_rst_n`` alone) from starting a dwell on a half-replayed configuration.
-``STATUS`` bit ``4 + N`` is high while any register of channel N is still to be sent or being sent.
+``STATUS`` bit ``4 + N`` is high while any register of channel N is still to be sent or being sent, and while its ``DROP`` is marked or in flight (see *Dwell table*).
 A write while the channel is stopped also marks the register, and it is sent with the replay.
 
-The top sends each channel one command at a time, in this order of priority: a queued ``BEAM_INIT``, marked registers, a window read, a descriptor.
+The top sends each channel one command at a time, in this order of priority: a marked ``DROP``, a queued ``BEAM_INIT``, marked registers, a window read, a descriptor.
+A command group (``DATA_LO``, ``DATA_HI`` and its final beat) is never interrupted, so a ``DROP`` waits for the group in progress.
 A descriptor is sent only while the master copy's ``CH_CTRL.ENABLE`` and ``SEQ_ENABLE`` are 1, the replay is done, and the channel has taken the previous descriptor.
 The channel counts as having taken it after a ``TAKEN`` message, after its run state rises, after ``SEQ_ENABLE`` rises, and after ``CH_CTRL`` with ``ENABLE`` 0 has been sent.
 Each of the last three advances the channel's 2-bit descriptor epoch, which every ``DWELL`` carries, and the top ignores a ``TAKEN`` whose epoch is not the current one.
+A ``DROP`` neither returns the credit nor advances the epoch, because every descriptor after it follows a rise of ``SEQ_ENABLE``, which does both.
 A ``TAKEN`` still in flight when software toggles ``ENABLE`` or ``SEQ_ENABLE`` therefore cannot release a second descriptor while the channel holds one.
 
 The run state of channel N, seen in ``STATUS``, falls when the stop controller first sees ``chN_stop_req`` high or when ``chN_rst_n`` asserts, and rises when ``chN_stop_ack`` falls.
@@ -381,7 +388,13 @@ While ``SEQ_ENABLE`` is 1 the sequencer keeps one cursor per channel.
 Each cursor walks entries 0 to ``TABLE_LEN - 1`` and wraps, and sends its channel the next entry that names it, as soon as the channel has taken the previous descriptor.
 The table must give each channel its entries in the order of their start samples within a superframe.
 When ``SEQ_ENABLE`` rises, when a channel's run state rises, and when a channel's ``CH_CTRL.ENABLE`` is written from 0 to 1, that channel's cursor restarts at entry 0.
-When ``SEQ_ENABLE`` falls, no further descriptors are sent, and descriptors already held by the channels still start.
+When ``SEQ_ENABLE`` falls, no further descriptors are sent, and the top marks a ``DROP`` for every channel whose run state is high.
+The ``DROP`` makes the channel discard its held descriptor, and a running dwell completes.
+A channel whose run state falls needs none, because its hold clears the held descriptor and the replay's first ``CH_CTRL`` drops any descriptor still in the crossing, so its marked ``DROP`` is cleared.
+``STATUS`` bit ``4 + N`` stays high from the fall of ``SEQ_ENABLE`` until the ``DROP``'s handshake has completed, by which time the channel has carried it out.
+A dwell of the old plan can start only until then.
+Software that needs no such dwell after disabling the plan waits for these bits of the running channels to fall before it rewrites the table and sets ``SEQ_ENABLE`` again.
+A new plan's descriptors follow the ``DROP`` on the same in-order crossing, so a held descriptor of the old plan never precedes them.
 
 With no configuration traffic, the next descriptor reaches a channel within 1.5 us of the channel taking the previous one, provided the table holds no more than 16 entries between two entries of one channel.
 A dwell followed back-to-back by another must therefore have at least 4 segments (272 samples, 1.98 us).
@@ -419,6 +432,8 @@ Channel read window
      - ``LAGS``
    * - 649
      - cycles of the gated channel clock since ``rst_n``, as latched by the last read of word 640
+   * - 650
+     - bits 7:0 the last measured timebase error ``e`` (see *Timebase tracking*) in two's complement, clamped to -128 to 127 and written by every measurement, also in step or out of range. Bits 15:8 count the correction steps taken, one per repeated or skipped value, and bits 23:16 the measurements ignored because ``|e|`` was above 16. Bits 31:24 read 0. The three fields are 0 after ``rst_n``, the hold leaves them alone, and the counts wrap at 256
    * - others
      - 0
 
@@ -467,6 +482,15 @@ A channel whose alignment is armed takes the mark within 10 ``fab_clk`` cycles p
 The first valid sample after that has timebase 0.
 A testbench that holds ``axis_tvalid`` low across that window makes the aligned sample independent of the phase between the clocks.
 
+Timebase tracking
+-----------------
+
+With ``CH_CTRL.TRACK`` at 1, every later mark that the channel takes while its timebase is aligned and ``ENABLE`` is 1 is measured on the first valid sample after it, in the same window as the aligning mark.
+The error, the dead band, the range of 16 samples and the correction between dwells are given in the specification (*Plumbago-BHS specification*, section *Timebase tracking*).
+The correction shows at the ports only through the start samples of later dwells, their reports and window words 647 and 650.
+
+Every mark is measured on a tracking channel, so a testbench that compares against the model holds ``axis_tvalid`` low across the landing window of every mark on every aligned channel with ``TRACK`` at 1, and takes its throughput figures away from the marks.
+
 Messages
 ========
 
@@ -506,7 +530,11 @@ Commands, fab to channel
      - ``READ``
      - 9:0 word ``a``, 15 tag
      - reads window word ``a`` and replies
-   * - 6, 7
+   * - 6
+     - ``DROP``
+     - 0
+     - the held descriptor is discarded; a running dwell completes
+   * - 7
      -
      -
      - ignored
@@ -600,6 +628,18 @@ Requests that can meet on one address or resource, and the outcome.
      - the report is dropped and counted
    * - configuration write and a dwell start in the channel
      - the register applies from the first dwell that starts after the channel receives ``CFG_WRITE``; a write made less than 1 us before a dwell start may take effect at that dwell or the next, and the order is free; the register read returns the new value at once
+   * - ``DROP`` and a command group in progress, a replay, a queued ``BEAM_INIT``, marked registers, a read or a descriptor
+     - the group in progress completes first; the ``DROP`` then goes before every other command, including the rest of a replay
+   * - ``DROP`` and a dwell start in the channel
+     - a dwell that starts before the ``DROP`` is carried out runs to completion; none of the old plan starts once ``STATUS`` bit ``4 + N`` has fallen
+   * - ``SEQ_ENABLE`` falling and a stop of the channel
+     - the stop clears the marked ``DROP`` and the hold clears the held descriptor; a descriptor still in the crossing is dropped by the replay's first ``CH_CTRL``
+   * - superframe mark measured on a sample at which a correction is pending
+     - the measured sample takes no step, and the measurement's outcome replaces the pending correction (or leaves it when ``|e|`` is above 16) for the next samples outside dwells
+   * - ``CH_CTRL`` with ``ENABLE`` 0 received in the cycle of a sample that would take a step
+     - the timebase is cleared, and the step is neither taken nor counted
+   * - ``DWELL`` or ``DROP`` received in the cycle of a correction sample
+     - the skip test and the dwell-start test use the descriptor held before that command; the new descriptor, or its absence, applies from the next sample
    * - two writes to one configuration register before it is sent
      - the channel receives the later value
    * - ``CH_CTRL.ENABLE`` written 0 and back to 1 before the 0 has been sent

@@ -70,16 +70,65 @@ Every stage advances on a valid sample (``axis_tvalid`` high) and holds otherwis
 Timebase and dwells
 -------------------
 
-A 20-bit timebase counts samples modulo ``SF_LEN``.
-It is aligned once, by the first superframe mark that reaches the channel after ``CH_CTRL.ENABLE`` was written to 1.
+A 20-bit timebase counts samples modulo ``L``, where ``L`` is ``SF_LEN``, and 2^20 when ``SF_LEN`` is 0.
+It is aligned by the first superframe mark that reaches the channel after ``CH_CTRL.ENABLE`` was written to 1.
 The first valid sample after the synchronized rising edge of ``sf_mark`` has timebase 0.
-After that the timebase runs free, and later marks have no effect on it.
+With ``CH_CTRL.TRACK`` at 0 the timebase then runs free, and later marks have no effect on it.
+With ``TRACK`` at 1 it follows later marks between dwells, as described under *Timebase tracking*.
 
 The top sends each channel its next dwell ahead of time as a descriptor (beam, start sample, segment count).
 The dwell-start strobe is the channel's own event: the sample whose timebase equals the descriptor's start, while the timebase is aligned, ``ENABLE`` is 1 and no earlier dwell is still running.
 A dwell of ``N`` segments is 16 guard samples followed by ``N`` segments of 64 samples, so it covers samples ``S`` to ``S + 16 + 64N - 1``, where ``S`` is the strobe sample.
 No segment is ever cut by a hop.
 A descriptor whose start sample is reached while the previous dwell is still running waits for the next time the timebase reaches that value.
+
+Timebase tracking
+-----------------
+
+The channel clocks are asynchronous to the superframe, so a free-running timebase drifts against the hop plan.
+A clock that is off by ``p`` (as a fraction) moves the timebase by ``d = p * L`` samples per superframe, 6 at 300 ppm and ``L`` = 20,000.
+Once the drift passes the 16 guard samples, segments mix two beams.
+With ``TRACK`` at 1 the channel measures every later mark and moves its timebase between dwells.
+
+Every synchronized rising edge of ``sf_mark`` that arrives while the timebase is aligned and ``ENABLE`` and ``TRACK`` are 1 is measured on the first valid sample after it, the sample that alignment would give timebase 0.
+That sample's timebase ``t`` gives the error
+
+- ``e = t`` when ``t < floor(L/2)``, so the channel counts ahead of the superframe;
+- ``e = t - L`` otherwise, so it is behind.
+
+A timebase at or above ``L``, left by lowering ``SF_LEN`` below it, is no position in the superframe, so its mark counts as out of range and its error reads as -128.
+The measurement is taken against the timebase as corrected so far, and its outcome depends on ``|e|``:
+
+- ``|e|`` of 2 or less counts as in step and clears any pending correction. The pulse is quantized to ``fab_clk``, which moves it by up to 1.375 samples (20,000 samples are 14,545.45 ``fab_clk`` cycles), and the synchronizer adds one sample.
+- ``|e|`` of 3 to 16 becomes the pending correction, a direction and a size of ``|e|`` samples, and replaces an older one.
+- ``|e|`` above 16 is ignored and counted, and the pending correction stays. A mark that does not belong to the channel's superframe (a different ``SF_LEN``) is therefore harmless.
+
+A pending correction is applied one timebase value at a time.
+Every valid sample at which no dwell is running and none starts, other than the measured sample itself, decides the timebase of the next valid sample:
+
+- with ``e > 0`` the next sample gets the same timebase ``t``, so one value repeats, and the pending size falls by one;
+- with ``e < 0`` the next sample gets ``t + 2``, or 0 when ``t + 2 = L``, or 1 when ``t + 1 = L``, so one value is skipped, and the pending size falls by one;
+- with ``e < 0`` and a held descriptor whose start ``S`` is the value to be skipped (``t + 1``, or 0 when ``t + 1 = L``), the next sample gets ``S`` as usual and its dwell starts there, and the pending size stays.
+
+The correction is done when its size reaches 0.
+A running dwell therefore never changes and a held start is never skipped.
+The dwell's own counters, not the timebase, place its segments, so only the following dwells move.
+A correction of ``n`` samples takes ``n`` valid samples outside dwells, and a skip passes over a value as well, so a negative correction uses ``2n`` timebase values outside dwells and a positive one ``n``.
+What is left at the next mark is measured again as part of the new error.
+
+The steps are made in dwell control, at the stage where the timebase meets the held start.
+``t + 1`` and ``t + 2`` share one increment of the upper 19 bits, and the skip test compares ``S`` with the normal next count.
+A repeat decided on a sample whose successor has not yet arrived is held for that successor, and a skip writes the skipped value at once, which the successor then advances.
+The measurement compares ``t`` with ``floor(L/2)``, subtracts only the low byte of ``t - L``, and checks on the upper bits whether ``t`` lies in the last 128 values, which is all that the clamped error needs.
+
+The pending correction is cleared by ``rst_n``, by the hold, by ``ENABLE`` written 0 and while ``TRACK`` is 0.
+It exists only while the timebase is aligned, so the aligning mark always finds it clear.
+Window word 650 gives the last measured error and the counts of corrections and of ignored marks (interface document, *Channel read window*).
+
+The error grows by ``d`` samples between marks and is corrected in the gaps after each mark, so a dwell starts within about ``d + 2`` samples of its place in the hop.
+Dwells stay within their guard when the plan leaves at least ``2(d + 2)`` samples outside dwells in every superframe and ``d + 2 <= 8``, which at 300 ppm holds up to ``SF_LEN`` = 20,000.
+A plan with fewer gap samples carries the rest of each correction into the next superframe, and the error then grows until marks fall out of range.
+A plan without gaps, or ``TRACK`` at 0, leaves the timebase free-running.
 
 Sample capture
 --------------
@@ -126,7 +175,12 @@ The segment result of lag ``k`` is
 
 15-bit signed values.
 Lag ``k`` finishes on segment sample ``63 + k``, so the dumps are staggered by one sample and the accumulator sees one update per sample.
-The samples ``Y[64]`` to ``Y[63 + k]`` of the last segment are the next dwell's guard samples, and no two windows of one lag overlap.
+No two windows of one lag overlap.
+
+In a dwell's last segment, lag ``k`` reads ``Y[64]`` to ``Y[63 + k]``, which the channel already takes as the next dwell's guard samples.
+They still belong to this dwell for the lag that matters.
+A beam whose signal arrives ``k`` samples late is seen at lag ``k``, and its hop is seen late by the same ``k`` samples, so at the lag where the beam's peak lies the window holds only that beam's samples.
+Lags above the beam's own offset see part of the next beam, as they would see noise.
 
 Cross-dwell accumulator
 -----------------------
@@ -274,11 +328,18 @@ It then closes unless ``chN_stop_req`` was already sampled low.
 ``ch_clkN`` must therefore run cleanly or stay stopped while ``chN_rst_n`` is low and until that first edge, although ``chN_stop_ack`` is high.
 The channel has two resets:
 
-- ``rst_n``, from ``chN_rst_n``, clears every register of the channel (SRAMs keep their contents, although a word written while the reset asserts is undefined);
-- the datapath reset, ``rst_n`` or ``hold``, clears the capture registers, NCO, correlators, accumulator pipeline, detector, prediction, timebase, alignment and the held descriptor.
+- ``rst_n``, from ``chN_rst_n``, clears every register of the channel;
+- the datapath reset, ``rst_n`` or ``hold``, clears the capture registers, NCO, correlators, accumulator pipeline, detector, prediction, timebase, alignment, the pending timebase correction and the held descriptor.
 
 The datapath reset leaves the configuration mirror, the crossing endpoints, the ``fresh`` and initialized flags and the status counters alone.
 In ``test_mode`` the hold is gated off, so shift sees only the reset ports, which the tester holds high.
+
+SRAM contents survive a stop and restart, because the channel's SRAM enables are low before the hold asserts.
+They also survive ``chN_rst_n`` asserted while the channel is stopped, since its SRAM enables are low and its clock gate is closed.
+A reset asserted on a running domain (``chN_rst_n`` or ``fab_rst_n``) may leave any word of that domain's SRAMs undefined, not only one being written.
+Its address and enable flops clear asynchronously, possibly close to a clock edge, and the root gate's enable drops asynchronously too.
+After ``chN_rst_n`` of a running channel, software must initialize again every beam in use with ``BEAM_INIT``, which also restarts its totals.
+After ``fab_rst_n`` it must write the dwell table again and treat the log as empty.
 
 The stop sequence is:
 

@@ -93,6 +93,7 @@ module bhs_channel #(
   // COMMANDS
   wire        enable;
   wire        enable_clear;
+  wire        track;
   wire [19:0] superframe_length;
   wire [16:0] threshold;
   wire [2:0]  scale;
@@ -104,6 +105,7 @@ module bhs_channel #(
   wire [4:0]  descriptor_segments;
   wire [19:0] descriptor_start;
   wire [1:0]  descriptor_epoch;
+  wire        descriptor_drop;
   wire [31:0] fresh_flags;
   wire [31:0] initialized_flags;
   wire        init_request;
@@ -142,6 +144,10 @@ module bhs_channel #(
   wire        segment_done;
   wire [19:0] timebase;
   wire        aligned;
+  wire        measure_sample;
+  wire [7:0]  measure_error;
+  wire        measure_ignored;
+  wire        correction_applied;
 
   bhs_channel_commands #(
     .LAGS (LAGS)
@@ -160,6 +166,7 @@ module bhs_channel #(
     .send_ready          (send_ready),
     .enable              (enable),
     .enable_clear        (enable_clear),
+    .track               (track),
     .superframe_length   (superframe_length),
     .threshold           (threshold),
     .scale               (scale),
@@ -171,6 +178,7 @@ module bhs_channel #(
     .descriptor_segments (descriptor_segments),
     .descriptor_start    (descriptor_start),
     .descriptor_epoch    (descriptor_epoch),
+    .descriptor_drop     (descriptor_drop),
     .start_now           (start_now),
     .start_beam          (start_beam),
     .start_epoch         (start_epoch),
@@ -206,6 +214,10 @@ module bhs_channel #(
     .segment_done        (segment_done),
     .timebase            (timebase),
     .aligned             (aligned),
+    .measure_sample      (measure_sample),
+    .measure_error       (measure_error),
+    .measure_ignored     (measure_ignored),
+    .correction_applied  (correction_applied),
     .busy                (commands_busy)
   );
 
@@ -239,6 +251,7 @@ module bhs_channel #(
     .stop                (stop),
     .enable              (enable),
     .enable_clear        (enable_clear),
+    .track               (track),
     .superframe_length   (superframe_length),
     .threshold           (threshold),
     .scale               (scale),
@@ -250,6 +263,7 @@ module bhs_channel #(
     .descriptor_segments (descriptor_segments),
     .descriptor_start    (descriptor_start),
     .descriptor_epoch    (descriptor_epoch),
+    .descriptor_drop     (descriptor_drop),
     .fresh_flags         (fresh_flags),
     .initialized_flags   (initialized_flags),
     .start_now           (start_now),
@@ -277,7 +291,11 @@ module bhs_channel #(
     .segment_scale       (segment_scale),
     .timebase            (timebase),
     .aligned             (aligned),
-    .stopping            (stopping)
+    .stopping            (stopping),
+    .measure_sample      (measure_sample),
+    .measure_error       (measure_error),
+    .measure_ignored     (measure_ignored),
+    .correction_applied  (correction_applied)
   );
 
   // PREDICTION AND BEAM STATE

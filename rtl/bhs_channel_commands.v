@@ -19,6 +19,7 @@ module bhs_channel_commands #(
 
   output            enable,
   output            enable_clear,
+  output            track,
   output     [19:0] superframe_length,
   output     [16:0] threshold,
   output     [2:0]  scale,
@@ -31,6 +32,7 @@ module bhs_channel_commands #(
   output     [4:0]  descriptor_segments,
   output     [19:0] descriptor_start,
   output     [1:0]  descriptor_epoch,
+  output            descriptor_drop,
 
   input             start_now,
   input      [4:0]  start_beam,
@@ -72,6 +74,10 @@ module bhs_channel_commands #(
   input             segment_done,
   input      [19:0] timebase,
   input             aligned,
+  input             measure_sample,
+  input      [7:0]  measure_error,
+  input             measure_ignored,
+  input             correction_applied,
 
   output            busy
 );
@@ -85,6 +91,7 @@ module bhs_channel_commands #(
   localparam [2:0] DWELL     = 3'd3;
   localparam [2:0] BEAM_INIT = 3'd4;
   localparam [2:0] READ      = 3'd5;
+  localparam [2:0] DROP      = 3'd6;
 
   localparam [2:0] REPORT0 = 3'd0;
   localparam [2:0] REPORT1 = 3'd1;
@@ -135,6 +142,7 @@ module bhs_channel_commands #(
   // CONFIGURATION MIRROR
   reg [31:0] staging;
   reg        mirror_enable;
+  reg        mirror_track;
   reg [19:0] mirror_length;
   reg [16:0] mirror_threshold;
   reg [2:0]  mirror_scale;
@@ -159,6 +167,7 @@ module bhs_channel_commands #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mirror_enable    <= 1'b0;
+      mirror_track     <= 1'b0;
       mirror_length    <= 20'd0;
       mirror_threshold <= 17'd0;
       mirror_scale     <= 3'd0;
@@ -168,7 +177,10 @@ module bhs_channel_commands #(
       mirror_init      <= 64'd0;
     end else if (config_write) begin
       case (recv_data[3:0])
-        4'd0: mirror_enable           <= staging[0];
+        4'd0: begin
+          mirror_enable <= staging[0];
+          mirror_track  <= staging[1];
+        end
         4'd1: mirror_length           <= staging[19:0];
         4'd2: mirror_threshold        <= staging[16:0];
         4'd3: begin
@@ -188,6 +200,7 @@ module bhs_channel_commands #(
 
   assign enable            = mirror_enable;
   assign enable_clear      = config_write && (recv_data[3:0] == 4'd0) && !staging[0];
+  assign track             = mirror_track;
   assign superframe_length = mirror_length;
   assign threshold         = mirror_threshold;
   assign scale             = mirror_scale;
@@ -201,6 +214,7 @@ module bhs_channel_commands #(
   assign descriptor_segments = recv_data[9:5];
   assign descriptor_start    = staging[19:0];
   assign descriptor_epoch    = recv_data[11:10];
+  assign descriptor_drop     = dispatch && (recv_type == DROP);
 
   // BEAM INITIALIZATION
   assign init_request = (state == INIT_WAIT);
@@ -235,16 +249,22 @@ module bhs_channel_commands #(
   reg [31:0] report_count;
   reg [31:0] cycle_count;
   reg [31:0] cycle_latch;
+  reg [7:0]  last_error;
+  reg [7:0]  correction_count;
+  reg [7:0]  ignored_count;
   wire       report_done;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      derotated_count <= 32'd0;
-      update_count    <= 32'd0;
-      segment_count   <= 32'd0;
-      dwell_count     <= 32'd0;
-      report_count    <= 32'd0;
-      cycle_count     <= 32'd0;
+      derotated_count  <= 32'd0;
+      update_count     <= 32'd0;
+      segment_count    <= 32'd0;
+      dwell_count      <= 32'd0;
+      report_count     <= 32'd0;
+      cycle_count      <= 32'd0;
+      last_error       <= 8'd0;
+      correction_count <= 8'd0;
+      ignored_count    <= 8'd0;
     end else begin
       cycle_count <= cycle_count + 32'd1;
       if (derotated) begin
@@ -261,6 +281,15 @@ module bhs_channel_commands #(
       end
       if (report_done) begin
         report_count <= report_count + 32'd1;
+      end
+      if (measure_sample) begin
+        last_error <= measure_error;
+      end
+      if (correction_applied) begin
+        correction_count <= correction_count + 8'd1;
+      end
+      if (measure_ignored) begin
+        ignored_count <= ignored_count + 8'd1;
       end
     end
   end
@@ -280,6 +309,7 @@ module bhs_channel_commands #(
       10'd647: register_word = {11'd0, aligned, timebase};
       10'd648: register_word = {27'd0, LAG_COUNT};
       10'd649: register_word = cycle_latch;
+      10'd650: register_word = {8'd0, ignored_count, correction_count, last_error};
       default: register_word = 32'd0;
     endcase
   end

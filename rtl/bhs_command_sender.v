@@ -5,6 +5,7 @@ module bhs_command_sender (
   input          run_state,
   input          seq_enable,
   input          sequence_start,
+  input          sequence_stop,
 
   // master copy of the channel's configuration
   input  [319:0] config_words,      // register i in bits 32i+31:32i
@@ -42,11 +43,14 @@ module bhs_command_sender (
   localparam [2:0] DWELL     = 3'd3;
   localparam [2:0] BEAM_INIT = 3'd4;
   localparam [2:0] READ      = 3'd5;
+  localparam [2:0] DROP      = 3'd6;
 
   reg         run_last;
   reg  [9:0]  marks;
   reg         replay;
   reg         replay_disable;   // the replay's opening CH_CTRL with ENABLE 0 is due
+  reg         drop_marked;
+  reg         drop_sending;
   reg         credit;
   reg  [1:0]  epoch;
   reg         beam_valid;
@@ -65,6 +69,8 @@ module bhs_command_sender (
   reg  [15:0] beat_data;
   wire        run_rise;
   wire        start;
+  wire        start_drop;
+  wire        start_queued;
   wire        start_beam;
   wire        start_config;
   wire        start_disable;
@@ -101,12 +107,14 @@ module bhs_command_sender (
   assign mark_value = replay_disable ? 32'd0 : config_words[32 * mark_index +: 32];
 
   assign start         = run_state && !busy && !run_rise;
-  assign start_beam    = start && beam_valid;
-  assign start_config  = start && !beam_valid && (marks != 10'd0);
+  assign start_drop    = start && drop_marked;
+  assign start_queued  = start && !drop_marked;
+  assign start_beam    = start_queued && beam_valid;
+  assign start_config  = start_queued && !beam_valid && (marks != 10'd0);
   assign start_disable = start_config && replay_disable;
   assign start_master  = start_config && !replay_disable;
-  assign start_read    = start && !beam_valid && (marks == 10'd0) && read_valid;
-  assign start_dwell   = start && !beam_valid && (marks == 10'd0) && !read_valid && !replay
+  assign start_read    = start_queued && !beam_valid && (marks == 10'd0) && read_valid;
+  assign start_dwell   = start_queued && !beam_valid && (marks == 10'd0) && !read_valid && !replay
                          && descriptor_valid && credit && seq_enable && config_words[0];
 
   // A BEAM_INIT is queued only when no register is marked. It then carries the
@@ -167,6 +175,33 @@ module bhs_command_sender (
     end
   end
 
+  // DROP
+  // A DROP goes before every other command, but never inside a group. It
+  // counts as pending until its handshake has completed, because by then the
+  // channel has taken it and acts on it in the next cycle, or it is stopping
+  // and starts no dwell. A stopped channel needs none, since its hold clears
+  // the descriptor and the replay's CH_CTRL drops any still on its way.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_marked  <= 1'b0;
+      drop_sending <= 1'b0;
+    end else if (!run_state) begin
+      drop_marked  <= 1'b0;
+      drop_sending <= 1'b0;
+    end else begin
+      if (sequence_stop) begin
+        drop_marked <= 1'b1;
+      end else if (start_drop) begin
+        drop_marked <= 1'b0;
+      end
+      if (start_drop) begin
+        drop_sending <= 1'b1;
+      end else if (!busy && send_ready) begin
+        drop_sending <= 1'b0;
+      end
+    end
+  end
+
   // DESCRIPTOR CREDIT
   // The channel holds one descriptor. TAKEN frees it, and so does a CH_CTRL
   // with ENABLE low, which makes the channel drop the one it holds.
@@ -202,6 +237,12 @@ module bhs_command_sender (
       final_data   <= 16'd0;
     end else if (!run_state) begin
       busy <= 1'b0;
+    end else if (start_drop) begin
+      busy         <= 1'b1;
+      group_config <= 1'b0;
+      beat_index   <= 2'd2;
+      final_type   <= DROP;
+      final_data   <= 16'd0;
     end else if (start_beam) begin
       busy         <= 1'b1;
       group_config <= 1'b0;
@@ -274,7 +315,7 @@ module bhs_command_sender (
   // The marks are set one cycle after the run state rises, so that cycle
   // counts as pending too, or STATUS could show a running channel whose
   // replay has not begun.
-  assign pending         = run_rise || (marks != 10'd0) || (busy && group_config);
+  assign pending         = run_rise || (marks != 10'd0) || (busy && group_config) || drop_marked || drop_sending;
   assign read_tag        = tag;
   assign descriptor_take = start_dwell;
 

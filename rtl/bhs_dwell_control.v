@@ -9,6 +9,7 @@ module bhs_dwell_control (
 
   input             enable,
   input             enable_clear,
+  input             track,
   input      [19:0] superframe_length,
   input      [16:0] threshold,
   input      [2:0]  scale,
@@ -21,6 +22,7 @@ module bhs_dwell_control (
   input      [4:0]  descriptor_segments,
   input      [19:0] descriptor_start,
   input      [1:0]  descriptor_epoch,
+  input             descriptor_drop,
 
   input      [31:0] fresh_flags,
   input      [31:0] initialized_flags,
@@ -53,7 +55,12 @@ module bhs_dwell_control (
 
   output reg [19:0] timebase,
   output reg        aligned,
-  output reg        stopping
+  output reg        stopping,
+
+  output reg        measure_sample,
+  output     [7:0]  measure_error,
+  output            measure_ignored,
+  output            correction_applied
 );
 
   // CAPTURE
@@ -106,16 +113,54 @@ module bhs_dwell_control (
 
   // TIMEBASE
   // The sample entering the timebase stage takes the next count, or zero
-  // when it is the first valid sample after an armed mark.
+  // when it is the first valid sample after an armed mark. The count
+  // advances by one, by two for a skip, or not at all for a repeat.
+  reg         timebase_held;
+  wire [20:0] length;
+  wire [19:0] timebase_upper;
+  wire        upper_at_end;
+  wire        lower_at_end;
+  wire        timebase_last;
+  wire [19:0] timebase_plus_one;
+  wire        double_step;
+  wire        take_upper;
+  wire        advanced_low;
+  wire        advanced_at_end;
+  wire [19:0] timebase_next;
+  wire        step_repeat;
+  wire        step_skip;
+
+  // t + 1 and t + 2 share the increment of t[19:1], and each is compared
+  // with L (2^20 when SF_LEN is 0) through the upper bits.
+  assign length            = {superframe_length == 20'd0, superframe_length};
+  assign timebase_upper    = {1'b0, timebase[19:1]} + 20'd1;
+  assign upper_at_end      = (timebase_upper == length[20:1]);
+  assign lower_at_end      = ({1'b0, timebase[19:1]} == length[20:1]);
+  assign timebase_last     = timebase[0] ? (upper_at_end && !length[0]) : (lower_at_end && length[0]);
+  assign timebase_plus_one = timebase[0] ? {timebase_upper[18:0], 1'b0} : {timebase[19:1], 1'b1};
+
+  // One or two ahead. A skip from L - 1 passes 0 and lands on 1.
+  assign double_step       = step_skip && capture_valid;
+  assign take_upper        = double_step || timebase[0];
+  assign advanced_low      = (timebase[0] == double_step);
+  assign advanced_at_end   = (take_upper ? upper_at_end : lower_at_end) && (advanced_low == length[0]);
+  assign timebase_next     = advanced_at_end ? 20'd0
+                             : (double_step && timebase_last) ? 20'd1
+                             : {take_upper ? timebase_upper[18:0] : timebase[19:1], advanced_low};
+
+  // A repeat with no successor yet keeps the count for it. A skip with no
+  // successor yet advances by one, and the successor advances again.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       align_pending <= 1'b0;
       aligned       <= 1'b0;
       timebase      <= 20'd0;
+      timebase_held <= 1'b0;
     end else if (enable_clear) begin
       align_pending <= 1'b0;
       aligned       <= 1'b0;
       timebase      <= 20'd0;
+      timebase_held <= 1'b0;
     end else begin
       if (capture_valid && align_pending) begin
         align_pending <= 1'b0;
@@ -125,11 +170,15 @@ module bhs_dwell_control (
         if (mark_edge && enable && !aligned) begin
           align_pending <= 1'b1;
         end
-        if (capture_valid && aligned) begin
-          if (timebase == superframe_length - 20'd1) begin
-            timebase <= 20'd0;
+        if (step_repeat) begin
+          timebase_held <= !capture_valid;
+        end else if (step_skip) begin
+          timebase <= timebase_next;
+        end else if (capture_valid && aligned) begin
+          if (timebase_held) begin
+            timebase_held <= 1'b0;
           end else begin
-            timebase <= timebase + 20'd1;
+            timebase <= timebase_next;
           end
         end
       end
@@ -177,10 +226,108 @@ module bhs_dwell_control (
       held_segments <= descriptor_segments;
       held_start    <= descriptor_start;
       held_epoch    <= descriptor_epoch;
-    end else if (enable_clear || start_now) begin
+    end else if (enable_clear || descriptor_drop || start_now) begin
       held_valid    <= 1'b0;
     end
   end
+
+  // MARK MEASUREMENT
+  // Each later mark is measured on the sample that alignment would give
+  // timebase 0, while that sample is at the timebase stage.
+  reg measure_armed;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measure_armed  <= 1'b0;
+      measure_sample <= 1'b0;
+    end else if (enable_clear) begin
+      measure_armed  <= 1'b0;
+      measure_sample <= 1'b0;
+    end else begin
+      measure_sample <= capture_valid && measure_armed;
+      if (capture_valid && measure_armed) begin
+        measure_armed <= 1'b0;
+      end else if (mark_edge && enable && aligned && track) begin
+        measure_armed <= 1'b1;
+      end
+    end
+  end
+
+  // The error is clamped to one byte, and the outcome follows from that
+  // byte. Only the low byte of t - L is subtracted, and the upper bits only
+  // tell whether it is the whole difference.
+  wire        first_half;
+  wire [8:0]  low_difference;
+  reg  [12:0] high_carry;
+  wire        near_end;
+  wire [7:0]  error;
+  wire        error_in_step;
+  wire        error_in_range;
+  integer     bit_index;
+
+  assign first_half     = (timebase < length[20:1]);
+  assign low_difference = {1'b0, timebase[7:0]} - {1'b0, length[7:0]};
+
+  // Carries of t[19:8] plus the low byte's carry
+  always @(*) begin
+    high_carry[0] = !low_difference[8];
+    for (bit_index = 1; bit_index < 13; bit_index = bit_index + 1) begin
+      high_carry[bit_index] = high_carry[bit_index - 1] && timebase[bit_index + 7];
+    end
+  end
+
+  assign near_end = low_difference[7] && (length[20:8] == ({1'b0, timebase[19:8]} ^ high_carry));
+
+  assign error = first_half ? ((timebase[19:7] == 13'd0) ? timebase[7:0] : 8'd127)
+                 : near_end ? low_difference[7:0]
+                 : 8'd128;
+
+  assign error_in_step  = error[7] ? (error[6:1] == 6'h3F) : (error[6:2] == 5'd0 && error[1:0] != 2'd3);
+  assign error_in_range = error[7] ? (error[6:4] == 3'h7) : (error[6:5] == 2'd0 && (!error[4] || error[3:0] == 4'd0));
+
+  assign measure_error   = error;
+  assign measure_ignored = measure_sample && !error_in_range;
+
+  // PENDING CORRECTION
+  // Kept as a direction and the steps left less one. TRACK low holds it
+  // cleared, so a channel that does not track behaves as before.
+  reg        correction_pending;
+  reg        correction_ahead;
+  reg  [3:0] correction_left;
+  wire       eligible;
+  wire       start_next;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction_pending <= 1'b0;
+      correction_ahead   <= 1'b0;
+      correction_left    <= 4'd0;
+    end else if (enable_clear || !track) begin
+      correction_pending <= 1'b0;
+    end else if (measure_sample) begin
+      if (error_in_step) begin
+        correction_pending <= 1'b0;
+      end else if (error_in_range) begin
+        correction_pending <= 1'b1;
+        correction_ahead   <= !error[7];
+        correction_left    <= error[7] ? ~error[3:0] : error[3:0] - 4'd1;
+      end
+    end else if (correction_applied) begin
+      correction_pending <= (correction_left != 4'd0);
+      correction_left    <= correction_left - 4'd1;
+    end
+  end
+
+  // CORRECTION STEP
+  // One value per sample between dwells, never on the measured sample. A
+  // skip that would pass the held start advances normally instead, so the
+  // dwell starts on it.
+  assign eligible    = stage_valid && correction_pending && !running && !start_now && !measure_sample && !enable_clear;
+  assign step_repeat = eligible && correction_ahead;
+  assign start_next  = held_valid && (timebase_last ? (held_start == 20'd0) : (held_start == timebase_plus_one));
+  assign step_skip   = eligible && !correction_ahead && !start_next;
+
+  assign correction_applied = step_repeat || step_skip;
 
   // DWELL SNAPSHOT
   reg [63:0] dwell_sof;

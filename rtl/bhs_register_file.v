@@ -51,7 +51,7 @@ module bhs_register_file (
     input integer index;
     begin
       case (index)
-        0:       implemented = 32'h0000_0001;
+        0:       implemented = 32'h0000_0003;
         1:       implemented = 32'h000F_FFFF;
         2:       implemented = 32'h0001_FFFF;
         3:       implemented = 32'h0000_00F7;

@@ -7,6 +7,7 @@ module bhs_sequencer (
   input  [3:0]   run_state,
   input  [3:0]   channel_enable,    // CH_CTRL.ENABLE of each channel in the master copy
   output         sequence_start,
+  output         sequence_stop,
 
   // next descriptor of each channel
   output [3:0]   descriptor_valid,
@@ -67,6 +68,7 @@ module bhs_sequencer (
   end
 
   assign sequence_start = enable && !enable_last;
+  assign sequence_stop  = !enable && enable_last;
 
   always @(*) begin
     for (channel = 0; channel < 4; channel = channel + 1) begin

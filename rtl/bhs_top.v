@@ -62,6 +62,7 @@ module bhs_top (
   wire          seq_enable;
   wire [8:0]    table_length;
   wire          sequence_start;
+  wire          sequence_stop;
   wire [3:0]    descriptor_valid;
   wire [119:0]  descriptors;
   wire [3:0]    descriptor_take;
@@ -178,6 +179,7 @@ module bhs_top (
     .run_state         (run_state[0]),
     .seq_enable        (seq_enable),
     .sequence_start    (sequence_start),
+    .sequence_stop     (sequence_stop),
     .config_words      (config_words[319:0]),
     .config_written    (config_written[9:0]),
     .pending           (pending[0]),
@@ -259,6 +261,7 @@ module bhs_top (
     .run_state         (run_state[1]),
     .seq_enable        (seq_enable),
     .sequence_start    (sequence_start),
+    .sequence_stop     (sequence_stop),
     .config_words      (config_words[639:320]),
     .config_written    (config_written[19:10]),
     .pending           (pending[1]),
@@ -340,6 +343,7 @@ module bhs_top (
     .run_state         (run_state[2]),
     .seq_enable        (seq_enable),
     .sequence_start    (sequence_start),
+    .sequence_stop     (sequence_stop),
     .config_words      (config_words[959:640]),
     .config_written    (config_written[29:20]),
     .pending           (pending[2]),
@@ -421,6 +425,7 @@ module bhs_top (
     .run_state         (run_state[3]),
     .seq_enable        (seq_enable),
     .sequence_start    (sequence_start),
+    .sequence_stop     (sequence_stop),
     .config_words      (config_words[1279:960]),
     .config_written    (config_written[39:30]),
     .pending           (pending[3]),
@@ -549,6 +554,7 @@ module bhs_top (
     .run_state        (run_state),
     .channel_enable   (channel_enable),
     .sequence_start   (sequence_start),
+    .sequence_stop    (sequence_stop),
     .descriptor_valid (descriptor_valid),
     .descriptors      (descriptors),
     .descriptor_take  (descriptor_take),
