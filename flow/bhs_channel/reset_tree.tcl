@@ -2,7 +2,7 @@
 # chains of small buffers, up to seven deep, which missed recovery at slow.
 # The nets are built again as balanced trees and kept from later repair.
 set reset_cluster_size 8         ;# the kit's fanout limit
-set reset_load_per_drive 0.008   ;# pF for each unit of buffer drive, about 0.2 ns a stage at slow
+set reset_load_per_drive 0.012   ;# pF for each unit of buffer drive, about 0.25 ns a stage at slow
 set reset_buffers {sg13g2_buf_2 2 sg13g2_buf_4 4 sg13g2_buf_8 8 sg13g2_buf_16 16}
 set reset_wire_capacitance [expr {[est::wire_signal_capacitance [sta::cmd_scene]] * 1e6}]
 
