@@ -143,7 +143,7 @@ $(CHANNEL)/5_2_eco.odb: $(CHANNEL)/eco.digest
 	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/5_2_eco_timing.log; exit 1; }
 	@cat $(CHANNEL)/reports/5_2_before_eco.summary $(CHANNEL)/reports/5_2_eco.summary $(CHANNEL)/reports/5_2_eco.route
 
-$(CHANNEL)/finish.digest: $(CHANNEL)/5_2_eco.odb flow/finish.tcl $(CHANNEL_SETUP) FORCE
+$(CHANNEL)/finish.digest: $(CHANNEL)/5_2_eco.odb flow/finish.tcl flow/lib/route_report.tcl $(CHANNEL_SETUP) FORCE
 	@$(digest)
 
 $(CHANNEL)/6_final.odb $(CHANNEL)/6_final.def $(CHANNEL)/6_final.spef &: $(CHANNEL)/finish.digest
@@ -233,7 +233,7 @@ $(TOP)/5_2_eco.odb: $(TOP)/eco.digest
 	  || { grep "CHECK\|ERROR" $(TOP)/logs/5_2_eco_timing.log; exit 1; }
 	@cat $(TOP)/reports/5_2_before_eco.summary $(TOP)/reports/5_2_eco_1.summary $(TOP)/reports/5_2_eco.summary $(TOP)/reports/5_2_eco.route
 
-$(TOP)/finish.digest: $(TOP)/5_2_eco.odb flow/bhs_top/finish.tcl $(TOP_SETUP) FORCE
+$(TOP)/finish.digest: $(TOP)/5_2_eco.odb flow/bhs_top/finish.tcl flow/lib/route_report.tcl $(TOP_SETUP) FORCE
 	@$(digest)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/finish.digest

@@ -35,6 +35,11 @@ if {![info exists fill_cells]} {
 foreach corner $corners {
   read_spef -corner $corner $build/$parasitics.spef
 }
+# Port budgets count from the register nearest the clock's mean arrival,
+# which the constraints pick when they are read, so they are read again with
+# the parasitics: read before them, they missed a 0.43 ns setup miss from
+# ahb_haddr that sign-off found (run 020).
+read_flow_sdc
 if {!$eco_enabled} {
   save_stage $to
   report_route $to $from
@@ -80,6 +85,7 @@ if {$level eq "bhs_top"} {
 # Slew and load first: routed wires broke limits that the estimates had met
 # (run 017).
 repair_design -slew_margin 10 -cap_margin 10
+buffer_overloaded_nets 0.1 sg13g2_buf_8
 buffer_long_wires 120 sg13g2_buf_8
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0

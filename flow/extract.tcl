@@ -14,6 +14,7 @@ if {$level eq "bhs_top"} {
 set ::clock_tree_built 1
 load_stage $::env(STAGE)
 read_extracted_parasitics $::env(NAME)
+read_flow_sdc
 report_stage $::env(NAME)
 if {$level eq "bhs_top"} {
   report_clock_trees $build/reports/$::env(NAME).clocks

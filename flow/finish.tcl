@@ -2,6 +2,7 @@ set level $::env(LEVEL)
 source flow/$level/setup.tcl
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
+source flow/lib/route_report.tcl
 
 set ::clock_tree_built 1
 load_stage 5_2_eco
@@ -15,10 +16,8 @@ write_def $build/6_final.def
 write_verilog -remove_cells $fill_cells $build/6_final.v
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+read_extracted_parasitics 6_final
+read_flow_sdc
 
 report_clock_tree 6_final
 report_stage 6_final

@@ -2,6 +2,7 @@ set level bhs_top
 source flow/bhs_top/setup.tcl
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
+source flow/lib/route_report.tcl
 source flow/bhs_top/report.tcl
 
 set ::clock_tree_built 1
@@ -17,10 +18,8 @@ write_def $build/6_final.def
 write_verilog -remove_cells $fill_cells $build/6_final.v
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+read_extracted_parasitics 6_final
+read_flow_sdc
 
 report_stage 6_final
 report_clock_trees $build/reports/6_final.clocks

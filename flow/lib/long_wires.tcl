@@ -28,3 +28,33 @@ proc buffer_long_wires {length_um buffer_cell {paths 400}} {
   }
   puts "Long wires: [dict size $done] buffered"
 }
+
+# OVERLOADED NETS
+# The same holds for slew and load: repair_design found them on the routed
+# wires and could not buffer them (a report receiver's register on 340 fF,
+# an SRAM read pin on 65 fF against 64, run 020). Each net that breaks a
+# limit, tightened here by the given fraction, gets a buffer beside its
+# driver, which then drives only that buffer.
+proc buffer_overloaded_nets {margin buffer_cell} {
+  set block [ord::get_db_block]
+  set_max_transition [expr {(1.0 - $margin) * 2.5074}] [current_design]
+  set_max_capacitance [expr {(1.0 - $margin) * 0.3}] [current_design]
+  with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+  set done [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} continue
+    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] || [dict exists $done [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict set done [$net getName] 1
+    set box [$driver getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell -location [list $x $y] \
+      -buffer_name overload_buffer -net_name overload_net
+  }
+  puts "Overloaded nets: [dict size $done] buffered"
+}
