@@ -94,6 +94,24 @@ build/%/3_place.odb: build/%/place.digest
 	$(call mode_checks,3_place)
 	@cat build/$*/reports/3_place.summary
 
+# ECO ROUNDS
+# Each round reads a routed stage and the parasitics extracted from it in a
+# session of its own, and routes again only what it changed.
+define eco_round
+LEVEL=$(1) BUILD=build/$(1) STAGE=$(2) NAME=$(3) $(OPENROAD) flow/extract.tcl > build/$(1)/logs/$(3)_timing.log \
+  || { grep "CHECK\|ERROR" build/$(1)/logs/$(3)_timing.log; exit 1; }
+LEVEL=$(1) BUILD=build/$(1) ECO_FROM=$(2) ECO_SPEF=$(3) ECO_TO=$(4) $(OPENROAD_ROUTE) flow/eco.tcl > build/$(1)/logs/$(4).log \
+  || { grep "CHECK\|ERROR" build/$(1)/logs/$(4).log; exit 1; }
+endef
+
+define eco_rounds
+$(call eco_round,$(1),5_route,5_2_before_eco,5_2_eco_1)
+$(call eco_round,$(1),5_2_eco_1,5_2_eco_1,5_2_eco)
+LEVEL=$(1) BUILD=build/$(1) STAGE=5_2_eco NAME=5_2_eco $(OPENROAD) flow/extract.tcl > build/$(1)/logs/5_2_eco_timing.log \
+  || { grep "CHECK\|ERROR" build/$(1)/logs/5_2_eco_timing.log; exit 1; }
+@cat build/$(1)/reports/5_2_before_eco.summary build/$(1)/reports/5_2_eco_1.summary build/$(1)/reports/5_2_eco.summary build/$(1)/reports/5_2_eco.route
+endef
+
 # CHANNEL BACK END
 # Each stage restarts from the database of the stage before it.
 CHANNEL := build/bhs_channel
@@ -127,21 +145,13 @@ $(CHANNEL)/5_route.odb: $(CHANNEL)/route.digest
 
 # The last repairs are an ECO on the routed database, timed from extracted
 # parasitics; only the nets of changed cells are routed again.
-$(CHANNEL)/eco.digest: $(CHANNEL)/5_route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/lib/long_wires.tcl flow/bhs_channel/routing.tcl $(CHANNEL_SETUP) FORCE
+$(CHANNEL)/eco.digest: $(CHANNEL)/5_route.odb flow/eco.tcl flow/extract.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/lib/long_wires.tcl flow/bhs_channel/routing.tcl $(CHANNEL_SETUP) FORCE
 	@$(digest)
 
-# Parasitics are extracted in sessions of their own, before and after.
+# Two rounds, each timed on parasitics extracted in a session of its own
+# from the wires that the round before routed.
 $(CHANNEL)/5_2_eco.odb: $(CHANNEL)/eco.digest
-	LEVEL=bhs_channel BUILD=$(CHANNEL) STAGE=5_route NAME=5_2_before_eco $(OPENROAD) flow/extract.tcl > $(CHANNEL)/logs/5_2_before_eco.log \
-	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/5_2_before_eco.log; exit 1; }
-	LEVEL=bhs_channel BUILD=$(CHANNEL) $(OPENROAD_ROUTE) flow/eco.tcl > $(CHANNEL)/logs/5_2_eco.log \
-	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/5_2_eco.log; exit 1; }
-	if test -f $(CHANNEL)/5_2_eco_repaired.odb; then \
-	  LEVEL=bhs_channel BUILD=$(CHANNEL) $(OPENROAD_ROUTE) flow/eco_route.tcl > $(CHANNEL)/logs/5_2_eco_route.log \
-	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/5_2_eco_route.log; exit 1; }; fi
-	LEVEL=bhs_channel BUILD=$(CHANNEL) STAGE=5_2_eco NAME=5_2_eco $(OPENROAD) flow/extract.tcl > $(CHANNEL)/logs/5_2_eco_timing.log \
-	  || { grep "CHECK\|ERROR" $(CHANNEL)/logs/5_2_eco_timing.log; exit 1; }
-	@cat $(CHANNEL)/reports/5_2_before_eco.summary $(CHANNEL)/reports/5_2_eco.summary $(CHANNEL)/reports/5_2_eco.route
+	$(call eco_rounds,bhs_channel)
 
 $(CHANNEL)/finish.digest: $(CHANNEL)/5_2_eco.odb flow/finish.tcl flow/lib/route_report.tcl $(CHANNEL_SETUP) FORCE
 	@$(digest)
@@ -219,19 +229,8 @@ $(TOP)/5_route.odb: $(TOP)/route.digest
 $(TOP)/eco.digest: $(TOP)/5_route.odb flow/eco.tcl flow/extract.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/lib/long_wires.tcl flow/bhs_top/routing.tcl flow/bhs_top/skew.tcl $(TOP_SETUP) FORCE
 	@$(digest)
 
-# Two rounds, each timed on the wires that the round before routed.
 $(TOP)/5_2_eco.odb: $(TOP)/eco.digest
-	LEVEL=bhs_top BUILD=$(TOP) STAGE=5_route NAME=5_2_before_eco $(OPENROAD) flow/extract.tcl > $(TOP)/logs/5_2_before_eco.log \
-	  || { grep "CHECK\|ERROR" $(TOP)/logs/5_2_before_eco.log; exit 1; }
-	LEVEL=bhs_top BUILD=$(TOP) ECO_FROM=5_route ECO_SPEF=5_2_before_eco ECO_TO=5_2_eco_1 $(OPENROAD_ROUTE) flow/eco.tcl > $(TOP)/logs/5_2_eco_1.log \
-	  || { grep "CHECK\|ERROR" $(TOP)/logs/5_2_eco_1.log; exit 1; }
-	LEVEL=bhs_top BUILD=$(TOP) STAGE=5_2_eco_1 NAME=5_2_eco_1 $(OPENROAD) flow/extract.tcl > $(TOP)/logs/5_2_eco_1_timing.log \
-	  || { grep "CHECK\|ERROR" $(TOP)/logs/5_2_eco_1_timing.log; exit 1; }
-	LEVEL=bhs_top BUILD=$(TOP) ECO_FROM=5_2_eco_1 ECO_SPEF=5_2_eco_1 ECO_TO=5_2_eco $(OPENROAD_ROUTE) flow/eco.tcl > $(TOP)/logs/5_2_eco.log \
-	  || { grep "CHECK\|ERROR" $(TOP)/logs/5_2_eco.log; exit 1; }
-	LEVEL=bhs_top BUILD=$(TOP) STAGE=5_2_eco NAME=5_2_eco $(OPENROAD) flow/extract.tcl > $(TOP)/logs/5_2_eco_timing.log \
-	  || { grep "CHECK\|ERROR" $(TOP)/logs/5_2_eco_timing.log; exit 1; }
-	@cat $(TOP)/reports/5_2_before_eco.summary $(TOP)/reports/5_2_eco_1.summary $(TOP)/reports/5_2_eco.summary $(TOP)/reports/5_2_eco.route
+	$(call eco_rounds,bhs_top)
 
 $(TOP)/finish.digest: $(TOP)/5_2_eco.odb flow/bhs_top/finish.tcl flow/lib/route_report.tcl $(TOP_SETUP) FORCE
 	@$(digest)

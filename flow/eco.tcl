@@ -17,7 +17,6 @@ set parasitics [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "5_2_be
 set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_2_eco"}]
 
 set ::clock_tree_built 1
-file delete -force $build/5_2_eco_repaired.odb
 load_stage $from
 set block [ord::get_db_block]
 if {![info exists fill_cells]} {
@@ -69,9 +68,7 @@ foreach inst [$block getInsts] {
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-if {$eco_route_session eq "same"} {
-  global_route -start_incremental
-}
+global_route -start_incremental
 source flow/reset_trees.tcl
 
 # CLOCK BALANCE
@@ -135,17 +132,6 @@ foreach net [dict values $touched] {
 }
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
 
-# A level whose global router loses guides in a session that read a routed
-# database (eco_route_session separate) saves the repaired placement here,
-# and flow/eco_route.tcl routes it in a new session.
-if {$eco_route_session eq "separate"} {
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-  save_stage 5_2_eco_repaired
-  finish_checks
-  exit
-}
 global_route -end_incremental -allow_congestion
 
 set route_args [list -output_drc $build/reports/${to}_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]

@@ -8,7 +8,6 @@ set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 # The ECO routes only the changed nets, in its own session, with the
 # parasitics extracted in a session before it (run 020).
 set eco_enabled 1
-set eco_route_session same
 
 proc route_globally {} {
   global_route -use_cugr -allow_congestion -verbose
