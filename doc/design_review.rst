@@ -131,6 +131,26 @@ Second pass
      - serious
      - A beam's totals restart (the first segment of its next dwell overwrites) after each detection and after a ``BEAM_INIT`` command, which writes the beam's initial state word; a beam not initialized since reset runs from a zero word and starts fresh.
      - Bench run ``test=state`` (signal that disappears, uninitialized beam).
+   * - S2
+     - With 16 lags, lag 15 of a dwell's last segment sums samples up to 78, and samples 64 to 78 are the next dwell's first guard samples, taken while the beam hops, so they enter the old beam's totals.
+     - minor
+     - No change: a beam whose signal arrives ``k`` samples late peaks at lag ``k`` and its hop is seen late by the same ``k`` samples, so the window at its peak lag holds only its own samples; lags beyond its offset see part of the next beam as they would see noise. The specification says so.
+     - Bench run ``test=guard_tail``: a strong next beam in the old dwell's tail; totals equal the model's and the old beam's reported lag is its own.
+   * - S3
+     - The channel clocks are asynchronous to the superframe, so a timebase aligned once drifts (137.5 samples a second at 1 ppm) until dwells leave their guard and mix beams.
+     - serious
+     - With ``CH_CTRL.TRACK`` set, every later mark is measured; an error beyond a dead band of 2 samples (up to 16) is corrected one timebase value per sample outside a dwell, never skipping a held start. The change was reviewed before it was written.
+     - Bench run ``test=drift``: +300 and -300 ppm over 20 superframes, every dwell within its guard with tracking, and seen to drift without it.
+   * - S4
+     - A descriptor held from a hop plan that software has disabled and rewritten still starts, and takes the place of the new plan's first descriptor.
+     - serious
+     - A fall of ``SEQ_ENABLE`` sends each running channel a ``DROP`` ahead of any other command, which discards the held descriptor; ``STATUS`` shows it pending until taken. Across a stop, the hold and the replay's ``ENABLE`` 0 drop it.
+     - Bench run ``test=plan_change``: re-enable with the old start between the re-enable and the new plan's first descriptor, and the same across a stop.
+   * - S5
+     - A reset asserted on a running domain clears address and enable registers asynchronously and may clip the clock, which can damage any SRAM word, not only one being written.
+     - minor
+     - The specification no longer promises more than the SRAM does: after a reset of a running domain its SRAM contents are undefined, software re-initializes the beams (``BEAM_INIT``) or rewrites the dwell table; retention stands for stop and restart and for a reset of a stopped channel.
+     - Specification and interface document; bench run ``test=reset_stopped`` for the retained case.
 
 Layout findings
 ===============

@@ -57,6 +57,9 @@ proc instance_state {} {
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 0.05
 }
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0.0
+}
 
 remove_fillers
 set before [instance_state]
@@ -83,8 +86,8 @@ if {$level eq "bhs_top"} {
 # (run 017).
 repair_design -slew_margin 10 -cap_margin 10
 buffer_overloaded_nets 0.1 sg13g2_buf_8
-buffer_long_wires 120 sg13g2_buf_8
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+buffer_long_wires 120 sg13g2_buf_8 $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
 # Cells that repair resized may move, like the ones it added; the rest stay.
 foreach inst [$block getInsts] {

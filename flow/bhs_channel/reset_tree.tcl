@@ -161,7 +161,7 @@ proc build_reset_tree {net label} {
 
       set name ${label}_level${level}_$index
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm X] connect $output
       foreach point $group {
         set iterm [lindex $point 2]

@@ -3,12 +3,13 @@
 # a221oi and others), so repair_timing cannot size them up, and with
 # extracted parasitics it cannot buffer (RSZ-0075). On each failing path, a
 # net longer than the limit whose driver is such a cell, or any cell of size
-# 1, gets a buffer beside the driver.
-proc buffer_long_wires {length_um buffer_cell {paths 400}} {
+# 1, gets a buffer beside the driver. A path counts as failing below the
+# given margin.
+proc buffer_long_wires {length_um buffer_cell {margin 0.0} {paths 400}} {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $length_um]
   set done [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -slack_max $margin] {
     foreach point [[$path_end path] pins] {
       if {[$point is_top_level_port]} continue
       set pin [sta::sta_to_db_pin $point]
