@@ -97,15 +97,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stop_restart",
-      "+test=reset_each",
+      "+test=reset_each,reset_stopped",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
-      "+test=reset_stopped",
       "+test=superframe_phase",
       "+test=ahb",
-      "+test=state",
+      "+test=state,rules",
       "+test=cut",
-      "+test=rules"
+      "+test=guard_tail",
+      "+test=drift",
+      "+test=plan_change"
     ]
   },
   "spec": "doc/spec.rst",

@@ -47,7 +47,7 @@ Findings
      - After ``fab_rst_n`` alone a channel saw a toggle edge and started a dwell for beam 0; after ``chN_rst_n`` alone the channel ran on zeroed configuration.
      - serious
      - Four-phase handshakes started only by a request's rising edge, held payloads without reset, and a configuration master copy replayed after every reset and restart.
-     - Bench runs ``test=reset_each``, ``test=reset_min`` and ``test=rules`` (replay after ``fab_rst_n`` alone).
+     - Bench runs ``test=reset_each``, ``test=reset_min`` and ``test=rules`` (``rules`` and ``reset_stopped`` run after ``state`` and ``reset_each`` in one simulation each) (replay after ``fab_rst_n`` alone).
    * - R7
      - The stop controller had no defined state when its clock stopped or when ``chN_rst_n`` asserted during a stop, and opened the gate on a starting clock.
      - serious

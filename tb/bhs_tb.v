@@ -189,9 +189,16 @@ module bhs_tb;
     end
   end
 
+  // A channel given its own period places every edge from an absolute time,
+  // so the average period is exact although each delay is rounded to 1 ps.
+  reg [3:0] ch_offset_on;
+  real      ch_period [0:3];
+
   genvar gc;
   generate
     for (gc = 0; gc < 4; gc = gc + 1) begin : channel_clock
+      real edge_time;
+
       initial begin
         ch_clk[gc] = 1'b0;
         #0.001;
@@ -199,9 +206,18 @@ module bhs_tb;
         forever begin
           if (!ch_clock_run[gc]) begin
             @(posedge ch_clock_run[gc]);
+            edge_time = $realtime;
           end
-          #(CH_PERIOD / 2.0) ch_clk[gc] = 1'b1;
-          #(CH_PERIOD / 2.0) ch_clk[gc] = 1'b0;
+          if (ch_offset_on[gc]) begin
+            edge_time = edge_time + ch_period[gc] / 2.0;
+            #(edge_time - $realtime) ch_clk[gc] = 1'b1;
+            edge_time = edge_time + ch_period[gc] / 2.0;
+            #(edge_time - $realtime) ch_clk[gc] = 1'b0;
+          end else begin
+            #(CH_PERIOD / 2.0) ch_clk[gc] = 1'b1;
+            #(CH_PERIOD / 2.0) ch_clk[gc] = 1'b0;
+            edge_time = $realtime;
+          end
         end
       end
     end
@@ -232,6 +248,10 @@ module bhs_tb;
   reg [31:0] burst_freq     [0:4*MAX_BURSTS-1];
   integer    burst_first_sf [0:4*MAX_BURSTS-1];
   integer    burst_last_sf  [0:4*MAX_BURSTS-1];
+  integer    burst_length   [0:4*MAX_BURSTS-1];  // samples
+  reg        burst_pattern_on [0:4*MAX_BURSTS-1];
+  reg [63:0] burst_pattern  [0:4*MAX_BURSTS-1];  // chips instead of the references
+  integer    burst_chip0    [0:4*MAX_BURSTS-1];  // chip of the first sample
 
   task add_burst;
     input integer channel;
@@ -254,7 +274,34 @@ module bhs_tb;
       burst_freq[slot]     = freq;
       burst_first_sf[slot] = first_sf;
       burst_last_sf[slot]  = last_sf;
+      burst_length[slot]   = 64*segments;
+      burst_pattern_on[slot] = 1'b0;
       burst_count[channel] = burst_count[channel] + 1;
+    end
+  endtask
+
+  // A burst of length samples from sample first, with its own chips and a
+  // phase that runs from sample tb0
+  task add_pattern_burst;
+    input integer channel;
+    input integer first;
+    input integer length;
+    input integer tb0;
+    input integer amp;
+    input [31:0]  phase;
+    input [31:0]  freq;
+    input [63:0]  pattern;
+    input integer chip0;
+    input integer first_sf;
+    input integer last_sf;
+    integer slot;
+    begin
+      slot = channel*MAX_BURSTS + burst_count[channel];
+      add_burst(channel, tb0, 1, first - tb0, amp, phase, freq, first_sf, last_sf);
+      burst_length[slot]     = length;
+      burst_pattern_on[slot] = 1'b1;
+      burst_pattern[slot]    = pattern;
+      burst_chip0[slot]      = chip0;
     end
   endtask
 
@@ -304,8 +351,13 @@ module bhs_tb;
         slot   = channel*MAX_BURSTS + burst;
         offset = timebase - burst_tb0[slot] - burst_lag[slot];
         if (superframe >= burst_first_sf[slot] && superframe <= burst_last_sf[slot] &&
-            offset >= 0 && offset < 64*burst_segments[slot]) begin
-          reference = (offset < 64) ? ref_sof[channel] : ref_hdr[channel];
+            offset >= 0 && offset < burst_length[slot]) begin
+          if (burst_pattern_on[slot]) begin
+            reference = burst_pattern[slot];
+            offset    = burst_chip0[slot] + offset;
+          end else begin
+            reference = (offset < 64) ? ref_sof[channel] : ref_hdr[channel];
+          end
           phase     = burst_phase[slot] + burst_freq[slot] * (timebase - burst_tb0[slot]);
           part_i    = (burst_amp[slot] * model.cos_value(phase[31:24])) >>> 7;
           part_q    = (burst_amp[slot] * model.sin_value(phase[31:24])) >>> 7;
@@ -431,6 +483,96 @@ module bhs_tb;
     end
   endtask
 
+  // DROP
+  // A DROP delivered by now discards the held descriptor, which is the first
+  // plan position that has not started, so the plan ends just before it.
+  task drop_held;
+    input integer channel;
+    integer sf;
+    integer index;
+    integer first_sample;
+    begin
+      if (plan_active[channel]) begin
+        sf           = plan_sf[channel];
+        index        = plan_index[channel];
+        first_sample = sf*sf_len[channel] + plan_start[channel*MAX_PLAN + index];
+        while (first_sample <= sample_index[channel]) begin
+          index = index + 1;
+          if (index >= plan_len[channel]) begin
+            index = 0;
+            sf    = sf + 1;
+          end
+          first_sample = sf*sf_len[channel] + plan_start[channel*MAX_PLAN + index];
+        end
+        if (first_sample - 1 < plan_last[channel]) begin
+          plan_last[channel]    = first_sample - 1;
+          held_beam[channel]    = plan_beam[channel*MAX_PLAN + index];
+          held_start[channel]   = plan_start[channel*MAX_PLAN + index];
+        end
+      end
+    end
+  endtask
+
+  integer held_beam     [0:3];   // the descriptor that the last DROP discarded
+  integer held_start    [0:3];
+  integer dropped_beam  [0:3];   // a discarded descriptor that no later report may name, or -1
+  integer dropped_start [0:3];
+
+  // Once every dwell started before the DROP is logged, a report of the
+  // discarded descriptor's beam and start means that it started.
+  task forbid_dropped;
+    input integer channel;
+    begin
+      dropped_beam[channel]  = held_beam[channel];
+      dropped_start[channel] = held_start[channel];
+    end
+  endtask
+
+  // Next plan, written to the table while the current one still runs
+  integer next_len      [0:3];
+  integer next_start    [0:4*MAX_PLAN-1];
+  integer next_beam     [0:4*MAX_PLAN-1];
+  integer next_segments [0:4*MAX_PLAN-1];
+
+  task set_next_plan;
+    input integer channel;
+    input integer index;
+    input integer start;
+    input integer beam;
+    input integer segments;
+    begin
+      next_start[channel*MAX_PLAN + index]    = start;
+      next_beam[channel*MAX_PLAN + index]     = beam;
+      next_segments[channel*MAX_PLAN + index] = segments;
+      if (next_len[channel] < index + 1) begin
+        next_len[channel] = index + 1;
+      end
+    end
+  endtask
+
+  // The next plan takes over from entry 0 of superframe first_sf of the epoch
+  task install_next_plan;
+    input integer channel;
+    input integer first_sf;
+    integer index;
+    begin
+      if (plan_active[channel]) begin
+        fail("bench: plan replaced while it runs");
+      end
+      for (index = 0; index < MAX_PLAN; index = index + 1) begin
+        plan_start[channel*MAX_PLAN + index]    = next_start[channel*MAX_PLAN + index];
+        plan_beam[channel*MAX_PLAN + index]     = next_beam[channel*MAX_PLAN + index];
+        plan_segments[channel*MAX_PLAN + index] = next_segments[channel*MAX_PLAN + index];
+      end
+      plan_len[channel]    = next_len[channel];
+      plan_sf[channel]     = first_sf;
+      plan_index[channel]  = 0;
+      plan_last[channel]   = 32'h7fff_ffff;
+      stop_sample[channel] = -1;
+      plan_active[channel] = epoch_live[channel] && (plan_len[channel] > 0);
+    end
+  endtask
+
   // SAMPLE DRIVERS
   // Test code waits for channel edges through two shared events and edge
   // counts. An edge of an indexed clock written in every task would become
@@ -438,6 +580,7 @@ module bhs_tb;
   event   channel_rise;
   event   channel_fall;
   integer rise_count [0:3];
+  real    rise_time  [0:3];
   integer fall_count [0:3];
 
   genvar gs;
@@ -445,6 +588,7 @@ module bhs_tb;
     for (gs = 0; gs < 4; gs = gs + 1) begin : sample_driver
       always @(posedge ch_clk[gs]) begin
         rise_count[gs] = rise_count[gs] + 1;
+        rise_time[gs]  = $realtime;
         -> channel_rise;
         #(DRIVE);
         drive_sample(gs);
@@ -501,7 +645,9 @@ module bhs_tb;
           if (sample_quota[channel] > 0) begin
             sample_quota[channel] = sample_quota[channel] - 1;
           end
-          if (epoch_live[channel]) begin
+          if (drift_on[channel]) begin
+            data = drift_sample(channel);
+          end else if (epoch_live[channel]) begin
             data = stimulus(channel, sample_index[channel]);
             model.put_sample(channel, sample_index[channel], data);
             sample_index[channel] = sample_index[channel] + 1;
@@ -798,6 +944,23 @@ module bhs_tb;
     end
   endtask
 
+  // Commands, DROP included, sent to every running channel
+  task wait_drops;
+    reg [31:0] status;
+    integer    polls;
+    begin
+      polls = 0;
+      read_status(status);
+      while ((status[7:4] & status[3:0]) != 4'd0 && polls < 2000) begin
+        polls = polls + 1;
+        read_status(status);
+      end
+      if ((status[7:4] & status[3:0]) != 4'd0) begin
+        fail("commands of a running channel never sent");
+      end
+    end
+  endtask
+
   task wait_running;
     input integer channel;
     reg [31:0] status;
@@ -880,7 +1043,10 @@ module bhs_tb;
   endtask
 
   // DETECTION LOG
-  integer log_read;        // entries of the log already compared
+  integer    expected_lag [0:127];   // peak lag a report of {channel, beam} must give, or -1
+  integer    lag_reports  [0:127];   // reports checked against it
+  reg [31:0] forbidden_beams [0:3];  // beams of a dropped plan, which no report may name
+  integer    log_read;        // entries of the log already compared
   integer pulses_sent;     // superframe pulses since fab_rst_n
   integer reports_logged;
 
@@ -922,6 +1088,24 @@ module bhs_tb;
         end
         if (!entry[63]) begin
           fail("log entry without its valid bit");
+        end
+        if (entry[24:20] == dropped_beam[channel] && entry[19:0] == dropped_start[channel]) begin
+          $display("[%0t] log entry %0d: channel %0d start %0d beam %0d", $time, log_read, channel,
+                   entry[19:0], entry[24:20]);
+          fail("the descriptor discarded by a DROP started");
+        end
+        if (forbidden_beams[channel][entry[24:20]]) begin
+          $display("[%0t] log entry %0d: channel %0d start %0d beam %0d", $time, log_read, channel,
+                   entry[19:0], entry[24:20]);
+          fail("a dwell of a dropped plan started");
+        end
+        if (expected_lag[channel*32 + entry[24:20]] >= 0) begin
+          lag_reports[channel*32 + entry[24:20]] = lag_reports[channel*32 + entry[24:20]] + 1;
+          if (entry[29:25] != expected_lag[channel*32 + entry[24:20]]) begin
+            $display("[%0t] log entry %0d: channel %0d beam %0d peak lag %0d, its signal is at lag %0d",
+                     $time, log_read, channel, entry[24:20], entry[29:25], expected_lag[channel*32 + entry[24:20]]);
+            fail("peak lag is not the beam's own lag");
+          end
         end
         if (matched < 0) begin
           $display("[%0t] log entry %0d = 0x%016h: channel %0d start %0d beam %0d lag %0d magnitude %0d",
@@ -1148,19 +1332,26 @@ module bhs_tb;
     end
   endtask
 
-  // Dwell table from the plans, interleaved by channel
+  // Dwell table from the plans, or from the next plans, interleaved by channel
   integer table_entries;
 
-  task write_table;
+  task write_table_from;
+    input next;
     integer index;
     integer channel;
     integer slot;
+    integer length;
     begin
       table_entries = 0;
       for (index = 0; index < MAX_PLAN; index = index + 1) begin
         for (channel = 0; channel < 4; channel = channel + 1) begin
-          if (index < plan_len[channel]) begin
-            slot = channel*MAX_PLAN + index;
+          length = next ? next_len[channel] : plan_len[channel];
+          slot   = channel*MAX_PLAN + index;
+          if (index < length && next) begin
+            ahb_write(16'h1000 + 4*table_entries,
+                      {next_segments[slot][4:0], channel[1:0], next_beam[slot][4:0], next_start[slot][19:0]});
+            table_entries = table_entries + 1;
+          end else if (index < length) begin
             ahb_write(16'h1000 + 4*table_entries,
                       {plan_segments[slot][4:0], channel[1:0], plan_beam[slot][4:0], plan_start[slot][19:0]});
             table_entries = table_entries + 1;
@@ -1168,6 +1359,12 @@ module bhs_tb;
         end
       end
       ahb_write(ADDR_TABLE_LEN, table_entries);
+    end
+  endtask
+
+  task write_table;
+    begin
+      write_table_from(1'b0);
     end
   endtask
 
@@ -1187,6 +1384,13 @@ module bhs_tb;
         cut_beam[channel]     = -1;
         init_after_beam[channel] = -1;
         threshold_from[channel]  = -1;
+        next_len[channel]        = 0;
+        forbidden_beams[channel] = 32'd0;
+        dropped_beam[channel]    = -1;
+      end
+      for (channel = 0; channel < 128; channel = channel + 1) begin
+        expected_lag[channel] = -1;
+        lag_reports[channel]  = 0;
       end
     end
   endtask
@@ -1264,7 +1468,8 @@ module bhs_tb;
   endtask
 
   // Stop the sequencer while every channel is inside the last dwell of a
-  // superframe, so exactly one more dwell (the held one) starts per channel.
+  // superframe. The DROP that follows discards the held descriptor, so that
+  // dwell is the last.
   task quiesce;
     input integer superframe_index;
     integer channel;
@@ -1282,10 +1487,9 @@ module bhs_tb;
         end
       end
       ahb_write(ADDR_CTRL, 32'd0);
+      wait_drops;
       for (channel = 0; channel < 4; channel = channel + 1) begin
-        if (plan_active[channel]) begin
-          plan_last[channel] = (superframe_index + 1)*sf_len[channel] + plan_start[channel*MAX_PLAN];
-        end
+        drop_held(channel);
       end
       for (channel = 0; channel < 4; channel = channel + 1) begin
         while (plan_active[channel]) begin
@@ -1506,7 +1710,89 @@ module bhs_tb;
   end
 
   // RUNS
-  integer channel_loop;
+  integer        channel_loop;
+  integer        run_index;
+  reg [8*32-1:0] run_name;
+
+  // Item index of a comma-separated list, right-aligned like a string literal
+  function [8*32-1:0] list_item;
+    input [8*32-1:0] list;
+    input integer    index;
+    integer    position;
+    integer    item;
+    reg [7:0]  letter;
+    begin
+      list_item = 0;
+      item      = 0;
+      for (position = 31; position >= 0; position = position - 1) begin
+        letter = list[8*position +: 8];
+        if (letter == ",") begin
+          item = item + 1;
+        end else if (letter != 8'd0 && item == index) begin
+          list_item = {list_item[8*31-1:0], letter};
+        end
+      end
+    end
+  endfunction
+
+  task run_test;
+    input [8*32-1:0] name;
+    begin
+      if (name == "workload") begin
+        run_workload;
+      end else if (name == "stop_restart") begin
+        run_stop_restart;
+      end else if (name == "reset_each") begin
+        run_reset_each;
+      end else if (name == "reset_min") begin
+        run_reset_min;
+      end else if (name == "reset_stopped") begin
+        run_reset_stopped;
+      end else if (name == "superframe_phase") begin
+        run_superframe_phase;
+      end else if (name == "ahb") begin
+        run_ahb;
+      end else if (name == "state") begin
+        run_state;
+      end else if (name == "cut") begin
+        run_cut;
+      end else if (name == "rules") begin
+        run_rules;
+      end else if (name == "guard_tail") begin
+        run_guard_tail;
+      end else if (name == "drift") begin
+        run_drift;
+      end else if (name == "plan_change") begin
+        run_plan_change;
+      end else begin
+        fail("unknown test");
+      end
+    end
+  endtask
+
+  // Bench state back to that of a new run. The resets of power_on meet
+  // running channels, which may leave any SRAM word undefined.
+  task next_test;
+    integer channel;
+    integer beam;
+    begin
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        stop_at[channel]      = -1;
+        gap_percent[channel]  = 0;
+        sample_quota[channel] = -1;
+        noise_amp[channel]    = 20;
+        ch_period[channel]    = CH_PERIOD;
+        model.queue_drop(channel, model.queue_length(channel));
+        for (beam = 0; beam < 32; beam = beam + 1) begin
+          model.forget_beam(channel, beam);
+        end
+      end
+      ch_offset_on = 4'b0000;
+      drift_on     = 4'b0000;
+      align_hold   = 4'b0000;
+      clear_plans;
+    end
+  endtask
 
   initial begin
     channel_reset_go = 4'b0000;
@@ -1524,8 +1810,11 @@ module bhs_tb;
       sf_len[channel_loop]       = 1400;
       ref_sof[channel_loop]      = 64'd0;
       ref_hdr[channel_loop]      = 64'd0;
+      ch_period[channel_loop]    = CH_PERIOD;
+      drift_on[channel_loop]     = 1'b0;
     end
     ch_clock_run   = 4'b1111;
+    ch_offset_on   = 4'b0000;
     align_hold     = 4'b0000;
     epoch_live     = 4'b0000;
     armed          = 4'b0000;
@@ -1535,32 +1824,19 @@ module bhs_tb;
     pulses_sent    = 0;
     clear_plans;
     #0.002;
-    bench_random_state = mix32(name_hash(test_name) ^ seed);
     $display("run %0s, seed %0d", test_name, seed);
-    power_on;
 
-    if (test_name == "workload") begin
-      run_workload;
-    end else if (test_name == "stop_restart") begin
-      run_stop_restart;
-    end else if (test_name == "reset_each") begin
-      run_reset_each;
-    end else if (test_name == "reset_min") begin
-      run_reset_min;
-    end else if (test_name == "reset_stopped") begin
-      run_reset_stopped;
-    end else if (test_name == "superframe_phase") begin
-      run_superframe_phase;
-    end else if (test_name == "ahb") begin
-      run_ahb;
-    end else if (test_name == "state") begin
-      run_state;
-    end else if (test_name == "cut") begin
-      run_cut;
-    end else if (test_name == "rules") begin
-      run_rules;
-    end else begin
-      fail("unknown test");
+    // A run may name several tests, separated by commas, which follow each
+    // other after a power-on reset, so that the bench stays within twelve runs.
+    for (run_index = 0; list_item(test_name, run_index) != 0; run_index = run_index + 1) begin
+      run_name = list_item(test_name, run_index);
+      bench_random_state = mix32(name_hash(run_name) ^ seed);
+      if (run_index > 0) begin
+        $display("[%0t] next test %0s", $time, run_name);
+        next_test;
+      end
+      power_on;
+      run_test(run_name);
     end
 
     $display("[%0t] %0d reports logged and matched, %0d window words compared, %0d mismatches",
@@ -2457,7 +2733,7 @@ module bhs_tb;
     input integer register;
     begin
       case (register)
-        REG_CH_CTRL:   config_mask = 32'h0000_0001;
+        REG_CH_CTRL:   config_mask = 32'h0000_0003;
         REG_SF_LEN:    config_mask = 32'h000f_ffff;
         REG_THRESHOLD: config_mask = 32'h0001_ffff;
         REG_DET_CFG:   config_mask = 32'h0000_00f7;
@@ -3120,6 +3396,572 @@ module bhs_tb;
       check_beam(2, 6);
       check_beam(2, 20);
       check_beam(3, 9);
+    end
+  endtask
+
+  // GUARD TAIL RUN
+  // Dwell A of beam a is followed back-to-back by dwell B of beam b. The lags
+  // of A's last segment reach into B's guard, where beam b is already strong
+  // from tail samples after A, while beam a arrives at its own lag. B's guard
+  // samples follow A's header chips and A's Doppler, so A's lag 15 adds them
+  // coherently, which is the worst that beam b can do to A.
+  task run_guard_tail;
+    integer    channel;
+    integer    beam_a;
+    integer    beam_b;
+    integer    lag_a;
+    integer    tail;
+    integer    start_a;
+    integer    start_b;
+    integer    segments_a;
+    reg [63:0] word;
+    reg [31:0] rate;
+    reg [31:0] frequency;
+    begin
+      clear_plans;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        cfg_sf_len[channel]    = 900;
+        sf_len[channel]        = 900;
+        cfg_threshold[channel] = 17'd700;
+        cfg_scale[channel]     = 3'd2;
+        cfg_gain[channel]      = 4'd2;
+        noise_amp[channel]     = 16;
+        next_random(ref_sof[channel][31:0]);
+        next_random(ref_sof[channel][63:32]);
+        next_random(ref_hdr[channel][31:0]);
+        next_random(ref_hdr[channel][63:32]);
+        lag_a      = (channel == 0) ? 0 : (channel == 1) ? 2 : (channel == 2) ? 5 : 3;
+        tail       = (channel == 0) ? 0 : (channel == 1) ? 5 : (channel == 2) ? 9 : 14;
+        beam_a     = 4 + 5*channel;
+        beam_b     = 6 + 5*channel;
+        start_a    = 40 + 8*channel;
+        segments_a = 4 + channel % 2;
+        start_b    = start_a + 16 + 64*segments_a;
+        set_plan(channel, 0, start_a, beam_a, segments_a);
+        set_plan(channel, 1, start_b, beam_b, 4);
+        make_beam(channel, beam_a, start_a, segments_a, lag_a, 20, 0, 1000);
+        make_beam(channel, beam_b, start_b, 4, tail, 100, 0, 1000);
+        word      = beam_word[channel*32 + beam_a];
+        rate      = {{16{word[47]}}, word[47:32]};
+        frequency = word[31:0] + rate * (start_a + 16);
+        add_pattern_burst(channel, start_b + tail, 16, start_a + 16, 100, {word[59:53], 25'd0}, frequency,
+                          ref_hdr[channel], 49 + tail, 0, 1000);
+        expected_lag[channel*32 + beam_a] = lag_a;
+        expected_lag[channel*32 + beam_b] = tail;
+        $display("[%0t] channel %0d: beam %0d at lag %0d, then beam %0d strong from %0d samples after its last segment",
+                 $time, channel, beam_a, lag_a, beam_b, tail);
+      end
+      start_traffic(4'b1111);
+      for (channel = 1; channel <= 5; channel = channel + 1) begin
+        wait_sample(0, channel*sf_len[0] - 100);
+        check_log;
+      end
+      quiesce_all;
+      check_reports_done;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        check_counters(channel);
+        check_beam(channel, plan_beam[channel*MAX_PLAN]);
+        check_beam(channel, plan_beam[channel*MAX_PLAN + 1]);
+        beam_a = plan_beam[channel*MAX_PLAN];
+        beam_b = plan_beam[channel*MAX_PLAN + 1];
+        $display("[%0t] channel %0d: %0d reports of beam %0d at lag %0d, %0d reports of beam %0d at lag %0d",
+                 $time, channel, lag_reports[channel*32 + beam_a], beam_a, expected_lag[channel*32 + beam_a],
+                 lag_reports[channel*32 + beam_b], beam_b, expected_lag[channel*32 + beam_b]);
+        if (lag_reports[channel*32 + beam_a] < 4 || lag_reports[channel*32 + beam_b] < 4) begin
+          fail("guard tail: fewer reports than dwells");
+        end
+      end
+    end
+  endtask
+
+  // PLAN CHANGE RUN
+  // Every dwell detects, so the log lists every dwell start. Beams of a plan
+  // that was replaced are forbidden in the log once its last dwell is logged.
+  task report_drop_check;
+    input integer channel;
+    integer beam;
+    integer count;
+    begin
+      count = 0;
+      for (beam = 0; beam < 32; beam = beam + 1) begin
+        if (forbidden_beams[channel][beam]) begin
+          count = count + 1;
+        end
+      end
+      $display("[%0t] channel %0d: no dwell of beam %0d at %0d (the descriptor dropped) nor of the %0d beams of replaced plans started",
+               $time, channel, dropped_beam[channel], dropped_start[channel], count);
+    end
+  endtask
+
+  task run_plan_change;
+    integer    channel;
+    integer    index;
+    integer    beam;
+    integer    held_start;
+    integer    drop_seen;
+    integer    enable_sample [0:3];
+    integer    base;
+    begin
+      standard_plan(1400);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        cfg_threshold[channel] = 17'd0;
+        for (index = 0; index < 3; index = index + 1) begin
+          beam = (channel*7 + index*9 + 19) % 32;
+          set_next_plan(channel, index, (index == 0) ? 16 : (index == 1) ? 400 : 700, beam, (index == 1) ? 4 : 5);
+          make_beam(channel, beam, 0, 1, 0, 0, 0, 0);
+          init_beam(channel, beam, beam_word[channel*32 + beam]);
+        end
+        for (index = 0; index < 3; index = index + 1) begin
+          beam = (channel*7 + index*9 + 8) % 32;
+          make_beam(channel, beam, 0, 1, 0, 0, 0, 0);
+        end
+      end
+      for (index = 0; index < 3; index = index + 1) begin
+        beam = (2*7 + index*9 + 8) % 32;
+        init_beam(2, beam, beam_word[2*32 + beam]);
+      end
+      start_traffic(4'b1111);
+
+      // SEQ_ENABLE cleared inside the second dwell, while the third is held
+      held_start = sf_len[0] + plan_start[2];
+      wait_sample(0, sf_len[0] + plan_start[1] + 40);
+      check_log;
+      wait_sample(0, sf_len[0] + plan_start[1] + 60);
+      ahb_write(ADDR_CTRL, 32'd0);
+      wait_drops;
+      drop_seen = sample_index[0];
+      if (drop_seen > held_start - 40) begin
+        fail("bench: DROP placement missed");
+      end
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        drop_held(channel);
+      end
+      write_table_from(1'b1);
+
+      // SEQ_ENABLE set again just before the held start, so the new plan's
+      // first descriptor arrives after it
+      wait_sample(0, held_start - 9);
+      ahb_write(ADDR_CTRL, 32'd1);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        enable_sample[channel] = sample_index[channel];
+      end
+      $display("[%0t] DROP delivered by sample %0d; SEQ_ENABLE set again at samples %0d %0d %0d %0d; held start %0d",
+               $time, drop_seen, enable_sample[0], enable_sample[1], enable_sample[2], enable_sample[3], held_start);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        if (enable_sample[channel] >= held_start - 2 || enable_sample[channel] < held_start - 12) begin
+          fail("bench: SEQ_ENABLE placement missed");
+        end
+      end
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        while (plan_active[channel]) begin
+          wait_rise(channel);
+        end
+        install_next_plan(channel, 2);
+      end
+      wait_sample(0, 2*sf_len[0] - 100);
+      check_log;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        forbid_dropped(channel);
+        for (index = 0; index < 4; index = index + 1) begin
+          forbidden_beams[channel][(channel*7 + index*9 + 3) % 32] = 1'b1;
+        end
+      end
+      wait_sample(0, 3*sf_len[0] - 100);
+      check_log;
+
+      // Channel 2 alone: stopped with the next descriptor on its way, the
+      // table rewritten while it is stopped, then restarted
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        if (channel != 2) begin
+          quiesce_channel(channel);
+        end
+      end
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        if (channel != 2) begin
+          while (plan_active[channel]) begin
+            wait_rise(channel);
+          end
+          end_epoch(channel);
+        end
+      end
+      base = (sample_index[2] / sf_len[2] + 1) * sf_len[2];
+      wait_sample(2, base + plan_start[2*MAX_PLAN + 1] + 22);
+      stop_request(2, 1'b0);
+      check_log;
+      for (index = 0; index < 3; index = index + 1) begin
+        forbidden_beams[2][plan_beam[2*MAX_PLAN + index]] = 1'b1;
+      end
+      ahb_write(ADDR_CTRL, 32'd0);
+      wait_drops;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        next_len[channel] = 0;
+      end
+      for (index = 0; index < 3; index = index + 1) begin
+        set_next_plan(2, index, (index == 0) ? 100 : (index == 1) ? 500 : 800, (2*7 + index*9 + 8) % 32,
+                      (index == 2) ? 6 : 4);
+      end
+      write_table_from(1'b1);
+      ahb_write(ADDR_CTRL, 32'd1);
+      restart_channel(2, 500.0);
+      wait_running(2);
+      install_next_plan(2, 0);
+      rejoin(2);
+      wait_sample(2, 2*sf_len[2] + 100);
+      check_log;
+
+      quiesce_all;
+      check_reports_done;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        check_counters(channel);
+        report_drop_check(channel);
+      end
+      for (index = 0; index < 3; index = index + 1) begin
+        check_beam(0, next_beam[index]);
+        check_beam(2, next_beam[2*MAX_PLAN + index]);
+      end
+    end
+  endtask
+
+  // DRIFT RUN
+  // Channels 0 and 2 run 300 ppm fast and channels 1 and 3 300 ppm slow
+  // against the superframe pulse. Channels 0 and 1 track it, and 2 and 3 do
+  // not. Real time belongs to the pulse: a hop lies its start sample, counted
+  // in nominal sample periods, after the pulse, plus the mark's latency into
+  // a channel. That latency (two fab_clk edges, then one and a half ch_clk
+  // cycles on average through the synchronizer) was absorbed at alignment.
+  // The signals are placed in real time, each beam at a lag of its own, so a
+  // report's peak lag gives its dwell's start error. Totals are not compared
+  // with the model here, because the corrections depend on the clock phase
+  // at which each mark lands.
+  localparam DRIFT_SUPERFRAMES = 20;
+  localparam DRIFT_SF_LEN      = 4000;
+  localparam DRIFT_DWELLS      = 3;
+  localparam DRIFT_NONE        = 999;
+  localparam DRIFT_LIMIT       = 8;       // start error allowed by the specification
+  localparam DRIFT_PPM         = 300.0;
+
+  localparam WORD_TRACKING    = 650;   // error 7:0, correction steps 15:8, marks out of range 23:16
+
+  reg [3:0] drift_on;
+  real      drift_pulse [0:DRIFT_SUPERFRAMES+1];   // drive times of the pulses
+  real      drift_latency;
+  integer   drift_lag     [0:3];
+  integer   drift_start   [0:DRIFT_DWELLS-1];
+  integer   drift_segments;
+  integer   drift_error   [0:4*DRIFT_DWELLS*(DRIFT_SUPERFRAMES+1)-1];
+  event     drift_pulse_event;
+
+  function [15:0] drift_sample;
+    input integer channel;
+    integer    superframe;
+    integer    position;
+    integer    dwell;
+    integer    offset;
+    integer    value_i;
+    integer    value_q;
+    integer    index;
+    reg [15:0] noise;
+    reg [63:0] reference;
+    begin
+      // real position of a sample driven now
+      superframe = -1;
+      position   = -1;
+      for (index = 0; index <= DRIFT_SUPERFRAMES; index = index + 1) begin
+        if ($realtime >= drift_pulse[index] + drift_latency - CH_PERIOD / 2.0) begin
+          superframe = index;
+        end
+      end
+      if (superframe >= 0) begin
+        position = $rtoi(($realtime - drift_pulse[superframe] - drift_latency) / CH_PERIOD + 0.5);
+      end
+      noise   = noise_pair(channel, driven_valid[channel], noise_amp[channel]);
+      value_i = $signed(noise[7:0]);
+      value_q = $signed(noise[15:8]);
+      for (dwell = 0; dwell < DRIFT_DWELLS; dwell = dwell + 1) begin
+        offset = position - drift_start[dwell] - 16 - drift_lag[channel];
+        if (superframe >= 0 && offset >= 0 && offset < 64*drift_segments) begin
+          reference = (offset < 64) ? ref_sof[channel] : ref_hdr[channel];
+          value_i   = reference[offset % 64] ? value_i - 32 : value_i + 32;
+        end
+      end
+      if (value_i > 127) value_i = 127;
+      if (value_i < -128) value_i = -128;
+      drift_sample = {value_q[7:0], value_i[7:0]};
+    end
+  endfunction
+
+  // Largest cyclic autocorrelation of a chip sequence off its peak
+  function integer sidelobe;
+    input [63:0] chips;
+    integer shift;
+    integer position;
+    integer sum;
+    begin
+      sidelobe = 0;
+      for (shift = 1; shift < 64; shift = shift + 1) begin
+        sum = 0;
+        for (position = 0; position < 64; position = position + 1) begin
+          sum = sum + ((chips[position] == chips[(position + shift) % 64]) ? 1 : -1);
+        end
+        if (sum > sidelobe) sidelobe = sum;
+        if (-sum > sidelobe) sidelobe = -sum;
+      end
+    end
+  endfunction
+
+  always begin : drift_pulser
+    integer index;
+    @(drift_pulse_event);
+    for (index = 0; index <= DRIFT_SUPERFRAMES; index = index + 1) begin
+      #(drift_pulse[index] - $realtime);
+      superframe_pulse = 1'b1;
+      pulses_sent      = pulses_sent + 1;
+      repeat (4) @(posedge fab_clk);
+      #(DRIVE);
+      superframe_pulse = 1'b0;
+    end
+  end
+
+  // Reports of one superframe, read in its gap, then the log is cleared
+  task drift_collect;
+    input integer superframe;
+    reg [31:0] count;
+    reg [31:0] low;
+    reg [31:0] high;
+    reg [63:0] entry;
+    integer    position;
+    integer    channel;
+    integer    dwell;
+    integer    found;
+    integer    slot;
+    begin
+      ahb_read(ADDR_LOG_COUNT, count);
+      for (position = 0; position < count; position = position + 1) begin
+        ahb_read(16'h2000 + 8*position, low);
+        ahb_read(16'h2004 + 8*position, high);
+        entry   = {high, low};
+        channel = entry[48:47];
+        found   = -1;
+        for (dwell = 0; dwell < DRIFT_DWELLS; dwell = dwell + 1) begin
+          if (entry[19:0] == drift_start[dwell]) begin
+            found = dwell;
+          end
+        end
+        if (found < 0 || entry[24:20] != 3*channel + found + 1 || entry[62:49] != superframe + 1) begin
+          $display("[%0t] superframe %0d: channel %0d start %0d beam %0d lag %0d stamp %0d", $time,
+                   superframe, channel, entry[19:0], entry[24:20], entry[29:25], entry[62:49]);
+          fail("drift: report of no planned dwell");
+        end else begin
+          slot = (channel*(DRIFT_SUPERFRAMES + 1) + superframe)*DRIFT_DWELLS + found;
+          if (drift_error[slot] != DRIFT_NONE) begin
+            fail("drift: two reports of one dwell");
+          end
+          drift_error[slot] = drift_lag[channel] - entry[29:25];
+          reports_logged    = reports_logged + 1;
+        end
+      end
+      ahb_write(ADDR_LOG_CLEAR, 32'd0);
+    end
+  endtask
+
+  task run_drift;
+    integer    channel;
+    integer    dwell;
+    integer    superframe;
+    integer    position;
+    integer    slot;
+    integer    outside;
+    integer    largest;
+    integer    missing;
+    integer    first_out;
+    integer    rises_before [0:3];
+    real       times_before [0:3];
+    real       measured;
+    real       first_edge;
+    integer    edge_count;
+    integer    sidelobe_count;
+    reg [31:0] word;
+    reg [31:0] tracking;
+    reg [31:0] tracking_before [0:3];
+    integer    last_error;
+    integer    drift_total;
+    reg        error;
+    begin
+      clear_plans;
+      drift_segments = 12;
+      drift_start[0] = 1;
+      drift_start[1] = 1 + 16 + 64*drift_segments;
+      drift_start[2] = 1 + 2*(16 + 64*drift_segments);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        ch_period[channel]     = CH_PERIOD / (1.0 + ((channel % 2) ? -DRIFT_PPM : DRIFT_PPM) * 1.0e-6);
+        cfg_sf_len[channel]    = DRIFT_SF_LEN;
+        cfg_threshold[channel] = 17'd2600;
+        cfg_scale[channel]     = 3'd2;
+        cfg_gain[channel]      = 4'd0;
+        noise_amp[channel]     = 20;
+        // A slipped sample splits a dwell's sum between two lags, so the
+        // chips have low sidelobes and the threshold lies below half the peak.
+        sidelobe_count = 64;
+        while (sidelobe_count > 16) begin
+          next_random(ref_hdr[channel][31:0]);
+          next_random(ref_hdr[channel][63:32]);
+          sidelobe_count = sidelobe(ref_hdr[channel]);
+        end
+        ref_sof[channel] = ref_hdr[channel];
+
+        // A fast channel starts early and sees its beam at a higher lag.
+        // Untracked channels get the lag that leaves most room for the drift.
+        drift_lag[channel] = (channel == 0) ? 5 : (channel == 1) ? 10 : (channel == 2) ? 1 : 14;
+        for (dwell = 0; dwell < DRIFT_DWELLS; dwell = dwell + 1) begin
+          set_plan(channel, dwell, drift_start[dwell], 3*channel + dwell + 1, drift_segments);
+          for (superframe = 0; superframe <= DRIFT_SUPERFRAMES; superframe = superframe + 1) begin
+            drift_error[(channel*(DRIFT_SUPERFRAMES + 1) + superframe)*DRIFT_DWELLS + dwell] = DRIFT_NONE;
+          end
+        end
+      end
+      ch_offset_on = 4'b1111;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        configure_channel(channel);
+        for (dwell = 0; dwell < DRIFT_DWELLS; dwell = dwell + 1) begin
+          init_beam(channel, 3*channel + dwell + 1, 64'd0);
+        end
+      end
+      ahb_write(ADDR_CTRL, 32'd0);
+      write_table;
+      ahb_write(ADDR_CTRL, 32'd1);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        write_config(channel, REG_CH_CTRL, (channel < 2) ? 32'd3 : 32'd1);
+      end
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        wait_config_sent(channel);
+      end
+
+      // Pulses on fab_clk edges, each as near as one can be to a whole number
+      // of nominal superframes after the first
+      drift_latency = 2.0*FAB_PERIOD + 1.5*CH_PERIOD;
+      first_edge    = 0.001 + fab_phase + FAB_PERIOD / 2.0;
+      edge_count    = $rtoi(($realtime + 1000.0 - first_edge) / FAB_PERIOD) + 1;
+      for (superframe = 0; superframe <= DRIFT_SUPERFRAMES; superframe = superframe + 1) begin
+        drift_pulse[superframe] = first_edge + DRIVE + FAB_PERIOD *
+          (edge_count + $rtoi(superframe * DRIFT_SF_LEN * CH_PERIOD / FAB_PERIOD + 0.5));
+      end
+      drift_pulse[DRIFT_SUPERFRAMES + 1] = 1.0e9;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        rises_before[channel] = rise_count[channel];
+        times_before[channel] = rise_time[channel];
+      end
+      drift_on    = 4'b1111;
+      -> drift_pulse_event;
+
+      // each superframe's reports, read in its gap
+      for (superframe = 0; superframe <= DRIFT_SUPERFRAMES; superframe = superframe + 1) begin
+        if (superframe == DRIFT_SUPERFRAMES) begin
+          // no dwell after the last one of the run
+          #(drift_pulse[superframe] + drift_latency + 1800.0*CH_PERIOD - $realtime);
+          ahb_write(ADDR_CTRL, 32'd0);
+          wait_drops;
+        end
+        #(drift_pulse[superframe] + drift_latency + 3000.0*CH_PERIOD - $realtime);
+        drift_collect(superframe);
+      end
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        measured = (rise_time[channel] - times_before[channel]) / (rise_count[channel] - rises_before[channel]);
+        $display("[%0t] channel %0d clock %0s%0.1f ppm against the superframe, %0s", $time, channel,
+                 (CH_PERIOD >= measured) ? "+" : "-", 1.0e6 * ((CH_PERIOD >= measured) ? (CH_PERIOD / measured - 1.0) : (1.0 - CH_PERIOD / measured)),
+                 (channel < 2) ? "TRACK 1" : "TRACK 0");
+      end
+
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        window_read(channel, WORD_TRACKING, tracking_before[channel], error);
+      end
+
+      // A mark at timebase 1000 is out of range and changes nothing
+      #(drift_pulse[DRIFT_SUPERFRAMES] + (DRIFT_SF_LEN + 1000.0)*CH_PERIOD - $realtime);
+      @(posedge fab_clk);
+      #(DRIVE);
+      superframe_pulse = 1'b1;
+      repeat (4) @(posedge fab_clk);
+      #(DRIVE);
+      superframe_pulse = 1'b0;
+      #(1000.0);
+
+      // start errors, dwell by dwell: real start minus real hop, in samples
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        outside   = 0;
+        largest   = 0;
+        missing   = 0;
+        first_out = -1;
+        for (superframe = 0; superframe <= DRIFT_SUPERFRAMES; superframe = superframe + 1) begin
+          $write("channel %0d superframe %2d start errors", channel, superframe);
+          for (dwell = 0; dwell < DRIFT_DWELLS; dwell = dwell + 1) begin
+            slot = (channel*(DRIFT_SUPERFRAMES + 1) + superframe)*DRIFT_DWELLS + dwell;
+            if (drift_error[slot] == DRIFT_NONE) begin
+              missing = missing + 1;
+              outside = outside + 1;
+              if (first_out < 0) first_out = superframe;
+              $write("   none");
+            end else begin
+              if (drift_error[slot] > largest || -drift_error[slot] > largest) begin
+                largest = (drift_error[slot] < 0) ? -drift_error[slot] : drift_error[slot];
+              end
+              if (drift_error[slot] > DRIFT_LIMIT || drift_error[slot] < -DRIFT_LIMIT) begin
+                outside = outside + 1;
+                if (first_out < 0) first_out = superframe;
+              end
+              $write(" %6d", drift_error[slot]);
+            end
+          end
+          $write("\n");
+        end
+        window_read(channel, 643, word, error);
+        window_read(channel, WORD_TRACKING, tracking, error);
+        last_error = $signed(tracking_before[channel][7:0]);
+        drift_total = $rtoi(DRIFT_PPM * 1.0e-6 * DRIFT_SF_LEN * DRIFT_SUPERFRAMES + 0.5);
+        $display("[%0t] channel %0d (TRACK %0d): %0d dwells started, largest start error %0d, %0d outside +/-%0d, %0d without a report",
+                 $time, channel, channel < 2, word, largest, outside, DRIFT_LIMIT, missing);
+        $display("[%0t] channel %0d word 650: 0x%08h after the run (last error %0d, %0d correction steps, %0d out of range), 0x%08h after the stray mark",
+                 $time, channel, tracking_before[channel], last_error, tracking_before[channel][15:8],
+                 tracking_before[channel][23:16], tracking);
+        if (word != DRIFT_DWELLS*(DRIFT_SUPERFRAMES + 1)) begin
+          fail("drift: dwells started differ from the plan");
+        end
+        if (channel < 2) begin
+          if (outside != 0) begin
+            fail("drift: a tracked dwell started outside its guard");
+          end
+
+          // Every step corrects one sample of the drift, less what is pending
+          // or inside the dead band at the end.
+          if (tracking_before[channel][15:8] < drift_total - 5 || tracking_before[channel][15:8] > drift_total + 2) begin
+            $display("[%0t] %0d correction steps against %0d samples of drift", $time, tracking_before[channel][15:8], drift_total);
+            fail("drift: correction steps of a tracked channel differ from its drift");
+          end
+          if (last_error > 4 || last_error < -4) begin
+            fail("drift: last error of a tracked channel beyond d + 2 samples");
+          end
+          if (tracking_before[channel][31:16] != 16'd0) begin
+            fail("drift: a mark of a tracked channel out of range");
+          end
+          if (tracking[31:16] != 16'd1 || tracking[15:8] != tracking_before[channel][15:8]) begin
+            fail("drift: the stray mark was not ignored and counted out of range");
+          end
+          if (tracking[7:0] != 8'h7f) begin
+            fail("drift: the stray mark's error is not clamped to 127");
+          end
+        end else begin
+          if (outside == 0) begin
+            fail("drift: the untracked channel did not leave its guard");
+          end else begin
+            $display("[%0t] channel %0d without tracking: outside its guard from superframe %0d, as expected",
+                     $time, channel, first_out);
+            $display("         (after a dwell without a report its beam's totals keep adding, so later figures mix superframes)");
+          end
+          if (tracking != 32'd0) begin
+            fail("drift: an untracked channel measured marks");
+          end
+        end
+      end
+      drift_on = 4'b0000;
     end
   endtask
 
