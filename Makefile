@@ -145,7 +145,7 @@ $(CHANNEL)/5_route.odb: $(CHANNEL)/route.digest
 
 # The last repairs are an ECO on the routed database, timed from extracted
 # parasitics; only the nets of changed cells are routed again.
-$(CHANNEL)/eco.digest: $(CHANNEL)/5_route.odb flow/eco.tcl flow/extract.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/lib/long_wires.tcl flow/bhs_channel/routing.tcl $(CHANNEL_SETUP) FORCE
+$(CHANNEL)/eco.digest: $(CHANNEL)/5_route.odb flow/eco.tcl flow/extract.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/lib/parasitics.tcl flow/lib/long_wires.tcl flow/bhs_channel/routing.tcl $(CHANNEL_SETUP) FORCE
 	@$(digest)
 
 # Two rounds, each timed on parasitics extracted in a session of its own
@@ -153,7 +153,7 @@ $(CHANNEL)/eco.digest: $(CHANNEL)/5_route.odb flow/eco.tcl flow/extract.tcl flow
 $(CHANNEL)/5_2_eco.odb: $(CHANNEL)/eco.digest
 	$(call eco_rounds,bhs_channel)
 
-$(CHANNEL)/finish.digest: $(CHANNEL)/5_2_eco.odb flow/finish.tcl flow/lib/route_report.tcl $(CHANNEL_SETUP) FORCE
+$(CHANNEL)/finish.digest: $(CHANNEL)/5_2_eco.odb flow/finish.tcl flow/lib/parasitics.tcl $(CHANNEL_SETUP) FORCE
 	@$(digest)
 
 $(CHANNEL)/6_final.odb $(CHANNEL)/6_final.def $(CHANNEL)/6_final.spef &: $(CHANNEL)/finish.digest
@@ -226,13 +226,13 @@ $(TOP)/5_route.odb: $(TOP)/route.digest
 
 # The last repairs are an ECO on the routed database, timed from extracted
 # parasitics; only the nets of changed cells are routed again.
-$(TOP)/eco.digest: $(TOP)/5_route.odb flow/eco.tcl flow/extract.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/lib/long_wires.tcl flow/bhs_top/routing.tcl flow/bhs_top/skew.tcl $(TOP_SETUP) FORCE
+$(TOP)/eco.digest: $(TOP)/5_route.odb flow/eco.tcl flow/extract.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/lib/parasitics.tcl flow/lib/long_wires.tcl flow/bhs_top/routing.tcl flow/bhs_top/skew.tcl $(TOP_SETUP) FORCE
 	@$(digest)
 
 $(TOP)/5_2_eco.odb: $(TOP)/eco.digest
 	$(call eco_rounds,bhs_top)
 
-$(TOP)/finish.digest: $(TOP)/5_2_eco.odb flow/bhs_top/finish.tcl flow/lib/route_report.tcl $(TOP_SETUP) FORCE
+$(TOP)/finish.digest: $(TOP)/5_2_eco.odb flow/bhs_top/finish.tcl flow/lib/parasitics.tcl $(TOP_SETUP) FORCE
 	@$(digest)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/finish.digest

@@ -22,12 +22,12 @@ if {$::env(VIEW) eq "lef"} {
   # Sign-off's functional constraints on the partition with its own tree,
   # and extracted parasitics once it is routed.
   set ::clock_tree_built 1
-  read_sdc $sdc_func
-  if {[file exists $build/$stage.spef]} {
-    read_spef $build/$stage.spef
+  if {[file exists $build/$stage.$::env(CORNERS).spef]} {
+    read_spef $build/$stage.$::env(CORNERS).spef
   } else {
     estimate_parasitics -placement
   }
+  read_sdc $sdc_func
 
   # The clock port's driving cell would enter every arc of the model, and the
   # top times its own driver, so the port is given a sharp edge instead.

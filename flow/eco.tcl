@@ -3,6 +3,7 @@ source flow/$level/setup.tcl
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/route_report.tcl
+source flow/lib/parasitics.tcl
 source flow/lib/long_wires.tcl
 source flow/$level/routing.tcl
 if {$level eq "bhs_top"} {
@@ -31,9 +32,7 @@ if {![info exists fill_cells]} {
 # A level whose ECO is off (eco_enabled 0 in its routing.tcl) passes its
 # routed database on unchanged.
 # The parasitics come from flow/extract.tcl, which ran before this session.
-foreach corner $corners {
-  read_spef -corner $corner $build/$parasitics.spef
-}
+read_corner_parasitics $parasitics
 # Port budgets count from the register nearest the clock's mean arrival,
 # which the constraints pick when they are read, so they are read again with
 # the parasitics: read before them, they missed a 0.43 ns setup miss from

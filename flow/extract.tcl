@@ -3,6 +3,7 @@ source flow/$level/setup.tcl
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/route_report.tcl
+source flow/lib/parasitics.tcl
 if {$level eq "bhs_top"} {
   source flow/bhs_top/report.tcl
 }

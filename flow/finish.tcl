@@ -2,7 +2,7 @@ set level $::env(LEVEL)
 source flow/$level/setup.tcl
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
-source flow/lib/route_report.tcl
+source flow/lib/parasitics.tcl
 
 set ::clock_tree_built 1
 load_stage 5_2_eco

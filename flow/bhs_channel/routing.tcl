@@ -9,10 +9,7 @@ set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 # parasitics extracted in a session before it (run 020).
 set eco_enabled 1
 
-# Sign-off read 0.43 ns more delay than the flow on a path of 6 ns with
-# long wires, from about 10% more load on them, with the same parasitics
-# (run 021), so the ECO repairs setup to that margin.
-set eco_setup_margin 0.35
+set eco_setup_margin 0.05
 
 proc route_globally {} {
   global_route -use_cugr -allow_congestion -verbose

@@ -2,7 +2,7 @@ set level bhs_top
 source flow/bhs_top/setup.tcl
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
-source flow/lib/route_report.tcl
+source flow/lib/parasitics.tcl
 source flow/bhs_top/report.tcl
 
 set ::clock_tree_built 1

@@ -20,19 +20,3 @@ proc report_route {stage {routed_stage ""}} {
   close $summary
   puts [exec cat $reports/$stage.route]
 }
-
-# EXTRACTED PARASITICS
-# extract_parasitics leaves the timer without them until the SPEF is read
-# back, so timing read straight after it saw pin loads only (run 020).
-# The cut resistances are those that sign-off's extraction sets.
-proc read_extracted_parasitics {name} {
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build/$name.spef
-  foreach corner $::corners {
-    read_spef -corner $corner $::build/$name.spef
-  }
-}
