@@ -57,8 +57,8 @@
       "+test=workload",
       "+test=stop_restart",
       "+test=reset_each,reset_stopped",
-      "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2",
+      "+test=reset_min,sweep_commands +seed=1",
+      "+test=reset_min,sweep_reports +seed=2",
       "+test=superframe_phase",
       "+test=ahb",
       "+test=state,rules",

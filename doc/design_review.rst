@@ -47,7 +47,7 @@ Findings
      - After ``fab_rst_n`` alone a channel saw a toggle edge and started a dwell for beam 0; after ``chN_rst_n`` alone the channel ran on zeroed configuration.
      - serious
      - Four-phase handshakes started only by a request's rising edge, held payloads without reset, and a configuration master copy replayed after every reset and restart.
-     - Bench runs ``test=reset_each``, ``test=reset_min`` and ``test=rules`` (``rules`` and ``reset_stopped`` run after ``state`` and ``reset_each`` in one simulation each) (replay after ``fab_rst_n`` alone).
+     - Bench runs ``test=reset_each``, ``test=reset_min`` and ``test=rules`` (``rules`` and ``reset_stopped`` run after ``state`` and ``reset_each`` in one simulation each) (replay after ``fab_rst_n`` alone); ``test=sweep_commands`` and ``test=sweep_reports`` (after ``reset_min``) assert ``chN_rst_n`` and ``fab_rst_n`` in every cycle of a ``BEAM_INIT``, a ``READ`` and its reply, and of a report, and check each transfer whole once or not at all against the model.
    * - R7
      - The stop controller had no defined state when its clock stopped or when ``chN_rst_n`` asserted during a stop, and opened the gate on a starting clock.
      - serious
@@ -112,7 +112,7 @@ Findings
      - The 64-cycle restart had no defined starting cycle.
      - minor
      - It counts from the first cycle of a stable clock, in which ``chN_stop_req`` falls.
-     - Bench run ``test=stop_restart`` measures it from that cycle.
+     - Bench run ``test=stop_restart`` measures it from that cycle and prints the largest count as ``FIGURE restart_cycles``.
 
 Second pass
 ===========
@@ -150,7 +150,7 @@ Second pass
      - A reset asserted on a running domain clears address and enable registers asynchronously and may clip the clock, which can damage any SRAM word, not only one being written.
      - minor
      - The specification no longer promises more than the SRAM does: after a reset of a running domain its SRAM contents are undefined, software re-initializes the beams (``BEAM_INIT``) or rewrites the dwell table; retention stands for stop and restart and for a reset of a stopped channel.
-     - Specification and interface document; bench run ``test=reset_stopped`` for the retained case.
+     - Specification and interface document; every bench run treats the SRAM words of a channel reset while running as unknown and initializes its beams again before comparing; bench run ``test=reset_stopped`` for the retained case.
 
 Layout findings
 ===============

@@ -1,6 +1,6 @@
 module bhs_model #(
   parameter LAGS         = 16,
-  parameter SAMPLE_DEPTH = 131072,
+  parameter SAMPLE_DEPTH = 262144,
   parameter QUEUE_DEPTH  = 512
 ) ();
 
@@ -153,6 +153,21 @@ module bhs_model #(
       state_known[channel*64 + beam*2]     = 1'b0;
       state_known[channel*64 + beam*2 + 1] = 1'b0;
       flags_known[channel][beam]           = 1'b0;
+    end
+  endtask
+
+  // A channel reset while running may leave any SRAM word undefined. The
+  // fresh and initialized flags are registers, so they stay known.
+  task forget_srams;
+    input integer channel;
+    integer index;
+    begin
+      for (index = 0; index < 512; index = index + 1) begin
+        total_known[channel*512 + index] = 1'b0;
+      end
+      for (index = 0; index < 64; index = index + 1) begin
+        state_known[channel*64 + index] = 1'b0;
+      end
     end
   endtask
 

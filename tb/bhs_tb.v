@@ -381,7 +381,7 @@ module bhs_tb;
   // DWELL PLAN PER CHANNEL
   // The plan mirrors the dwell table. A dwell is handed to the model once the
   // samples of its last lag window have been driven.
-  localparam MAX_PLAN = 8;
+  localparam MAX_PLAN = 32;
   integer plan_len      [0:3];
   integer plan_start    [0:4*MAX_PLAN-1];
   integer plan_beam     [0:4*MAX_PLAN-1];
@@ -1546,15 +1546,22 @@ module bhs_tb;
           cycles = cycles + 1;
         end
       end
-      $display("[%0t] channel %0d stop_ack fell %0d cycles after the first cycle of a stable clock", $time, channel, cycles);
+      $display("[%0t] channel %0d stop_ack fell %0d cycles after the first cycle of a stable clock%0s", $time, channel, cycles,
+               clock_off_ns > 0 ? ", after ch_clkN was paused at the port" : "");
       if (cycles > 64) begin
         fail("restart took more than 64 cycles");
       end
       restart_cycles[channel] = cycles;
+      restart_count = restart_count + 1;
+      if (cycles > restart_max) begin
+        restart_max = cycles;
+      end
     end
   endtask
 
   integer restart_cycles [0:3];
+  integer restart_count;
+  integer restart_max;
 
   // Replay, alignment at a pulse of its own, and the plan from entry 0
   task rejoin;
@@ -1764,6 +1771,10 @@ module bhs_tb;
         run_drift;
       end else if (name == "plan_change") begin
         run_plan_change;
+      end else if (name == "sweep_commands") begin
+        run_sweep_commands(seed % 4);
+      end else if (name == "sweep_reports") begin
+        run_sweep_reports((seed + 1) % 4);
       end else begin
         fail("unknown test");
       end
@@ -1820,6 +1831,12 @@ module bhs_tb;
     armed          = 4'b0000;
     reports_logged = 0;
     words_compared = 0;
+    running_resets = 0;
+    stopped_resets = 0;
+    restart_count  = 0;
+    restart_max    = 0;
+    clock_pauses   = 0;
+    full_window_check = 1'b0;
     log_read       = 0;
     pulses_sent    = 0;
     clear_plans;
@@ -1839,6 +1856,8 @@ module bhs_tb;
       run_test(run_name);
     end
 
+    $display("[%0t] %0d channel resets while running, SRAM words then unknown to the model; %0d while stopped, SRAMs kept",
+             $time, running_resets, stopped_resets);
     $display("[%0t] %0d reports logged and matched, %0d window words compared, %0d mismatches",
              $time, reports_logged, words_compared, errors);
     if (errors == 0) begin
@@ -1915,12 +1934,23 @@ module bhs_tb;
   endtask
 
   // CUTS BY RESETS
+  // A reset of a running channel may leave any word of its SRAMs undefined,
+  // and only a stopped channel keeps them.
+  integer running_resets;
+  integer stopped_resets;
+
   // A reset of channel N ends its epoch. The dwell in progress and a dwell
   // whose last writes may still be in flight leave their beam undefined, and a
   // report sent shortly before may be dropped.
   task channel_cut;
     input integer channel;
     begin
+      if (stop_ack[channel] === 1'b1 && stop_req[channel] === 1'b1) begin
+        stopped_resets = stopped_resets + 1;
+      end else begin
+        model.forget_srams(channel);
+        running_resets = running_resets + 1;
+      end
       if (epoch_live[channel]) begin
         if (cut_beam[channel] >= 0) begin
           model.forget_beam(channel, cut_beam[channel]);
@@ -2302,10 +2332,88 @@ module bhs_tb;
       end
       wait_running(channel);
       check_counters(channel);
-      if (last_beam[channel] >= 0) begin
+      if (full_window_check) begin
+        compared_before = words_compared;
+        sweep_window(channel, 1'b0);
+        $display("[%0t] channel %0d after its restart: %0d of 640 window words of its three SRAMs compared with their values at the acknowledge",
+                 $time, channel, words_compared - compared_before);
+        if (words_compared - compared_before != 640) begin
+          fail("bench: SRAM words of a stopped channel not all known");
+        end
+      end else if (last_beam[channel] >= 0) begin
         check_beam(channel, last_beam[channel]);
       end
       rejoin(channel);
+    end
+  endtask
+
+  // The log is emptied between stops so that it never fills. A report that
+  // the merge writes just before the clear is lost with it, so the reports
+  // still expected at that moment become optional.
+  task clear_log;
+    integer channel;
+    begin
+      check_log;
+      ahb_write(ADDR_LOG_CLEAR, 32'd0);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        model.make_all_optional(channel);
+      end
+      log_read = 0;
+    end
+  endtask
+
+  reg     full_window_check;
+  integer compared_before;
+
+  // Every beam of every channel dwells once from its zero word, so that the
+  // model knows every SRAM word before the stops.
+  task prime_all_beams;
+    integer channel;
+    integer beam;
+    begin
+      clear_plans;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        cfg_sf_len[channel]    = 16 + 272*32;
+        sf_len[channel]        = 16 + 272*32;
+        cfg_threshold[channel] = 17'h1ffff;
+        cfg_scale[channel]     = 3'd2;
+        cfg_gain[channel]      = 4'd3;
+        noise_amp[channel]     = 30;
+        next_random(ref_sof[channel][31:0]);
+        next_random(ref_sof[channel][63:32]);
+        next_random(ref_hdr[channel][31:0]);
+        next_random(ref_hdr[channel][63:32]);
+        for (beam = 0; beam < 32; beam = beam + 1) begin
+          set_plan(channel, beam, 16 + 272*beam, beam, 1);
+        end
+        configure_channel(channel);
+      end
+      ahb_write(ADDR_CTRL, 32'd0);
+      write_table;
+      ahb_write(ADDR_CTRL, 32'd1);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        write_config(channel, REG_CH_CTRL, 32'd1);
+      end
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        wait_config_sent(channel);
+      end
+      #(1000.0);
+      armed = 4'b1111;
+      superframe;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        wait_sample(channel, 16 + 272*31 + 16 + 64 + LAGS + 4);
+      end
+      ahb_write(ADDR_CTRL, 32'd0);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        write_config(channel, REG_CH_CTRL, 32'd0);
+        plan_last[channel] = sample_index[channel];
+      end
+      wait_plans_done;
+      #(2000.0);
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        $display("[%0t] channel %0d: %0d dwells from zero words, every SRAM word known to the model", $time, channel,
+                 dwells_done[channel]);
+      end
     end
   endtask
 
@@ -2321,11 +2429,14 @@ module bhs_tb;
     integer    base;
     integer    superframe_index;
     begin
+      prime_all_beams;
       standard_plan(1400);
-      sweep_window(seed % 4, 1'b1);
       start_traffic(4'b1111);
+      restart_max   = 0;
+      restart_count = 0;
       for (round = 0; round < 4; round = round + 1) begin
         for (channel = 0; channel < 4; channel = channel + 1) begin
+          full_window_check = (round == 0);
           superframe_index = sample_index[channel] / sf_len[channel] + 1;
           slot = (channel + round) % 4;
           base = superframe_index * sf_len[channel] + plan_start[channel*MAX_PLAN + slot];
@@ -2363,16 +2474,257 @@ module bhs_tb;
               clock_off = 333.0;
             end
           endcase
+          if (clock_off > 0.0) begin
+            clock_pauses = clock_pauses + 1;
+          end
           stop_case(channel, sample, withdraw, clock_off, with_read, with_config);
-          check_log;
+          clear_log;
         end
       end
+      full_window_check = 1'b0;
       quiesce_all;
       check_reports_done;
       for (channel = 0; channel < 4; channel = channel + 1) begin
         check_counters(channel);
+        for (slot = 0; slot < plan_len[channel]; slot = slot + 1) begin
+          check_beam(channel, plan_beam[channel*MAX_PLAN + slot]);
+        end
       end
-      sweep_window(seed % 4, 1'b0);
+      $display("[%0t] 16 stops, %0d with ch_clkN paused at the port; %0d restarts measured, first derotated sample at most %0d cycles after the first stable cycle",
+               $time, clock_pauses, restart_count, restart_max - 1);
+      $display("FIGURE restart_cycles %0d", restart_max);
+      if (restart_count == 0) begin
+        fail("no restart measured");
+      end
+    end
+  endtask
+
+  integer clock_pauses;
+
+  // RESET SWEEPS ACROSS CROSSINGS
+  // A reset of one end is asserted in each cycle of its own clock across a
+  // transfer, counted from a point that the bench sees at the ports. The
+  // commands are a BEAM_INIT and a window READ, whose reply crosses back.
+  localparam SWEEP_BEAM = 30;
+
+  task sweep_wait;
+    input fabric;
+    input integer channel;
+    input integer cycles;
+    integer cycle;
+    begin
+      for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
+        if (fabric) begin
+          @(posedge fab_clk);
+        end else begin
+          wait_rise(channel);
+        end
+      end
+    end
+  endtask
+
+  task sweep_reset;
+    input fabric;
+    input integer channel;
+    input integer step;
+    begin
+      if (fabric) begin
+        #(0.4 + (step % 9) * 1.05);
+        start_fabric_reset(8);
+      end else begin
+        #(0.3 + (step % 7) * 0.95);
+        start_channel_reset(channel, 8, 1'b0);
+      end
+    end
+  endtask
+
+  task check_sweep_beam;
+    input integer    channel;
+    input [63:0]     word;
+    output integer   outcome;
+    reg [31:0] fresh_flags;
+    reg [31:0] init_flags;
+    reg [31:0] data;
+    reg        error;
+    integer    index;
+    begin
+      window_read(channel, 646, init_flags, error);
+      window_read(channel, 645, fresh_flags, error);
+      window_read(channel, 512 + 4*SWEEP_BEAM, data, error);
+      if (init_flags[SWEEP_BEAM] && data === word[31:0]) begin
+        outcome = 1;
+        if (!fresh_flags[SWEEP_BEAM]) begin
+          fail("BEAM_INIT delivered without its fresh flag");
+        end
+        model.beam_init(channel, SWEEP_BEAM, word);
+      end else begin
+        outcome = 0;
+      end
+      for (index = 0; index < 4; index = index + 1) begin
+        check_window_body(channel, 512 + 4*SWEEP_BEAM + index);
+      end
+      check_window_body(channel, 645);
+      check_window_body(channel, 646);
+    end
+  endtask
+
+  task run_sweep_commands;
+    input integer channel;
+    integer    side;
+    integer    step;
+    integer    steps;
+    integer    init_number;
+    integer    outcome;
+    integer    delivered;
+    integer    answered;
+    integer    refused;
+    integer    init_refused;
+    reg        probe_started;
+    reg [63:0] word;
+    reg [31:0] data;
+    reg        error;
+    begin
+      for (side = 0; side < 2; side = side + 1) begin
+        steps        = side ? 52 : 72;
+        delivered    = 0;
+        answered     = 0;
+        refused      = 0;
+        init_refused = 0;
+        next_random(word[31:0]);
+        next_random(word[63:32]);
+        init_beam(channel, SWEEP_BEAM, word);
+        for (step = 0; step < steps; step = step + 1) begin
+          next_random(word[31:0]);
+          next_random(word[63:32]);
+          write_config(channel, REG_INIT_LO, word[31:0]);
+          write_config(channel, REG_INIT_HI, word[63:32]);
+          wait_config_sent(channel);
+
+          @(posedge fab_clk);
+          #(DRIVE);
+          ahb_start(1'b1, ADDR_BEAM_INIT, {22'd0, channel[1:0], 3'd0, SWEEP_BEAM[4:0]}, 3'd2, 1'b1);
+          init_number   = ahb_request_count;
+          probe_started = 1'b0;
+          begin : sweep_steps
+            integer cycle;
+            for (cycle = 0; cycle < step; cycle = cycle + 1) begin
+              sweep_wait(side == 1, channel, 1);
+              if (!probe_started && ahb_done_count >= init_number) begin
+                probe_start(channel);
+                probe_started = 1'b1;
+              end
+            end
+          end
+          sweep_reset(side == 1, channel, step);
+          wait_resets;
+          ahb_finish(init_number, data, error);
+          if (error) begin
+            init_refused = init_refused + 1;
+          end
+          if (probe_started) begin
+            probe_finish;
+            if (!probe_error && side == 0) begin
+              answered = answered + 1;
+              if (probe_data !== LAGS) begin
+                fail("window read cut by a channel reset returned a wrong word");
+              end
+            end else if (side == 0) begin
+              refused = refused + 1;
+            end
+          end
+          wait_running(channel);
+          wait_config_sent(channel);
+          probe_after_reset(channel);
+          check_sweep_beam(channel, word, outcome);
+          delivered = delivered + outcome;
+          if (step % 8 == 7) begin
+            check_counters(channel);
+            check_log;
+          end
+        end
+        if (side == 0) begin
+          $display("[%0t] ch%0d_rst_n swept over %0d cycles from a BEAM_INIT, then a READ and its reply: BEAM_INIT refused %0d, delivered after the restart %0d; READ answered %0d, refused %0d",
+                   $time, channel, steps, init_refused, delivered, answered, refused);
+          if (answered == 0 || refused == 0) begin
+            fail("channel reset sweep does not span the read");
+          end
+        end else begin
+          $display("[%0t] fab_rst_n swept over %0d cycles from a BEAM_INIT to channel %0d, then a READ and its reply: BEAM_INIT delivered whole %0d, not at all %0d",
+                   $time, steps, channel, delivered, steps - delivered);
+          if (delivered == 0 || delivered == steps) begin
+            fail("fabric reset sweep does not span the BEAM_INIT transfer");
+          end
+        end
+      end
+    end
+  endtask
+
+  // One dwell of one beam per superframe in one channel, with a detection
+  task report_plan;
+    input integer channel;
+    integer index;
+    begin
+      clear_plans;
+      for (index = 0; index < 4; index = index + 1) begin
+        cfg_sf_len[index]    = 400;
+        sf_len[index]        = 400;
+        cfg_threshold[index] = 17'd300;
+        cfg_scale[index]     = 3'd2;
+        cfg_gain[index]      = 4'd3;
+        noise_amp[index]     = 20;
+        next_random(ref_sof[index][31:0]);
+        next_random(ref_sof[index][63:32]);
+        next_random(ref_hdr[index][31:0]);
+        next_random(ref_hdr[index][63:32]);
+      end
+      set_plan(channel, 0, 16, 9, 1);
+      make_beam(channel, 9, 16, 1, 5, 40, 0, 100000);
+    end
+  endtask
+
+  task run_sweep_reports;
+    input integer channel;
+    integer side;
+    integer step;
+    integer steps;
+    integer logged;
+    integer logged_before;
+    begin
+      for (side = 0; side < 2; side = side + 1) begin
+        steps  = side ? 48 : 64;
+        logged = 0;
+        report_plan(channel);
+        start_traffic(4'b0001 << channel);
+        for (step = 0; step < steps; step = step + 1) begin
+          wait_sample(channel, 16 + 16 + 64 + LAGS + 2);
+          logged_before = reports_logged;
+          sweep_wait(side == 1, channel, step);
+          sweep_reset(side == 1, channel, step);
+          wait_resets;
+          wait_running(channel);
+          wait_plans_done;
+          #(2000.0);
+          check_reports_done;
+          logged = logged + reports_logged - logged_before;
+          if (step % 8 == 7) begin
+            check_counters(channel);
+          end
+
+          // the master copy and the table survive a channel reset
+          if (step < steps - 1 && side == 0) begin
+            wait_replay(channel);
+            init_beam(channel, 9, beam_word[channel*32 + 9]);
+            superframe;
+          end else if (step < steps - 1) begin
+            start_traffic(4'b0001 << channel);
+          end
+        end
+        $display("[%0t] %0s swept over %0d cycles across the report of channel %0d: logged whole %0d, not logged %0d",
+                 $time, side ? "fab_rst_n" : "ch_rst_n", steps, channel, logged, steps - logged);
+        if (logged == 0 || logged == steps) begin
+          fail("reset sweep does not span the report");
+        end
+      end
     end
   endtask
 
@@ -2407,15 +2759,29 @@ module bhs_tb;
   endtask
 
   task start_long_traffic;
-    input integer first;
     integer channel;
     begin
       long_plan;
       start_traffic(4'b1111);
-      if (first) begin
-        for (channel = 0; channel < 4; channel = channel + 1) begin
-          init_beam(channel, 31, beam_word[channel*32 + 31]);
-        end
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        init_beam(channel, 31, beam_word[channel*32 + 31]);
+      end
+    end
+  endtask
+
+  // Beams in use initialized again after a reset of the running channel
+  task reinit_beams;
+    input integer channel;
+    input         spare;
+    integer index;
+    integer beam;
+    begin
+      for (index = 0; index < plan_len[channel]; index = index + 1) begin
+        beam = plan_beam[channel*MAX_PLAN + index];
+        init_beam(channel, beam, beam_word[channel*32 + beam]);
+      end
+      if (spare) begin
+        init_beam(channel, 31, beam_word[channel*32 + 31]);
       end
     end
   endtask
@@ -2424,9 +2790,11 @@ module bhs_tb;
     integer    channel;
     integer    base;
     reg [31:0] data;
+    reg        error;
     integer    cycle;
+    integer    release_rise;
     begin
-      start_long_traffic(1);
+      start_long_traffic;
       wait_sample(0, sf_len[0] - 100);
       check_log;
 
@@ -2452,12 +2820,15 @@ module bhs_tb;
       end
       superframe;
 
+      $display("[%0t] fab_rst_n alone: %0d reports matched, replay sent to every channel", $time, reports_logged);
+
       // each channel reset alone, mid-dwell, the others running
       for (channel = 0; channel < 4; channel = channel + 1) begin
         base = (sample_index[channel] / sf_len[channel] + 1) * sf_len[channel];
         wait_sample(channel, base + 16 + 192 + 17*channel);
         #1.7;
         pulse_channel_reset(channel, 9 + channel, channel % 2 == 0);
+        release_rise = rise_count[channel];
         if (channel % 2 == 0) begin
           for (cycle = 0; cycle < 20; cycle = cycle + 1) begin
             wait_fall(channel);
@@ -2465,6 +2836,12 @@ module bhs_tb;
               fail("stop_ack low after a channel reset with the request high");
             end
           end
+          read_status(data);
+          if (data[channel]) begin
+            fail("run state high while a reset channel is held stopped");
+          end
+          $display("[%0t] channel %0d reset alone, stop_req high from the first cycle after it: stays stopped, run state low",
+                   $time, channel);
           restart_channel(channel, 0.0);
         end else begin
           cycle = 0;
@@ -2478,10 +2855,14 @@ module bhs_tb;
           end
         end
         wait_running(channel);
-        check_counters(channel);
-        if (channel < 2) begin
-          init_beam(channel, plan_beam[channel*MAX_PLAN], beam_word[channel*32 + plan_beam[channel*MAX_PLAN]]);
+        window_read(channel, 640, data, error);
+        $display("[%0t] channel %0d reset alone: %0d samples derotated in the %0d cycles since its release",
+                 $time, channel, data, rise_count[channel] - release_rise);
+        if (data == 0 || data > rise_count[channel] - release_rise) begin
+          fail("samples derotated after a channel reset out of range");
         end
+        check_counters(channel);
+        reinit_beams(channel, 1'b1);
         rejoin(channel);
         check_log;
       end
@@ -2507,9 +2888,10 @@ module bhs_tb;
     reg        error;
     begin
       wait_running(channel);
-      check_window(channel, 512 + 31*2*2);
+      check_window(channel, 646);
       check_window(channel, 648);
-      check_window(channel, 512 + 31*2*2 + 1);
+      check_window(channel, 512 + 31*2*2);
+      check_window(channel, 645);
     end
   endtask
 
@@ -2520,7 +2902,7 @@ module bhs_tb;
     reg [31:0] draw;
     real       delay;
     begin
-      start_long_traffic(1);
+      start_long_traffic;
 
       // random point inside the long dwell of superframe 1
       next_random(draw);
@@ -2544,6 +2926,7 @@ module bhs_tb;
         probe_after_reset(channel);
       end
       check_counters(channel);
+      reinit_beams(channel, 1'b1);
       rejoin(channel);
       check_log;
 
@@ -2551,7 +2934,7 @@ module bhs_tb;
       // from traffic that is aligned again in every channel
       quiesce_all;
       check_reports_done;
-      start_long_traffic(0);
+      start_long_traffic;
       channel = (channel + 1) % 4;
       wait_sample(0, sf_len[0] + 16 + 100);
       for (step = 0; step < 12; step = step + 1) begin
@@ -2601,7 +2984,7 @@ module bhs_tb;
       end
 
       // the design works again
-      start_long_traffic(0);
+      start_long_traffic;
       for (channel = 0; channel < 4; channel = channel + 1) begin
         wait_sample(channel, sf_len[channel] + 200);
       end
