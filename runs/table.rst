@@ -204,3 +204,30 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - 0
      - 0 router markers; sign-off LVS clean, 1 TM1.b marker, 28 antenna nets
      - 283,210
+   * - 020
+     - bhs_top
+     - run 019's routed top, ECO rebuilt (extracted parasitics, incremental routes), two rounds, flow timing
+     - +0.008
+     - 0.000
+     - +0.051 (fast)
+     - not rerouted
+     - 0 router markers, 0 antenna nets
+     - 281,168
+   * - 020
+     - bhs_channel
+     - run 019's routed partition, ECO rebuilt, one round, flow timing
+     - +0.300
+     - 0.000
+     - +0.057 (fast)
+     - not rerouted
+     - 0 router markers, 0 antenna nets
+     - 423,180
+   * - 021
+     - bhs_channel
+     - rebuilt with timebase tracking and drop, reset trees, SRAM read registers at pins; two ECO rounds; whole sign-off run
+     - -0.305 (u_dwell timebase tracking)
+     - -4.518
+     - +0.055 (fast)
+     - 400 (CUGR)
+     - 0 router markers; sign-off DRC, LVS, antennas clean
+     - 440,883

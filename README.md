@@ -14,54 +14,62 @@ The specification is in `doc/spec.rst` and `doc/interface.rst`, the review of th
 
 ## Status
 
-Both levels were rebuilt in run 019 from the synthesis that fixes the scan enables of the inferred clock gates (L3), with the stop controller that runs the partition's clock during reset (L4, run 018) and SRAM tie cells locked beside their pins.
 Neither level is signed off.
-The partition's `signoff` run ends SIGNOFF OPEN: DRC, LVS, routing, gate-level simulation, equivalence and every other check pass, and what fails (two antenna nets, slew and load, recovery and setup by about 0.2 ns) is on the pending list.
-The top's run ends SIGNOFF OPEN as well: LVS, gate-level simulation from random starts, equivalence, macros, clocks and the rest pass, and setup (-2.858 ns after the ECO), slew and load, 28 antenna nets, one TopMetal1 spacing fault and the partition's own open run are on the pending list.
-RTL freeze is declared at commit e8f99ac: the last RTL changes were the stop controller's reset state (run 018) and the AHB-Lite read starts (from sign-off's setup report of run 017), and the die outline that the measured utilization gives is 5,152.32 x 1,035.72 um (4.97:1).
+
+The partition was rebuilt in run 021 from the RTL that answers the second plan review (timebase tracking and the descriptor drop, cases 3 and 4), with the flow of run 020: reset trees built as balanced trees, SRAM read registers locked beside their pins, and an ECO that repairs on extracted parasitics and routes only what it changed.
+Its `signoff` run ends with one class failing: setup at slow, -0.305 ns on 28 endpoints, all in the new timebase tracking logic, which the ECO's repairs could not shorten.
+DRC, LVS, routing, antennas, slew and load, recovery and hold, parasitics, equivalence, gate-level simulation, bench, coverage, mutants, power and IR drop pass.
+Its utilization is 54.1%, just above the 52% +/- 2 target, since the RTL grew by 422 cells after the die outline was fixed.
+
+The top is being rebuilt on that partition (run 021); until its sign-off run is recorded, its figures below are those of run 019, which predate the ECO fixes of run 020.
+On run 019's routed top, the rebuilt ECO met setup and hold in the flow, with no router marker and no antenna net, and re-balanced the stop controllers' clocks (run 020).
+
+RTL freeze was declared at commit e8f99ac.
+The changes since are the answers to the second plan review (cases 3 and 4 in the RTL, cases 2 and 5 in the specification), which the review table lists as S2 to S5, and which a review of the changed plan checked before they were written.
+The die outline stays 5,152.32 x 1,035.72 um (4.97:1): the partitions grew by 13.92 um each and the top region gave up the difference.
 
 Closed:
 
-- the specification, the interface document and the review table, with a test or run named for every finding, and the layout findings L1 to L4;
-- the RTL of both levels (`LAGS` = 16), a bit-exact reference model and a self-checking testbench of eleven runs, which pass under `signoff` at both levels, from random starts too (60 of 60 RTL runs, run 018); mutants and coverage pass;
-- both levels placed, clock-tree built, routed and streamed to GDS; the partition with no router marker and two antenna nets;
-- at sign-off on the partition (run 019): DRC, LVS, routing, macros, structure, crossings, placement, grid, parasitics, power, IR drop, gate-level simulation, equivalence, RTL against the final netlist, corners, constraints, clocks, mutants and coverage;
-- at sign-off on the top (run 019): LVS, gate-level simulation, equivalence, macros, clocks, crossings, recovery and hold, IR drop, power, mutants and coverage;
-- the project's own checks on the final layout (run 019): scan flush at both levels, the four-state reset check, partition utilization 52.4%, gaps 20.16 and 19.68 um, outline 4.97:1, TopMetal2 spacing, and flat clock insertion (at most 3.022 ns against 4.6).
+- the specification, the interface document and the review table, with a test or run named for every finding, the layout findings L1 to L4 and the second review's cases S1 to S5;
+- the RTL of both levels (`LAGS` = 16), a bit-exact reference model and a self-checking testbench of twelve runs, which pass under `signoff` at both levels: among them the clock offset of +/-300 ppm with tracking, the hop plan changed under a held descriptor, a next beam in a dwell's tail, reset sweeps over every cycle of a transfer in both directions, and stop and restart with the SRAMs compared word by word;
+- on the partition (run 021): every sign-off check but setup; scan flush, the four-state reset check, keep-outs, pins, chains;
+- the flow's timing now agrees with sign-off's: the ECO reads its corner's parasitics, scaled as sign-off scales them, and the constraints again after them (runs 020 and 021).
 
 Open (figures in `signoff/pending` and the runs named):
 
-- partition: two antenna nets, slew on 8 pins (2.856 ns against 2.507) and SRAM output load (78.5 fF against 64), recovery -0.208 ns and setup -0.178 ns at slow; its ECO stage is written but off (run 019);
-- top: setup -2.858 ns and output setup -2.258 ns at slow, slew up to 4.2 ns and load up to 464 fF on the wires to channel 3, 28 antenna nets and one TM1.b fault, all left by the ECO, which routes the whole top again after its repairs and in each antenna round (run 019);
-- flat timing across the hierarchy: setup -3.045 ns, recovery of the channel resets -0.740 ns at slow, hold -0.019 ns at fast; flat skew 0.806 ns on `ch_clk0` and 0.912 ns on `ch_clk3` (the stop controllers are clocked early), against 0.6;
-- `make signoff` and `make handoff` from a clean checkout (written, not yet run), and `runs/signoff.csv`.
+- partition: setup -0.305 ns in the timebase tracking logic, and utilization 54.1% (run 021);
+- top: to be measured on run 021's layout; run 019's figures stand in the table below;
+- flat timing and flat clock skew across the hierarchy, to be measured on run 021's layout (run 019: setup -3.045 ns, recovery -0.740 ns, skew 0.806 and 0.912 ns);
+- a monitor for short pulses on the partition's gated root clock in netlist simulation, which `signoff`'s gate-level runs cannot carry;
+- `make signoff` and `make handoff` from a clean checkout, `runs/signoff.csv` and release 1.0.
 
 ## Targets and results
 
-Figures from the layout that commit 6167a45 built (run 019), and the runs they name. Timing is sign-off's, at slow with 5% OCV for setup and at fast for hold, on extracted parasitics, unless a row says otherwise.
+Partition figures come from the layout that commit 9f42664 built (run 021), top and flat figures from that of commit 6167a45 (run 019) until the top's run 021 is recorded; each row names its run. Timing is sign-off's, at slow with 5% OCV for setup and at fast for hold, on extracted parasitics, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| ch_clk setup, partition, 137.5 MHz | WNS >= 0 | setup -0.178 ns (16 endpoints); recovery -0.208 ns (139) | 019 |
+| ch_clk setup, partition, 137.5 MHz | WNS >= 0 | -0.305 ns (28 endpoints, timebase tracking); recovery met | 021 |
 | fab_clk setup, top, 100 MHz | WNS >= 0 | -2.858 ns (132 endpoints); output -2.258 ns; recovery met | 019 |
-| hold at fast and slow | WNS >= 0 | partition +0.005 ns; top +0.006 ns | 019 |
+| hold at fast and slow | WNS >= 0 | partition +0.055 ns (021); top +0.006 ns (019) | 021, 019 |
 | flat timing across the hierarchy | met | setup -3.045 ns, recovery -0.740 ns at slow; hold -0.019 ns at fast | 019 |
 | clock insertion, port to any flop or SRAM, flat | <= 4.6 ns | 3.022 ns at slow | 019 |
 | clock skew per domain, flat | <= 0.6 ns | 0.806 ns (ch_clk0), 0.912 ns (ch_clk3), 0.465 and 0.491 ns (ch_clk1, ch_clk2), 0.538 ns (fab_clk) at slow | 019 |
-| partition utilization, final layout | 52% +/- 2 | 52.4% | 019 |
+| partition utilization, final layout | 52% +/- 2 | 54.1% | 021 |
 | gaps between channels 0-1 and 2-3 | <= 25 um | 20.16 and 19.68 um | 019 |
-| die outline | 5:1 | 5,152.32 x 1,035.72 um (4.97:1) | 019 |
-| cells, partition (`LAGS` = 16) | planned 17,000, limit 34,000 | 18,441 at synthesis, hierarchy kept | 014, 019 |
-| cells, top's own logic | planned 14,000, limit 28,000 | 7,817 at synthesis (plan corrected to 7,900) | 019 |
+| die outline | 5:1, at most 5,336,400 um2 | 5,152.32 x 1,035.72 um (4.97:1) | 021 (floorplan) |
+| cells, partition (`LAGS` = 16) | planned 17,000, limit 34,000 | 18,863 at synthesis, hierarchy kept | 021 |
+| cells, top's own logic | planned 14,000, limit 28,000 | 8,078 at synthesis (plan corrected to 7,900) | 021 |
 | samples derotated per 1,000 cycles | >= 1000 | 1000 | bench `test=workload` |
 | accumulator updates per complete segment | >= 100% | 100% | bench `test=workload` |
 | restart, stop_req low to stop_ack low | <= 64 cycles | 12 cycles | bench `test=stop_restart` |
-| scan shift through every chain, 0101 | all chains | pass: 4 chains in the partition, 20 at the top | 019 |
+| dwell start error at +/-300 ppm, with TRACK | within the 16 guard samples | at most 4 samples over 20 superframes | bench `test=drift` |
+| scan shift through every chain, 0101 | all chains | partition: 4 chains of 782 to 783 flops (021); top: 20 chains (019) | 021, 019 |
 | global route overflow, top (R10) | 0 | 0 | 015, 019 |
-| global route, partition | no overflow | 681 in CUGR's count; detailed route ends with no marker | 019 |
-| static IR drop, partition / top | 2.0% / 1.0% | 0.074% / 0.050% at sign-off (ideal supplies at the pins) | 019 |
-| DRC, LVS, antennas | clean | partition: DRC and LVS clean, 2 antenna nets; top: LVS clean, 1 TM1.b marker, 28 antenna nets | 019 |
-| power on the workload, partition / top | reported | 24.6 mW / 106.5 mW (98.6 mW of it in the four partitions) | 019 |
+| global route, partition | no overflow | 400 in CUGR's count; detailed route ends with no marker | 021 |
+| static IR drop, partition / top | 2.0% / 1.0% | 0.056% (021) / 0.050% (019) at sign-off, ideal supplies at the pins | 021, 019 |
+| DRC, LVS, antennas | clean | partition: DRC, LVS and antennas clean (021); top: LVS clean, 1 TM1.b marker, 28 antenna nets (019) | 021, 019 |
+| power on the workload, partition / top | reported | 25.85 mW (021) / 106.5 mW (019) | 021, 019 |
 
 ## Building and testing
 
