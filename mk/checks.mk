@@ -173,14 +173,46 @@ tm2-spacing-bad-case:
 	fi
 	grep "^FAIL TopMetal2" $(CHECKS)/tm2_spacing_bad_case.log
 
+# CLOCK GATE GLITCH
+# Every channel stopped and restarted on the final netlists, with the cell
+# delays of an SDF that the flat session writes from sign-off's parasitics.
+CLOCK_GATE_WORK := $(CHECKS)/clock_gate_glitch
+
+define clock_gate_glitch
+corner=$(1); for pair in $(CORNER_NAMES); do [ "$${pair%%:*}" = "$$corner" ] && corner_name=$${pair#*:}; done; \
+sdf=$(CLOCK_GATE_WORK)/$${corner}$(2).sdf; rm -f $$sdf; status=0; \
+MODE=func CORNER=$$corner TOP_NETLIST=$(CHECK_TOP_NETLIST) CHANNEL_NETLIST=$(CHECK_CHANNEL_NETLIST) \
+TOP_SPEF=$(CHECK_TOP_SPEF) CHANNEL_SPEF=$(CHECK_CHANNEL_SPEF) SDF=$$sdf \
+$(CHECK_STA) scripts/clock_gate_sdf.tcl > $(CLOCK_GATE_WORK)/sdf_$${corner}$(2).log || status=$$?; \
+grep "^FAIL" $(CLOCK_GATE_WORK)/sdf_$${corner}$(2).log || true; \
+if [ $$status -ne 0 ]; then echo "FAIL clock gate glitch $$corner: no SDF, see $(CLOCK_GATE_WORK)/sdf_$${corner}$(2).log"; exit 1; fi; \
+scripts/clock_gate_glitch.sh $$corner $$sdf $(CHECK_TOP_NETLIST) $(CHECK_CHANNEL_NETLIST) $(CLOCK_GATE_WORK)/$${corner}$(2) $(3)
+endef
+
+clock-gate-glitch: clock-gate-glitch-slow clock-gate-glitch-fast
+
+clock-gate-glitch-slow clock-gate-glitch-fast: clock-gate-glitch-%:
+	@mkdir -p $(CLOCK_GATE_WORK)
+	@$(call clock_gate_glitch,$*) | tee $(CHECKS)/clock_gate_glitch_$*.log
+
+# Channel 0's gate without its latch, and an enable fault in a high phase,
+# must give a short pulse.
+clock-gate-glitch-bad-case:
+	@mkdir -p $(CLOCK_GATE_WORK)
+	if $(call clock_gate_glitch,slow,_bad_case,UNLATCHED_ENABLE) > $(CHECKS)/clock_gate_glitch_bad_case.log; then \
+	  echo "clock_gate_glitch.sh passed a gate without its latch"; exit 1; \
+	fi
+	grep "^SHORT channel 0 high pulse" $(CHECKS)/clock_gate_glitch_bad_case.log | head -1
+	grep "^FAIL clock gate glitch slow" $(CHECKS)/clock_gate_glitch_bad_case.log
+
 # ALL
 # Every check runs, and the target fails at the end if any of them failed.
 OWN_CHECKS := scan-flush-bhs_channel scan-flush-bhs_top reset-xcheck-rtl reset-xcheck-synth-bhs_channel reset-xcheck-synth-bhs_top \
   reset-xcheck-netlist-bhs_channel reset-xcheck-netlist-bhs_top \
   $(addprefix flat-timing-,$(FLAT_SESSIONS)) $(addprefix clock-tree-check-,$(FLAT_SESSIONS)) \
-  utilization-bhs_channel utilization-bhs_top tm2-spacing
+  utilization-bhs_channel utilization-bhs_top tm2-spacing clock-gate-glitch
 OWN_BAD_CASES := scan-flush-bad-case reset-xcheck-bad-case flat-timing-bad-case clock-tree-check-bad-case \
-  utilization-bad-case tm2-spacing-bad-case
+  utilization-bad-case tm2-spacing-bad-case clock-gate-glitch-bad-case
 
 own-checks:
 	@failed=""; \
@@ -203,4 +235,5 @@ own-checks-bad-cases:
   reset-xcheck-netlist-bhs_channel reset-xcheck-netlist-bhs_top reset-xcheck-bad-case \
   flat-timing clock-tree-check flat-timing-bad-case clock-tree-check-bad-case \
   $(addprefix flat-timing-,$(FLAT_SESSIONS)) $(addprefix clock-tree-check-,$(FLAT_SESSIONS)) \
-  utilization utilization-bhs_channel utilization-bhs_top utilization-bad-case tm2-spacing tm2-spacing-bad-case
+  utilization utilization-bhs_channel utilization-bhs_top utilization-bad-case tm2-spacing tm2-spacing-bad-case \
+  clock-gate-glitch clock-gate-glitch-slow clock-gate-glitch-fast clock-gate-glitch-bad-case

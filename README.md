@@ -33,6 +33,7 @@ Closed:
 - the specification, the interface document and the review table, with a test or run named for every finding, the layout findings L1 to L4 and the second review's cases S1 to S5;
 - the RTL of both levels (`LAGS` = 16), a bit-exact reference model and a self-checking testbench of twelve runs, which pass under `signoff` at both levels: among them the clock offset of +/-300 ppm with tracking, the hop plan changed under a held descriptor, a next beam in a dwell's tail, reset sweeps over every cycle of a transfer in both directions, and stop and restart with the SRAMs compared word by word;
 - on the partition (run 021): every sign-off check but setup; scan flush, the four-state reset check, keep-outs, pins, chains;
+- no pulse shorter than half a period on any partition's gated root clock over 48 stops and restarts of the final netlists with the cells' delays at slow and fast (`make clock-gate-glitch`, an own check, since `signoff`'s gate-level runs cannot carry a monitor; partition of run 021, top of run 019); the latch's setup and hold are left to sign-off's timing;
 - the flow's timing now agrees with sign-off's: the ECO reads its corner's parasitics, scaled as sign-off scales them, and the constraints again after them (runs 020 and 021).
 
 Open (figures in `signoff/pending` and the runs named):
@@ -40,7 +41,6 @@ Open (figures in `signoff/pending` and the runs named):
 - partition: setup -0.305 ns in the timebase tracking logic, and utilization 54.1% (run 021);
 - top: to be measured on run 021's layout; run 019's figures stand in the table below;
 - flat timing and flat clock skew across the hierarchy, to be measured on run 021's layout (run 019: setup -3.045 ns, recovery -0.740 ns, skew 0.806 and 0.912 ns);
-- a monitor for short pulses on the partition's gated root clock in netlist simulation, which `signoff`'s gate-level runs cannot carry;
 - `make signoff` and `make handoff` from a clean checkout, `runs/signoff.csv` and release 1.0.
 
 ## Targets and results
@@ -83,7 +83,8 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs a level off.
 | `make gds-bhs_channel` | the partition through clock tree, global route (CUGR), detailed route, ECO stage, final database, parasitics and GDS |
 | `make views-bhs_channel` | the partition's abstract and its timing model at slow, typical and fast, each corner in a session of its own, from the routed database (`CHANNEL_VIEW_STAGE=4_cts` to start the top early) |
 | `make gds-bhs_top` | the top on the partition's views, through the same stages, with the partition's GDS merged in |
-| `make own-checks` | the project's own checks on sign-off's final netlists and parasitics: scan flush, four-state reset check, flat timing, clock tree, utilization and gaps, TopMetal2 spacing |
+| `make own-checks` | the project's own checks on sign-off's final netlists and parasitics: scan flush, four-state reset check, flat timing, clock tree, utilization and gaps, TopMetal2 spacing, clock gate glitch |
+| `make clock-gate-glitch` | every channel stopped and restarted on the final netlists, with cell delays from sign-off's parasitics at slow and at fast; fails on a pulse of a partition's gated root clock shorter than half the `ch_clk` period, less the duty-cycle distortion of the path from the port |
 | `make signoff`, `make handoff` | every level from a clean checkout to GDS, `signoff run` at each level and the own checks; then the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) under `build/handoff` (both written, not yet run from a clean checkout) |
 
 Sign-off is the `signoff` command: `signoff run signoff/bhs_channel.toml`, then `signoff run signoff/bhs_top.toml`, each writing under `build/signoff/`.
