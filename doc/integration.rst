@@ -8,6 +8,7 @@ Samples and clocks enter on the north edge, and every other port is on the south
 The block has one supply pair, ``VDD`` and ``VSS``, brought out as TopMetal2 straps across the whole die.
 
 The block is not yet signed off, and the figures here come from the layout of run 019.
+Since then the partition has grown to 1,135.20 x 945.00 um (run 021) and the top region has shrunk to 562.56 um to keep the die outline, so the positions given below for run 019 move with the next layout of the top; the die outline and the pin edges stay.
 What is seen at the ports and registers is specified in the interface document (*Plumbago-BHS interface*), and the structure behind it in the specification (*Plumbago-BHS specification*).
 
 Outline

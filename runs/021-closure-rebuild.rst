@@ -73,3 +73,25 @@ A version of the RTL with the skip test registered and the measurement pipelined
 
 Recovery, which failed by 0.208 ns in run 019, is met: the reset trees have slack at every register.
 Sign-off on the final partition: DRC, LVS, routing, antennas, electrical limits, parasitics, equivalence, RTL against netlist, gate-level simulation, bench, coverage, mutants, power and IR drop pass; setup fails as above.
+
+Top: stopped in the ECO
+-----------------------
+
+The top was built on the partition's run 021 views, with the top region 562.56 um wide.
+Routed and extracted, before the ECO, it read far worse than run 019's routed top (-0.824 ns):
+
+.. code-block:: text
+
+   setup_slow fab_clk wns -14.354 tns -208.422 failing 179
+   _07311_/Y (sg13g2_o21ai_1)  cap 1.042 pF  slew 15.464 ns  delay 10.819 ns
+
+The gate stands at (2,449, 922) um and its load, a wire buffer, at (2,341, 593) um, about 430 um away, so 1.04 pF means a route far longer than the distance; the ECO's first round found 244 nets over their slew or load limit and 206 long wires on failing paths, and added 584 cells.
+Its detailed route ended with 3 markers after 24 iterations, and its first antenna round (54 nets, 119 diodes) stopped the router:
+
+.. code-block:: text
+
+   [ERROR DRT-0352] Input route guides are congested.
+
+This is the error that run 019 met when repair_antennas rerouted its diodes' nets in the ECO session.
+The run was not continued: the cause of the long routes in the narrower top region (congestion around the command senders, which the global route stage's estimates did not show) and the antenna round's reroute are the next work.
+The top's figures in the README and in the pending list therefore remain those of its last sign-off run (run 019).

@@ -231,3 +231,12 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - 400 (CUGR)
      - 0 router markers; sign-off DRC, LVS, antennas clean
      - 440,883
+   * - 021
+     - bhs_top
+     - rebuilt on run 021's partition, top region 562.56 um; stopped in the first ECO round (DRT-0352 in its antenna round)
+     - -14.354 before the ECO (u_command_sender1, an o21ai_1 on 1.04 pF)
+     - -208.4
+     - -0.036 (fast)
+     - 0
+     - 3 router markers before the antenna round
+     - not recorded

@@ -8,7 +8,7 @@ The channels run at 137.5 MHz on their own clocks, and the block holds 14 SRAMs.
 
 ![bhs_top routed: channels 0 to 3, the top's own logic between channels 1 and 2 with the dwell table and the detection log at its sides](runs/bhs_top.png)
 
-The picture is the top's GDS with the four routed partitions merged in (run 019); `runs/bhs_channel.png` is the partition alone.
+The picture is the top's GDS with the four routed partitions merged in (run 019); `runs/bhs_channel.png` is the partition alone, from run 021.
 
 The specification is in `doc/spec.rst` and `doc/interface.rst`, the review of the plan and the findings of the layout in `doc/design_review.rst`, and the run records in `runs/`.
 
@@ -21,7 +21,8 @@ Its `signoff` run ends with one class failing: setup at slow, -0.305 ns on 28 en
 DRC, LVS, routing, antennas, slew and load, recovery and hold, parasitics, equivalence, gate-level simulation, bench, coverage, mutants, power and IR drop pass.
 Its utilization is 54.1%, just above the 52% +/- 2 target, since the RTL grew by 422 cells after the die outline was fixed.
 
-The top is being rebuilt on that partition (run 021); until its sign-off run is recorded, its figures below are those of run 019, which predate the ECO fixes of run 020.
+The top was rebuilt on that partition (run 021) but stopped in its ECO: routed in the top region that the wider partitions left (562.56 um instead of 623.52), it read -14.35 ns before the ECO, on a few very long routes, and the ECO's antenna round stopped the detailed router (DRT-0352).
+Its figures below are therefore those of its last sign-off run (run 019), which predate the ECO fixes of run 020.
 On run 019's routed top, the rebuilt ECO met setup and hold in the flow, with no router marker and no antenna net, and re-balanced the stop controllers' clocks (run 020).
 
 RTL freeze was declared at commit e8f99ac.
@@ -39,13 +40,13 @@ Closed:
 Open (figures in `signoff/pending` and the runs named):
 
 - partition: setup -0.305 ns in the timebase tracking logic, and utilization 54.1% (run 021);
-- top: to be measured on run 021's layout; run 019's figures stand in the table below;
+- top: run 021 stopped in the ECO (-14.35 ns before it on very long routes in the narrower top region; DRT-0352 in the antenna round); run 019's figures stand in the table below;
 - flat timing and flat clock skew across the hierarchy, to be measured on run 021's layout (run 019: setup -3.045 ns, recovery -0.740 ns, skew 0.806 and 0.912 ns);
 - `make signoff` and `make handoff` from a clean checkout, `runs/signoff.csv` and release 1.0.
 
 ## Targets and results
 
-Partition figures come from the layout that commit 9f42664 built (run 021), top and flat figures from that of commit 6167a45 (run 019) until the top's run 021 is recorded; each row names its run. Timing is sign-off's, at slow with 5% OCV for setup and at fast for hold, on extracted parasitics, unless a row says otherwise.
+Partition figures come from the layout that commit 9f42664 built (run 021), top and flat figures from that of commit 6167a45 (run 019), the top's last sign-off run; each row names its run. Timing is sign-off's, at slow with 5% OCV for setup and at fast for hold, on extracted parasitics, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
