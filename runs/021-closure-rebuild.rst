@@ -95,3 +95,7 @@ Its detailed route ended with 3 markers after 24 iterations, and its first anten
 This is the error that run 019 met when repair_antennas rerouted its diodes' nets in the ECO session.
 The run was not continued: the cause of the long routes in the narrower top region (congestion around the command senders, which the global route stage's estimates did not show) and the antenna round's reroute are the next work.
 The top's figures in the README and in the pending list therefore remain those of its last sign-off run (run 019).
+
+A second try of the same ECO round, with the antenna repair done on the global routes before the detailed route (87 nets, 267 diodes, none left), stopped the detailed router with the same error before its first pass, so the guides were already congested by the round's own incremental global route.
+Run 019's top, in a top region 623.52 um wide, took the same ECO without it (run 020).
+The narrower top region is therefore the first suspect for both the long routes and the congestion, and the split of the fixed die between the partitions and the top region has to be decided again; neither this try's flow change nor a new split is committed.
