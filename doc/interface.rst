@@ -635,7 +635,7 @@ Requests that can meet on one address or resource, and the outcome.
    * - ``SEQ_ENABLE`` falling and a stop of the channel
      - the stop clears the marked ``DROP`` and the hold clears the held descriptor; a descriptor still in the crossing is dropped by the replay's first ``CH_CTRL``
    * - superframe mark measured on a sample at which a correction is pending
-     - the measured sample takes no step, and the measurement's outcome replaces the pending correction (or leaves it when ``|e|`` is above 16) for the next samples outside dwells
+     - neither the measured sample nor a sample in the cycle after it takes a step, and the measurement's outcome then replaces the pending correction (or leaves it when ``|e|`` is above 16) for the next samples outside dwells
    * - ``CH_CTRL`` with ``ENABLE`` 0 received in the cycle of a sample that would take a step
      - the timebase is cleared, and the step is neither taken nor counted
    * - ``DWELL`` or ``DROP`` received in the cycle of a correction sample

@@ -104,7 +104,7 @@ The measurement is taken against the timebase as corrected so far, and its outco
 - ``|e|`` above 16 is ignored and counted, and the pending correction stays. A mark that does not belong to the channel's superframe (a different ``SF_LEN``) is therefore harmless.
 
 A pending correction is applied one timebase value at a time.
-Every valid sample at which no dwell is running and none starts, other than the measured sample itself, decides the timebase of the next valid sample:
+Every valid sample at which no dwell is running and none starts decides the timebase of the next valid sample, other than the measured sample and a sample in the cycle after it:
 
 - with ``e > 0`` the next sample gets the same timebase ``t``, so one value repeats, and the pending size falls by one;
 - with ``e < 0`` the next sample gets ``t + 2``, or 0 when ``t + 2 = L``, or 1 when ``t + 1 = L``, so one value is skipped, and the pending size falls by one;
@@ -117,9 +117,11 @@ A correction of ``n`` samples takes ``n`` valid samples outside dwells, and a sk
 What is left at the next mark is measured again as part of the new error.
 
 The steps are made in dwell control, at the stage where the timebase meets the held start.
-``t + 1`` and ``t + 2`` share one increment of the upper 19 bits, and the skip test compares ``S`` with the normal next count.
+``t + 1`` and ``t + 2`` share one increment of the upper 19 bits.
+The skip test compares ``t`` with ``S - 1``, which is registered with the descriptor, and for ``S`` = 0 it uses the test for ``t = L - 1``, so a change of ``SF_LEN`` applies at once.
 A repeat decided on a sample whose successor has not yet arrived is held for that successor, and a skip writes the skipped value at once, which the successor then advances.
 The measurement compares ``t`` with ``floor(L/2)``, subtracts only the low byte of ``t - L``, and checks on the upper bits whether ``t`` lies in the last 128 values, which is all that the clamped error needs.
+The error and its outcome are registered, and the pending correction takes them one cycle after the measured sample.
 
 The pending correction is cleared by ``rst_n``, by the hold, by ``ENABLE`` written 0 and while ``TRACK`` is 0.
 It exists only while the timebase is aligned, so the aligning mark always finds it clear.

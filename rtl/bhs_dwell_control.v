@@ -117,11 +117,11 @@ module bhs_dwell_control (
   // advances by one, by two for a skip, or not at all for a repeat.
   reg         timebase_held;
   wire [20:0] length;
-  wire [19:0] timebase_upper;
+  wire [18:0] timebase_upper;
+  reg  [19:0] upper_match;
   wire        upper_at_end;
   wire        lower_at_end;
   wire        timebase_last;
-  wire [19:0] timebase_plus_one;
   wire        double_step;
   wire        take_upper;
   wire        advanced_low;
@@ -129,15 +129,27 @@ module bhs_dwell_control (
   wire [19:0] timebase_next;
   wire        step_repeat;
   wire        step_skip;
+  integer     bit_index;
 
   // t + 1 and t + 2 share the increment of t[19:1], and each is compared
   // with L (2^20 when SF_LEN is 0) through the upper bits.
   assign length            = {superframe_length == 20'd0, superframe_length};
-  assign timebase_upper    = {1'b0, timebase[19:1]} + 20'd1;
-  assign upper_at_end      = (timebase_upper == length[20:1]);
+  assign timebase_upper    = timebase[19:1] + 19'd1;
+  assign upper_at_end      = &upper_match;
   assign lower_at_end      = ({1'b0, timebase[19:1]} == length[20:1]);
+
+  // t[19:1] + 1 == L[20:1] is tested without the increment's carry chain,
+  // to keep the end test short. Each bit checks that the carry from the bit
+  // below equals the carry that the sum needs at that bit.
+  always @(*) begin
+    upper_match[0] = (timebase[1] != length[1]);
+    upper_match[1] = (timebase[1] == (timebase[2] ^ length[2]));
+    for (bit_index = 2; bit_index < 19; bit_index = bit_index + 1) begin
+      upper_match[bit_index] = ((timebase[bit_index] && !length[bit_index]) == (timebase[bit_index + 1] ^ length[bit_index + 1]));
+    end
+    upper_match[19] = ((timebase[19] && !length[19]) == length[20]);
+  end
   assign timebase_last     = timebase[0] ? (upper_at_end && !length[0]) : (lower_at_end && length[0]);
-  assign timebase_plus_one = timebase[0] ? {timebase_upper[18:0], 1'b0} : {timebase[19:1], 1'b1};
 
   // One or two ahead. A skip from L - 1 passes 0 and lands on 1.
   assign double_step       = step_skip && capture_valid;
@@ -146,7 +158,7 @@ module bhs_dwell_control (
   assign advanced_at_end   = (take_upper ? upper_at_end : lower_at_end) && (advanced_low == length[0]);
   assign timebase_next     = advanced_at_end ? 20'd0
                              : (double_step && timebase_last) ? 20'd1
-                             : {take_upper ? timebase_upper[18:0] : timebase[19:1], advanced_low};
+                             : {take_upper ? timebase_upper : timebase[19:1], advanced_low};
 
   // A repeat with no successor yet keeps the count for it. A skip with no
   // successor yet advances by one, and the successor advances again.
@@ -206,6 +218,8 @@ module bhs_dwell_control (
   reg [4:0]  held_beam;
   reg [4:0]  held_segments;
   reg [19:0] held_start;
+  reg [19:0] held_previous;    // S - 1, all ones for S = 0
+  reg        held_start_zero;
   reg [1:0]  held_epoch;
 
   assign start_now = stage_valid && !running && aligned && enable && held_valid
@@ -215,36 +229,43 @@ module bhs_dwell_control (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_valid    <= 1'b0;
-      held_beam     <= 5'd0;
-      held_segments <= 5'd0;
-      held_start    <= 20'd0;
-      held_epoch    <= 2'd0;
+      held_valid      <= 1'b0;
+      held_beam       <= 5'd0;
+      held_segments   <= 5'd0;
+      held_start      <= 20'd0;
+      held_previous   <= 20'hFFFFF;
+      held_start_zero <= 1'b1;
+      held_epoch      <= 2'd0;
     end else if (descriptor_write) begin
-      held_valid    <= 1'b1;
-      held_beam     <= descriptor_beam;
-      held_segments <= descriptor_segments;
-      held_start    <= descriptor_start;
-      held_epoch    <= descriptor_epoch;
+      held_valid      <= 1'b1;
+      held_beam       <= descriptor_beam;
+      held_segments   <= descriptor_segments;
+      held_start      <= descriptor_start;
+      held_previous   <= descriptor_start - 20'd1;
+      held_start_zero <= (descriptor_start == 20'd0);
+      held_epoch      <= descriptor_epoch;
     end else if (enable_clear || descriptor_drop || start_now) begin
-      held_valid    <= 1'b0;
+      held_valid      <= 1'b0;
     end
   end
 
   // MARK MEASUREMENT
   // Each later mark is measured on the sample that alignment would give
-  // timebase 0, while that sample is at the timebase stage.
+  // timebase 0, while that sample is at the timebase stage (measure_taken).
+  // Its outcome is registered and reaches the pending correction and the
+  // counters one cycle later (measure_sample).
   reg measure_armed;
+  reg measure_taken;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      measure_armed  <= 1'b0;
-      measure_sample <= 1'b0;
+      measure_armed <= 1'b0;
+      measure_taken <= 1'b0;
     end else if (enable_clear) begin
-      measure_armed  <= 1'b0;
-      measure_sample <= 1'b0;
+      measure_armed <= 1'b0;
+      measure_taken <= 1'b0;
     end else begin
-      measure_sample <= capture_valid && measure_armed;
+      measure_taken <= capture_valid && measure_armed;
       if (capture_valid && measure_armed) begin
         measure_armed <= 1'b0;
       end else if (mark_edge && enable && aligned && track) begin
@@ -263,7 +284,6 @@ module bhs_dwell_control (
   wire [7:0]  error;
   wire        error_in_step;
   wire        error_in_range;
-  integer     bit_index;
 
   assign first_half     = (timebase < length[20:1]);
   assign low_difference = {1'b0, timebase[7:0]} - {1'b0, length[7:0]};
@@ -285,8 +305,35 @@ module bhs_dwell_control (
   assign error_in_step  = error[7] ? (error[6:1] == 6'h3F) : (error[6:2] == 5'd0 && error[1:0] != 2'd3);
   assign error_in_range = error[7] ? (error[6:4] == 3'h7) : (error[6:5] == 2'd0 && (!error[4] || error[3:0] == 4'd0));
 
-  assign measure_error   = error;
-  assign measure_ignored = measure_sample && !error_in_range;
+  // MEASUREMENT OUTCOME
+  // The outcome is registered as in step when a clear or TRACK low meets the
+  // measured sample, so the correction stays cleared as the clear left it.
+  reg [7:0] outcome_error;
+  reg       outcome_in_step;
+  reg       outcome_in_range;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measure_sample <= 1'b0;
+    end else begin
+      measure_sample <= measure_taken;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outcome_error    <= 8'd0;
+      outcome_in_step  <= 1'b0;
+      outcome_in_range <= 1'b0;
+    end else if (measure_taken) begin
+      outcome_error    <= error;
+      outcome_in_step  <= error_in_step || enable_clear || !track;
+      outcome_in_range <= error_in_range;
+    end
+  end
+
+  assign measure_error   = outcome_error;
+  assign measure_ignored = measure_sample && !outcome_in_range;
 
   // PENDING CORRECTION
   // Kept as a direction and the steps left less one. TRACK low holds it
@@ -295,6 +342,7 @@ module bhs_dwell_control (
   reg        correction_ahead;
   reg  [3:0] correction_left;
   wire       eligible;
+  wire       start_at_previous;
   wire       start_next;
 
   always @(posedge clk or negedge rst_n) begin
@@ -305,12 +353,12 @@ module bhs_dwell_control (
     end else if (enable_clear || !track) begin
       correction_pending <= 1'b0;
     end else if (measure_sample) begin
-      if (error_in_step) begin
+      if (outcome_in_step) begin
         correction_pending <= 1'b0;
-      end else if (error_in_range) begin
+      end else if (outcome_in_range) begin
         correction_pending <= 1'b1;
-        correction_ahead   <= !error[7];
-        correction_left    <= error[7] ? ~error[3:0] : error[3:0] - 4'd1;
+        correction_ahead   <= !outcome_error[7];
+        correction_left    <= outcome_error[7] ? ~outcome_error[3:0] : outcome_error[3:0] - 4'd1;
       end
     end else if (correction_applied) begin
       correction_pending <= (correction_left != 4'd0);
@@ -319,12 +367,17 @@ module bhs_dwell_control (
   end
 
   // CORRECTION STEP
-  // One value per sample between dwells, never on the measured sample. A
-  // skip that would pass the held start advances normally instead, so the
-  // dwell starts on it.
-  assign eligible    = stage_valid && correction_pending && !running && !start_now && !measure_sample && !enable_clear;
+  // One value per sample between dwells, never on the measured sample or
+  // while its outcome is registered. A skip that would pass the held start
+  // advances normally instead, so the dwell starts on it.
+  assign eligible    = stage_valid && correction_pending && !running && !start_now && !measure_taken && !measure_sample && !enable_clear;
   assign step_repeat = eligible && correction_ahead;
-  assign start_next  = held_valid && (timebase_last ? (held_start == 20'd0) : (held_start == timebase_plus_one));
+
+  // The next count is S when t is the held predecessor (S - 1 mod 2^20) and
+  // not L - 1, or when S is 0 and t is L - 1. Testing timebase_last here
+  // follows a change of SF_LEN at once.
+  assign start_at_previous = (timebase == held_previous);
+  assign start_next  = held_valid && (held_start_zero ? (timebase_last || start_at_previous) : (start_at_previous && !timebase_last));
   assign step_skip   = eligible && !correction_ahead && !start_next;
 
   assign correction_applied = step_repeat || step_skip;
