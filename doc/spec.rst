@@ -434,6 +434,7 @@ The partition height is the SRAM column plus the north and south channels, and i
 - The south strip is 56.70 um: 139 nets cross the cut beside the top region, which take 48.7 um at 60% of the Metal3 and Metal5 tracks, plus two rows for the stop controllers.
 - The gaps between channels 0 and 1 and between 2 and 3 are 20 um.
 - On the first routed partition the utilization script measured 52.6% (run 017), and 52.4% on the rebuilt one (run 019), within the 52% +/- 2 that sized it. With the final RTL, 141 nets cross the cut beside the top region, which adds a row to the south strip, so the die outline at RTL freeze is 5,152.32 x 1,035.72 um (4.97:1).
+- After RTL freeze the timebase tracking (second plan review, case 3) and its shorter paths added 528 cells. Placement without timing-driven buffers and a clock tree without ``sg13g2_buf_16`` cut the growth from synthesis to the final layout to 1.16 (run 022), so the partition is now sized with that factor: 1.16 x (347,986 + 6,891) / 0.52 + 243,022 = 1,034,671 um2, which rounds to a core of 1,104.00 x 937.44 um and a partition of 1,112.64 x 945.00 um. The die keeps its frozen outline, and the top region takes the rest of its width, 652.80 um (623.52 um by its own area).
 
 The stop controller opens the root gate during reset (review finding L4), so the RTL now resets from a random start in a two-state simulator as the cells do by level: the top's RTL bench passes 60 runs of 60 from random starts (run 018), and sign-off's gate-level simulation of the top passes (run 019).
 

@@ -5,7 +5,7 @@ set sdc_shift constraints/bhs_channel.shift.sdc
 
 # FLOORPLAN
 set utilization 0.52
-set growth 1.2                 ;# clock tree, repair and hold buffers after synthesis
+set growth 1.16                ;# clock tree, repair and hold buffers after synthesis (run 022)
 set channel_north 76.0         ;# above the SRAM column, sized for a 5:1 die
 set channel_south 76.0         ;# below the SRAM column
 set macro_halo_x 8.0
@@ -40,6 +40,13 @@ set antenna_diode sg13g2_antennanp
 
 # PLACEMENT
 set place_density 0.62
+# Timing-driven placement inserts buffers that join no fence. The placer
+# treats the fences as blocked to such cells and, once it converges, spreads
+# them over the free corners beside the SRAMs, far from their drivers (a
+# 25-level path at -35 ns on wires of 0.2 pF each; run 022). Repair follows
+# in the place stage instead, where the legalizer puts each buffer beside
+# its driver.
+set place_timing_driven 0
 set scan_chains 4
 set scan_column_width 40.0
 
