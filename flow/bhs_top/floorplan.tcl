@@ -66,16 +66,14 @@ set core_rows [expr {$strip_rows + int(ceil($partition_height / $row_height)) + 
 set core_height [expr {$core_rows * $row_height}]
 set region_width [expr {ceil($region_area / $core_height / $site_width) * $site_width}]
 
-# The die outline was fixed at RTL freeze and is a goal of the level. Later
-# RTL (the timebase tracking) widened the partition by 13.9 um, so the top
-# region gives up what the four partitions gained.
+# The die outline was fixed at RTL freeze and is a goal of the level, so the
+# top region takes the die width that the four partitions leave. A region
+# narrower than its area asks for congested the top's global route (run 021).
 set frozen_die_width 5152.32
 set frozen_region [expr {$frozen_die_width - 2 * $die_margin_x - 4 * $partition_width - 2 * $partition_gap}]
 set frozen_region [expr {floor($frozen_region / $site_width) * $site_width}]
-if {$frozen_region < $region_width} {
-  puts [format "FLOORPLAN top region %.2f um wide at the frozen die width, %.2f um by area" $frozen_region $region_width]
-  set region_width $frozen_region
-}
+puts [format "FLOORPLAN top region %.2f um wide at the frozen die width, %.2f um by area" $frozen_region $region_width]
+set region_width $frozen_region
 set core_width [expr {4 * $partition_width + 2 * $partition_gap + $region_width}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $die_margin_x}]
