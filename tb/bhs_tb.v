@@ -6,6 +6,15 @@ module bhs_tb;
   localparam real FAB_PERIOD = 10.0;     // 100 MHz
   localparam real DRIVE      = 1.0;      // inputs change this long after the edge
 
+  // Stall bounds. The longest wait that the specification allows a command
+  // is a BEAM_INIT held by a dwell of its beam, at most 16 + 64*31 = 2,000
+  // samples, which is 24.2 us with 40% of cycles idle as the bench drives
+  // them, behind a configuration replay of 33 beats of about 0.1 us each. A
+  // stop waits for its segment (107 cycles at 40% idle), the lags, the
+  // pipeline and up to 16 queued message beats of about 15 cycles each.
+  localparam real TRANSFER_LIMIT_NS = 30000.0;
+  localparam      STOP_LIMIT        = 1000;     // ch_clk cycles
+
   localparam [15:0] ADDR_ID          = 16'h0000;
   localparam [15:0] ADDR_CTRL        = 16'h0004;
   localparam [15:0] ADDR_TABLE_LEN   = 16'h0008;
@@ -133,6 +142,17 @@ module bhs_tb;
       if (errors <= 40) begin
         $display("[%0t] MISMATCH %0s", $time, message);
       end
+    end
+  endtask
+
+  // A transfer that outlives its bound ends the run at once, because every
+  // later step would wait for the same stalled crossing.
+  task stall;
+    input [8*96-1:0] message;
+    begin
+      $display("[%0t] MISMATCH %0s", $time, message);
+      $display("BENCH FAIL");
+      $finish;
     end
   endtask
 
@@ -677,6 +697,7 @@ module bhs_tb;
 
   // One process owns the bus, so its code exists once. A request made
   // just after a rising edge with start_now set has its address phase in that cycle.
+  // A paired request adds a write whose address phase is in the first data phase.
   integer    ahb_request_count;
   integer    ahb_done_count;
   reg        ahb_request_write;
@@ -684,6 +705,9 @@ module bhs_tb;
   reg [15:0] ahb_request_address;
   reg [31:0] ahb_request_wdata;
   reg [2:0]  ahb_request_size;
+  reg        ahb_request_pair;
+  reg [15:0] ahb_pair_address;
+  reg [31:0] ahb_pair_wdata;
   reg [31:0] ahb_result_data  [0:3];   // by request number modulo 4
   reg        ahb_result_error [0:3];
 
@@ -693,12 +717,14 @@ module bhs_tb;
   initial begin
     ahb_request_count = 0;
     ahb_done_count    = 0;
+    ahb_request_pair  = 1'b0;
   end
 
   always begin : ahb_master
-    reg previous_ready;
-    reg previous_resp;
-    reg finished;
+    reg     previous_ready;
+    reg     previous_resp;
+    reg     finished;
+    integer transfer;
     while (ahb_request_count == ahb_done_count) begin
       @(ahb_request_event);
     end
@@ -711,37 +737,44 @@ module bhs_tb;
     ahb_haddr  = ahb_request_address;
     ahb_hwrite = ahb_request_write;
     ahb_hsize  = ahb_request_size;
-    @(posedge fab_clk);
-    #(DRIVE);
-    ahb_hsel   = 1'b0;
-    ahb_htrans = 2'b00;
-    ahb_hwdata = ahb_request_wdata;
-    ahb_wait_states = 0;
-    previous_ready  = 1'b1;
-    previous_resp   = 1'b0;
-    finished        = 1'b0;
-    while (!finished) begin
-      @(negedge fab_clk);
-      if (ahb_hreadyout) begin
-        if (ahb_hresp && !(!previous_ready && previous_resp)) begin
-          fail("AHB-Lite ERROR without its first cycle");
-        end
-        ahb_result_data[(ahb_done_count + 1) % 4]  = ahb_hrdata;
-        ahb_result_error[(ahb_done_count + 1) % 4] = ahb_hresp;
-        finished = 1'b1;
-      end else if (ahb_wait_states > 5000) begin
-        fail("AHB-Lite transfer never completes");
-        ahb_result_data[(ahb_done_count + 1) % 4]  = 32'd0;
-        ahb_result_error[(ahb_done_count + 1) % 4] = 1'b1;
-        finished = 1'b1;
+    for (transfer = 0; transfer <= ahb_request_pair; transfer = transfer + 1) begin
+      @(posedge fab_clk);
+      #(DRIVE);
+      if (ahb_request_pair && transfer == 0) begin
+        ahb_haddr  = ahb_pair_address;
+        ahb_hwrite = 1'b1;
+        ahb_hsize  = 3'd2;
+      end else begin
+        ahb_hsel   = 1'b0;
+        ahb_htrans = 2'b00;
       end
-      previous_ready  = ahb_hreadyout;
-      previous_resp   = ahb_hresp;
-      ahb_wait_states = ahb_wait_states + 1;
+      ahb_hwdata = transfer ? ahb_pair_wdata : ahb_request_wdata;
+      ahb_wait_states = 0;
+      previous_ready  = 1'b1;
+      previous_resp   = 1'b0;
+      finished        = 1'b0;
+      while (!finished) begin
+        @(negedge fab_clk);
+        if (ahb_hreadyout) begin
+          if (ahb_hresp && !(!previous_ready && previous_resp)) begin
+            fail("AHB-Lite ERROR without its first cycle");
+          end
+          ahb_result_data[(ahb_done_count + 1) % 4]  = ahb_hrdata;
+          ahb_result_error[(ahb_done_count + 1) % 4] = ahb_hresp;
+          finished = 1'b1;
+        end else if (ahb_wait_states > TRANSFER_LIMIT_NS / FAB_PERIOD) begin
+          $display("[%0t] %0s of 0x%04h", $time, (ahb_request_write || transfer) ? "write" : "read",
+                   transfer ? ahb_pair_address : ahb_request_address);
+          stall("AHB-Lite transfer never completes");
+        end
+        previous_ready  = ahb_hreadyout;
+        previous_resp   = ahb_hresp;
+        ahb_wait_states = ahb_wait_states + 1;
+      end
+      ahb_wait_states = ahb_wait_states - 1;
+      ahb_done_count  = ahb_done_count + 1;
+      -> ahb_done_event;
     end
-    ahb_wait_states = ahb_wait_states - 1;
-    ahb_done_count  = ahb_done_count + 1;
-    -> ahb_done_event;
   end
 
   task ahb_start;
@@ -788,6 +821,30 @@ module bhs_tb;
     begin
       ahb_start(write, address, wdata, size, start_now);
       ahb_finish(ahb_request_count, rdata, error);
+    end
+  endtask
+
+  // A write queued in the data phase of a CTRL access
+  task ahb_pair;
+    input         first_write;
+    input  [31:0] first_wdata;      // HWDATA in the first data phase, for a read too
+    input  [15:0] second_address;
+    input  [31:0] second_wdata;
+    output        second_error;
+    reg    [31:0] data;
+    reg           first_error;
+    begin
+      ahb_request_pair = 1'b1;
+      ahb_pair_address = second_address;
+      ahb_pair_wdata   = second_wdata;
+      ahb_start(first_write, ADDR_CTRL, first_wdata, 3'd2, 1'b0);
+      ahb_request_count = ahb_request_count + 1;
+      ahb_finish(ahb_request_count - 1, data, first_error);
+      ahb_finish(ahb_request_count, data, second_error);
+      ahb_request_pair = 1'b0;
+      if (first_error) begin
+        fail("unexpected ERROR on a CTRL access");
+      end
     end
   endtask
 
@@ -930,16 +987,15 @@ module bhs_tb;
   task wait_config_sent;
     input integer channel;
     reg [31:0] status;
-    integer    polls;
+    real       started;
     begin
-      polls = 0;
+      started = $realtime;
       read_status(status);
-      while (status[4 + channel] && polls < 2000) begin
-        polls = polls + 1;
+      while (status[4 + channel] && $realtime - started < TRANSFER_LIMIT_NS) begin
         read_status(status);
       end
       if (status[4 + channel]) begin
-        fail("configuration of a channel never sent");
+        stall("configuration of a channel never sent");
       end
     end
   endtask
@@ -947,16 +1003,15 @@ module bhs_tb;
   // Commands, DROP included, sent to every running channel
   task wait_drops;
     reg [31:0] status;
-    integer    polls;
+    real       started;
     begin
-      polls = 0;
+      started = $realtime;
       read_status(status);
-      while ((status[7:4] & status[3:0]) != 4'd0 && polls < 2000) begin
-        polls = polls + 1;
+      while ((status[7:4] & status[3:0]) != 4'd0 && $realtime - started < TRANSFER_LIMIT_NS) begin
         read_status(status);
       end
       if ((status[7:4] & status[3:0]) != 4'd0) begin
-        fail("commands of a running channel never sent");
+        stall("commands of a running channel never sent");
       end
     end
   endtask
@@ -964,16 +1019,15 @@ module bhs_tb;
   task wait_running;
     input integer channel;
     reg [31:0] status;
-    integer    polls;
+    real       started;
     begin
-      polls = 0;
+      started = $realtime;
       read_status(status);
-      while (!status[channel] && polls < 2000) begin
-        polls = polls + 1;
+      while (!status[channel] && $realtime - started < TRANSFER_LIMIT_NS) begin
         read_status(status);
       end
       if (!status[channel]) begin
-        fail("run state of a channel never rises");
+        stall("run state of a channel never rises");
       end
     end
   endtask
@@ -1448,6 +1502,15 @@ module bhs_tb;
           end
         end
       end
+      align_plans(channels);
+    end
+  endtask
+
+  // Load the table, enable the channels and align them at one pulse
+  task align_plans;
+    input [3:0] channels;
+    integer channel;
+    begin
       ahb_write(ADDR_CTRL, 32'd0);
       write_table;
       ahb_write(ADDR_CTRL, 32'd1);
@@ -1545,6 +1608,9 @@ module bhs_tb;
           wait_rise(channel);
           cycles = cycles + 1;
         end
+      end
+      if (stop_ack[channel]) begin
+        stall("restart never completes");
       end
       $display("[%0t] channel %0d stop_ack fell %0d cycles after the first cycle of a stable clock%0s", $time, channel, cycles,
                clock_off_ns > 0 ? ", after ch_clkN was paused at the port" : "");
@@ -2246,12 +2312,12 @@ module bhs_tb;
         stop_req[channel] = 1'b0;
       end
       cycles = 0;
-      while (!stop_ack[channel] && cycles < 4000) begin
+      while (!stop_ack[channel] && cycles < STOP_LIMIT) begin
         wait_fall(channel);
         cycles = cycles + 1;
       end
       if (!stop_ack[channel]) begin
-        fail("stop never acknowledged");
+        stall("stop never acknowledged");
       end
       end_epoch(channel);
     end
@@ -2262,12 +2328,12 @@ module bhs_tb;
     integer cycles;
     begin
       cycles = 0;
-      while (stop_ack[channel] && cycles < 4000) begin
+      while (stop_ack[channel] && cycles < STOP_LIMIT) begin
         wait_fall(channel);
         cycles = cycles + 1;
       end
       if (stop_ack[channel]) begin
-        fail("withdrawn stop never restarts");
+        stall("withdrawn stop never restarts");
       end
     end
   endtask
@@ -2849,6 +2915,9 @@ module bhs_tb;
             wait_fall(channel);
             cycle = cycle + 1;
           end
+          if (stop_ack[channel]) begin
+            stall("channel never restarts after its reset");
+          end
           $display("[%0t] channel %0d stop_ack fell %0d cycles after its reset", $time, channel, cycle);
           if (cycle > 64) begin
             fail("channel did not restart within 64 cycles of its reset");
@@ -3060,6 +3129,7 @@ module bhs_tb;
     integer    channel;
     integer    section;
     integer    beam;
+    integer    cycle;
     reg [31:0] draw;
     begin
       clear_plans;
@@ -3085,8 +3155,14 @@ module bhs_tb;
           stop_at[channel] = 3*sf_len[channel] - 120;
         end
         for (channel = 0; channel < 4; channel = channel + 1) begin
-          while (!stop_ack[channel]) begin
+          wait_sample(channel, 3*sf_len[channel] - 120);
+          cycle = 0;
+          while (!stop_ack[channel] && cycle < STOP_LIMIT) begin
             wait_fall(channel);
+            cycle = cycle + 1;
+          end
+          if (!stop_ack[channel]) begin
+            stall("stop never acknowledged");
           end
           end_epoch(channel);
         end
@@ -3305,6 +3381,29 @@ module bhs_tb;
       expect_read(16'h13fc, 32'hdead_beef);
       ahb_write(ADDR_CTRL, 32'd0);
 
+      // A table write queued in the data phase of a CTRL write meets the new
+      // SEQ_ENABLE, and one queued behind a CTRL read meets the value in
+      // force, whatever HWDATA carries during the read.
+      ahb_pair(1'b1, 32'd1, 16'h101c, 32'h1111_0007, error);
+      if (!error) begin
+        fail("table write behind a CTRL write of 1 not refused");
+      end
+      ahb_pair(1'b1, 32'd0, 16'h101c, 32'h2222_0007, error);
+      if (error) begin
+        fail("table write behind a CTRL write of 0 refused");
+      end
+      ahb_pair(1'b0, 32'hffff_ffff, 16'h101c, 32'h3333_0007, error);
+      if (error) begin
+        fail("table write behind a CTRL read refused with SEQ_ENABLE 0");
+      end
+      ahb_write(ADDR_CTRL, 32'd1);
+      ahb_pair(1'b0, 32'd0, 16'h101c, 32'h4444_0007, error);
+      if (!error) begin
+        fail("table write behind a CTRL read accepted with SEQ_ENABLE 1");
+      end
+      ahb_write(ADDR_CTRL, 32'd0);
+      expect_read(16'h101c, 32'h3333_0007);
+
       // a stopped channel refuses window reads and BEAM_INIT
       stop_request(3, 1'b0);
       #(500.0);
@@ -3324,10 +3423,17 @@ module bhs_tb;
         cfg_threshold[channel] = 17'd0;
       end
       start_traffic(4'b1111);
+
+      // At least 16 reports per superframe of 10.2 us fill the log in 163 us.
       data = 0;
-      while (data < 256) begin
+      step = 0;
+      while (data < 256 && step < 80) begin
         #(5000.0);
         ahb_read(ADDR_LOG_COUNT, data);
+        step = step + 1;
+      end
+      if (data < 256) begin
+        stall("log never fills");
       end
       #(12000.0);
       quiesce_all;
@@ -3547,6 +3653,77 @@ module bhs_tb;
       for (channel = 0; channel < 4; channel = channel + 1) begin
         check_counters(channel);
       end
+
+      first_dwell_sweep(0);
+    end
+  endtask
+
+  // The first dwell of a beam never initialized, with its BEAM_INIT swept
+  // across the dwell start. A state word that is zero but for its generation
+  // derotates like the zero word of a beam never initialized, so the totals
+  // do not depend on the order. An initialization that lands first is read by
+  // the dwell, which takes its fresh flag, and one that lands later waits for
+  // the dwell and sets the flag again. Both leave the initialization's words.
+  task first_dwell_sweep;
+    input integer channel;
+    integer    step;
+    integer    beam;
+    integer    first;
+    reg [63:0] word;
+    reg [31:0] fresh_flags;
+    reg        error;
+    begin
+      clear_plans;
+      cfg_sf_len[channel]    = 16 + 300*24;
+      sf_len[channel]        = cfg_sf_len[channel];
+      cfg_threshold[channel] = 17'h1ffff;
+      cfg_gain[channel]      = 4'd0;
+      for (step = 0; step < 24; step = step + 1) begin
+        set_plan(channel, step, 16 + 300*step, (10 + step) % 32, 1);
+      end
+      word = 64'h5000_0000_0000_0000;
+      configure_channel(channel);
+      write_config(channel, REG_INIT_LO, word[31:0]);
+      write_config(channel, REG_INIT_HI, word[63:32]);
+      align_plans(4'b0001 << channel);
+
+      for (step = 0; step < 24; step = step + 1) begin
+        beam = (10 + step) % 32;
+        wait_sample(channel, 16 + 300*step - 14);
+        #(1.0 + 3.0*step);
+        ahb_write(ADDR_BEAM_INIT, {22'd0, channel[1:0], 3'd0, beam[4:0]});
+        model.beam_init(channel, beam, word);
+      end
+      wait_sample(channel, 16 + 300*23 + 16 + 64 + LAGS + 20);
+      write_config(channel, REG_CH_CTRL, 32'd0);
+      plan_last[channel] = sample_index[channel];
+      wait_plans_done;
+      #(3000.0);
+
+      // A flag still set marks an initialization that came after the start
+      window_read(channel, 645, fresh_flags, error);
+      if (error) begin
+        fail("window read answered ERROR");
+      end
+      first = 0;
+      for (step = 0; step < 24; step = step + 1) begin
+        beam = (10 + step) % 32;
+        if (fresh_flags[beam]) begin
+          model.beam_init(channel, beam, word);
+        end else begin
+          first = first + 1;
+        end
+        check_window(channel, 512 + beam*4);
+        check_window(channel, 512 + beam*4 + 1);
+      end
+      $display("[%0t] BEAM_INIT swept across the first dwell of its beam: before the start %0d, after it %0d",
+               $time, first, 24 - first);
+      if (first == 0 || first == 24) begin
+        fail("BEAM_INIT sweep does not span the dwell start");
+      end
+      check_counters(channel);
+      check_beam(channel, 10);
+      check_beam(channel, 1);
     end
   endtask
 
@@ -3588,6 +3765,111 @@ module bhs_tb;
     end
   endtask
 
+  // For the same reason a stop requested after 20 cycles of samples leaves
+  // the same number derotated in every channel. Samples are held back around
+  // both counts, and after the restart exactly 37 are offered once the hold
+  // has been released.
+  task stop_count_alike;
+    integer    channel;
+    integer    cycle;
+    integer    counted [0:3];
+    reg [31:0] derotated_before;
+    reg [31:0] derotated_after;
+    reg        error;
+    begin
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        wait_config_sent(channel);
+        wait_rise(channel);
+        #(DRIVE / 2.0);
+        sample_quota[channel] = 0;
+        #(1000.0);
+        window_read(channel, 640, derotated_before, error);
+        if (error) begin
+          fail("window read answered ERROR");
+        end
+        #(1000.0);
+
+        wait_rise(channel);
+        #(DRIVE / 2.0);
+        sample_quota[channel] = -1;
+        repeat (20) wait_rise(channel);
+        stop_request(channel, 1'b0);
+        sample_quota[channel] = 0;
+        wait_rise(channel);
+        #(DRIVE);
+        stop_req[channel] = 1'b0;
+        repeat (8) wait_rise(channel);
+        #(DRIVE / 2.0);
+        sample_quota[channel] = 37;
+        cycle = 0;
+        while (stop_ack[channel] && cycle < 200) begin
+          wait_fall(channel);
+          cycle = cycle + 1;
+        end
+        if (stop_ack[channel]) begin
+          stall("restart never completes");
+        end
+        wait_running(channel);
+        window_read(channel, 640, derotated_after, error);
+        if (error) begin
+          fail("window read answered ERROR");
+        end
+        counted[channel] = derotated_after - derotated_before - 37;
+        sample_quota[channel] = -1;
+      end
+      $display("[%0t] samples derotated between a stop request and the hold: %0d %0d %0d %0d",
+               $time, counted[0], counted[1], counted[2], counted[3]);
+      for (channel = 1; channel < 4; channel = channel + 1) begin
+        if (counted[channel] != counted[0]) begin
+          fail("channels derotate different numbers of samples over a stop");
+        end
+      end
+    end
+  endtask
+
+  // A window read of an idle channel swept across a stop. It is started 12
+  // to 65 ns ahead of the stop request, so it reaches the channel in each
+  // cycle around the moment the channel sees the stop. A command that arrives once the
+  // channel sees it waits until the restart, so no read meets the hold
+  // clearing the accumulator pipeline.
+  task read_across_stop;
+    input integer channel;
+    integer    step;
+    integer    answered;
+    reg [31:0] expected;
+    reg [31:0] data;
+    reg        error;
+    begin
+      window_read(channel, 5, expected, error);
+      if (error) begin
+        fail("window read answered ERROR");
+      end
+      answered = 0;
+      for (step = 0; step < 16; step = step + 1) begin
+        wait_rise(channel);
+        ahb_start(1'b0, window_address(channel, 5), 32'd0, 3'd2, 1'b0);
+        probe_number = ahb_request_count;
+        #(12.0 + 3.5*step);
+        stop_request(channel, 1'b0);
+        probe_finish;
+        if (!probe_error) begin
+          answered = answered + 1;
+          if (probe_data !== expected) begin
+            fail("window read cut by a stop returned a wrong word");
+          end
+        end
+        restart_channel(channel, 0.0);
+        wait_running(channel);
+        window_read(channel, 5, data, error);
+        if (error || data !== expected) begin
+          fail("first window read after a stop not answered with its own word");
+        end
+      end
+      $display("[%0t] window read of channel %0d swept across a stop: answered %0d, refused %0d",
+               $time, channel, answered, 16 - answered);
+    end
+  endtask
+
   // Reset a channel while samples flow, then offer it exactly count samples
   task exact_sample_count;
     input integer channel;
@@ -3618,7 +3900,7 @@ module bhs_tb;
         cycle = cycle + 1;
       end
       if (stop_ack[channel]) begin
-        fail("stop_ack never fell after the samples");
+        stall("stop_ack never fell after the samples");
       end
       repeat (40) wait_rise(channel);
       wait_running(channel);
@@ -3676,8 +3958,8 @@ module bhs_tb;
     end
   endtask
 
-  // Channel 2 hops every 300 samples with a detection at every dwell, and
-  // channel 3 has one short dwell per superframe.
+  // Channels 0 and 2 hop every 300 samples with a detection at every dwell,
+  // and channel 3 has one short dwell per superframe.
   task cut_plan;
     integer channel;
     integer index;
@@ -3695,16 +3977,17 @@ module bhs_tb;
         next_random(ref_hdr[channel][31:0]);
         next_random(ref_hdr[channel][63:32]);
       end
-      for (index = 0; index < 5; index = index + 1) begin
-        set_plan(2, index, 16 + 300*index, 6, 1);
-      end
-      make_beam(2, 6, 16, 1, 0, 0, 0, 0);
-      make_beam(2, 20, 16, 1, 0, 0, 0, 0);
-      cfg_gain[2] = 4'd6;
-
       // A steep rate makes the NCO's starting frequency differ from one
       // dwell to the next, so a dwell without its own prediction shows.
-      beam_word[2*32 + 6][47:32] = 16'h6000;
+      for (channel = 0; channel < 4; channel = channel + 2) begin
+        for (index = 0; index < 5; index = index + 1) begin
+          set_plan(channel, index, 16 + 300*index, 6, 1);
+        end
+        make_beam(channel, 6, 16, 1, 0, 0, 0, 0);
+        make_beam(channel, 20, 16, 1, 0, 0, 0, 0);
+        cfg_gain[channel] = 4'd6;
+        beam_word[channel*32 + 6][47:32] = 16'h6000;
+      end
 
       set_plan(3, 0, 200, 9, 1);
       make_beam(3, 9, 200, 1, 0, 0, 0, 0);
@@ -3732,29 +4015,48 @@ module bhs_tb;
 
   task run_cut;
     integer    step;
+    integer    channel;
     integer    first_sample;
     integer    beam;
     integer    segments;
+    reg [63:0] word;
     begin
       restart_alike;
+      stop_count_alike;
+      read_across_stop(0);
       exact_sample_count(2, 37);
       long_stop(2, 1200);
 
       cut_plan;
-      start_traffic(4'b1100);
-      init_beam(2, 20, beam_word[2*32 + 20]);
+      start_traffic(4'b1101);
+      for (channel = 0; channel < 4; channel = channel + 2) begin
+        init_beam(channel, 20, beam_word[channel*32 + 20]);
+      end
 
-      // BEAM_INIT of another beam swept across the dwell starts of channel 2
-      for (step = 0; step < 60; step = step + 1) begin
-        next_dwell(2, 70, first_sample, beam, segments);
-        wait_sample(2, first_sample - 60);
-        #(1.0 + 7.0*step);
-        ahb_write(ADDR_BEAM_INIT, {22'd0, 2'd2, 3'd0, 5'd20});
-        model.beam_init(2, 20, beam_word[2*32 + 20]);
+      // BEAM_INIT of another beam swept in 3 ns steps across the dwell starts
+      // of channels 2 and 0, each time with a new word. The commands arrive
+      // from 6 cycles before the start to 7 after it, so some meet the state
+      // reads and the commit of the prediction, which take the port first.
+      // The log is emptied every eight steps so that it never fills.
+      for (step = 0; step < 64; step = step + 1) begin
+        channel = (step % 2) ? 0 : 2;
+        next_random(word[31:0]);
+        next_random(word[63:32]);
+        write_config(channel, REG_INIT_LO, word[31:0]);
+        write_config(channel, REG_INIT_HI, word[63:32]);
+        wait_config_sent(channel);
+        next_dwell(channel, 70, first_sample, beam, segments);
+        wait_sample(channel, first_sample - 15);
+        #(1.0 + 3.0*(step / 2));
+        ahb_write(ADDR_BEAM_INIT, {22'd0, channel[1:0], 3'd0, 5'd20});
+        model.beam_init(channel, 20, word);
+        check_window(channel, 512 + 20*4);
+        check_window(channel, 512 + 20*4 + 1);
         if (step % 8 == 7) begin
-          check_log;
+          clear_log;
         end
       end
+      disable_between(0);
       next_dwell(2, 0, first_sample, beam, segments);
       wait_sample(2, first_sample + 16 + 64*segments + LAGS + 40);
       check_log;
@@ -3774,8 +4076,11 @@ module bhs_tb;
       disable_between(2);
       disable_between(3);
       check_reports_done;
+      check_counters(0);
       check_counters(2);
       check_counters(3);
+      check_beam(0, 6);
+      check_beam(0, 20);
       check_beam(2, 6);
       check_beam(2, 20);
       check_beam(3, 9);
