@@ -6,6 +6,9 @@ source flow/lib/route_report.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/long_wires.tcl
 source flow/$level/routing.tcl
+if {[file exists flow/$level/eco.tcl]} {
+  source flow/$level/eco.tcl
+}
 if {$level eq "bhs_top"} {
   source flow/bhs_top/report.tcl
   source flow/bhs_top/skew.tcl
@@ -79,14 +82,27 @@ source flow/reset_trees.tcl
 # (run 019), so the leaves are balanced again on the routed tree.
 if {$level eq "bhs_top"} {
   balance_leaves 0.45 8 0
+  split_clock_fanout 8
 }
 
 # Slew and load first: routed wires broke limits that the estimates had met
 # (run 017).
 repair_design -slew_margin 10 -cap_margin 10
-buffer_overloaded_nets 0.1 sg13g2_buf_8
+if {![info exists overload_margin]} {
+  set overload_margin 0.1
+}
+if {![info exists overload_split_um]} {
+  set overload_split_um 0
+}
+if {[info exists rerouted_overload_margin]} {
+  buffer_overloaded_nets $rerouted_overload_margin sg13g2_buf_8 $overload_split_um 1
+}
+buffer_overloaded_nets $overload_margin sg13g2_buf_8 $overload_split_um
 buffer_long_wires 120 sg13g2_buf_8 $eco_setup_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+if {![info exists eco_setup_options]} {
+  set eco_setup_options {}
+}
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap {*}$eco_setup_options
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
 # Cells that repair resized may move, like the ones it added; the rest stay.
 foreach inst [$block getInsts] {

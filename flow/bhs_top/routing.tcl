@@ -4,6 +4,16 @@ set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0
 
 set eco_enabled 1
 set eco_setup_margin 0.05
+# Nets on the partitions' pins and the ports are routed again in every
+# round, and one of them came out of the last round at 326 fF against the
+# 300 fF limit (run 022). Those nets are held a fifth below the limits, the
+# others a tenth, and a buffered net longer than 300 um gets its buffer
+# halfway along the wire.
+set rerouted_overload_margin 0.2
+set overload_split_um 300
+# Removing buffers to meet setup left nets of 10 to 14 loads against the
+# fanout limit of 8, which nothing repaired after it (run 022).
+set eco_setup_options {-skip_buffer_removal}
 set antenna_diode sg13g2_antennanp
 
 proc route_globally {} {

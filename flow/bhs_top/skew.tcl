@@ -53,3 +53,48 @@ proc balance_leaves {target rounds {estimate 1}} {
     }
   }
 }
+
+# CLOCK FANOUT
+# Where the segments of an H-tree are short, the tree builder leaves out the
+# buffers of its upper levels, and one root then drove 16 buffers against the
+# library's fanout limit of 8 (run 022). The loads of such a net are split
+# by position into groups of at most the limit, each behind one buffer of the
+# driver's size at the group's centre.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $loads] <= $limit} continue
+    set loads [lsort -real -index 0 $loads]
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        lassign $load x y inst pin
+        lappend pins [get_pins [$inst getName]/$pin]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $group]
+      insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [ord::dbu_to_microns [expr {int($sum_x / $count)}]] [ord::dbu_to_microns [expr {int($sum_y / $count)}]]] \
+        -buffer_name clock_fanout_buffer -net_name clock_fanout_net
+      incr split
+    }
+  }
+  puts "Clock fanout: $split buffers"
+}

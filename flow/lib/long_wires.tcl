@@ -34,9 +34,47 @@ proc buffer_long_wires {length_um buffer_cell {margin 0.0} {paths 400}} {
 # The same holds for slew and load: repair_design found them on the routed
 # wires and could not buffer them (a report receiver's register on 340 fF,
 # an SRAM read pin on 65 fF against 64, run 020). Each net that breaks a
-# limit, tightened here by the given fraction, gets a buffer beside its
-# driver, which then drives only that buffer.
-proc buffer_overloaded_nets {margin buffer_cell} {
+# limit, tightened here by the given fraction, gets a buffer, which then
+# drives every load. Every pin has the same 300 fF limit, so where a length
+# is given, on a longer net the buffer goes halfway to its loads and splits
+# the wire; otherwise it stands beside the driver. The limits stay tightened
+# for the rest of the session.
+proc load_centre {net} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set box [$bterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  return [list $count [expr {$count ? $sum_x / $count : 0}] [expr {$count ? $sum_y / $count : 0}]]
+}
+
+# Nets on a port or on a hardened block's pin, which each ECO round routes
+# again.
+proc rerouted_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc buffer_overloaded_nets {margin buffer_cell {split_length_um 0} {rerouted_only 0}} {
   set block [ord::get_db_block]
   set_max_transition [expr {(1.0 - $margin) * 2.5074}] [current_design]
   set_max_capacitance [expr {(1.0 - $margin) * 0.3}] [current_design]
@@ -44,16 +82,30 @@ proc buffer_overloaded_nets {margin buffer_cell} {
   set done [dict create]
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
-    set pins [get_pins -quiet $name]
-    if {[llength $pins] == 0} continue
+    # The report prints bus bits without escapes, and get_pins reads the
+    # brackets as a pattern.
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pins] == 0} {
+      puts "Overloaded nets: no pin $name"
+      continue
+    }
     set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] || [dict exists $done [$net getName]]} continue
+    if {$rerouted_only && ![rerouted_net $net]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     dict set done [$net getName] 1
     set box [$driver getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set span [$net getTermBBox]
+    lassign [load_centre $net] count load_x load_y
+    if {$split_length_um > 0 && $count > 0 && [$span dx] + [$span dy] > [ord::microns_to_dbu $split_length_um]} {
+      set x [expr {int(($x + $load_x) / 2)}]
+      set y [expr {int(($y + $load_y) / 2)}]
+    }
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
     insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell -location [list $x $y] \
       -buffer_name overload_buffer -net_name overload_net
   }
