@@ -112,6 +112,18 @@ LEVEL=$(1) BUILD=build/$(1) STAGE=5_2_eco NAME=5_2_eco $(OPENROAD) flow/extract.
 @cat build/$(1)/reports/5_2_before_eco.summary build/$(1)/reports/5_2_eco_1.summary build/$(1)/reports/5_2_eco.summary build/$(1)/reports/5_2_eco.route
 endef
 
+# The top routes its ports' and partition pins' nets again in every round,
+# and its second round still left one output 0.078 ns short and three
+# drivers over their load limits (run 022), so it takes a third.
+define eco_rounds_3
+$(call eco_round,$(1),5_route,5_2_before_eco,5_2_eco_1)
+$(call eco_round,$(1),5_2_eco_1,5_2_eco_1,5_2_eco_2)
+$(call eco_round,$(1),5_2_eco_2,5_2_eco_2,5_2_eco)
+LEVEL=$(1) BUILD=build/$(1) STAGE=5_2_eco NAME=5_2_eco $(OPENROAD) flow/extract.tcl > build/$(1)/logs/5_2_eco_timing.log \
+  || { grep "CHECK\|ERROR" build/$(1)/logs/5_2_eco_timing.log; exit 1; }
+@cat build/$(1)/reports/5_2_before_eco.summary build/$(1)/reports/5_2_eco_1.summary build/$(1)/reports/5_2_eco_2.summary build/$(1)/reports/5_2_eco.summary build/$(1)/reports/5_2_eco.route
+endef
+
 # CHANNEL BACK END
 # Each stage restarts from the database of the stage before it.
 CHANNEL := build/bhs_channel
@@ -230,7 +242,7 @@ $(TOP)/eco.digest: $(TOP)/5_route.odb flow/eco.tcl flow/extract.tcl flow/reset_t
 	@$(digest)
 
 $(TOP)/5_2_eco.odb: $(TOP)/eco.digest
-	$(call eco_rounds,bhs_top)
+	$(call eco_rounds_3,bhs_top)
 
 $(TOP)/finish.digest: $(TOP)/5_2_eco.odb flow/bhs_top/finish.tcl flow/lib/parasitics.tcl $(TOP_SETUP) FORCE
 	@$(digest)
