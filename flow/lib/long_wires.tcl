@@ -82,9 +82,13 @@ proc buffer_overloaded_nets {margin buffer_cell {split_length_um 0} {rerouted_on
   set done [dict create]
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
-    # The report prints bus bits without escapes, and get_pins reads the
-    # brackets as a pattern.
-    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    # The report prints bus bits without escapes. A bus port of a cell or
+    # block is found so, but get_pins reads the brackets in an instance's
+    # name (a register of a bus) as a pattern, which needs them escaped.
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+      set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
     if {[llength $pins] == 0} {
       puts "Overloaded nets: no pin $name"
       continue
