@@ -240,3 +240,21 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - 0
      - 3 router markers before the antenna round
      - not recorded
+   * - 022
+     - bhs_channel
+     - timebase paths shortened in the RTL, placement without timing-driven buffers, clock tree without sg13g2_buf_16, 1,112.64 um wide, ECO to 0.25 ns; sign-off PASS
+     - +0.300
+     - 0.000
+     - +0.059 (fast)
+     - 33 (CUGR)
+     - 0 router markers; sign-off DRC, LVS, antennas clean
+     - 413,781
+   * - 022
+     - bhs_top
+     - top region 652.80 um, three ECO rounds; sign-off OPEN on one SRAM read pin (64.61 fF against 64)
+     - +0.135
+     - 0.000
+     - +0.050 (fast)
+     - 0
+     - 0 router markers; sign-off DRC, LVS, antennas clean
+     - 294,880

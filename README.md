@@ -8,69 +8,72 @@ The channels run at 137.5 MHz on their own clocks, and the block holds 14 SRAMs.
 
 ![bhs_top routed: channels 0 to 3, the top's own logic between channels 1 and 2 with the dwell table and the detection log at its sides](runs/bhs_top.png)
 
-The picture is the top's GDS with the four routed partitions merged in (run 019); `runs/bhs_channel.png` is the partition alone, from run 021.
+The picture is the top's GDS with the four routed partitions merged in (run 022); `runs/bhs_channel.png` is the partition alone, from the same run.
 
 The specification is in `doc/spec.rst` and `doc/interface.rst`, the review of the plan and the findings of the layout in `doc/design_review.rst`, and the run records in `runs/`.
 
 ## Status
 
-Neither level is signed off.
+The partition (`bhs_channel`) is signed off: `signoff run signoff/bhs_channel.toml` ends in SIGNOFF PASS (run 022).
+The top (`bhs_top`) is not: its run ends in SIGNOFF OPEN with one item, a read pin of the dwell table at 64.61 fF against the SRAM's 64 fF.
+Every other check of the top passes, among them setup (+0.135 ns), hold, DRC, LVS, antennas, equivalence, gate-level simulation, bench, mutants and the partition's own sign-off.
+The project's flat timing misses setup by 0.028 ns at one write pin of the detection log, because it times with the kit's own Liberty, about 2% slower than the flow platform's copy that the flow and sign-off read.
+Flat clock skew and insertion now meet their limits.
 
-The partition was rebuilt in run 021 from the RTL that answers the second plan review (timebase tracking and the descriptor drop, cases 3 and 4), with the flow of run 020: reset trees built as balanced trees, SRAM read registers locked beside their pins, and an ECO that repairs on extracted parasitics and routes only what it changed.
-Its `signoff` run ends with one class failing: setup at slow, -0.305 ns on 28 endpoints, all in the new timebase tracking logic, which the ECO's repairs could not shorten.
-DRC, LVS, routing, antennas, slew and load, recovery and hold, parasitics, equivalence, gate-level simulation, bench, coverage, mutants, power and IR drop pass.
-Its utilization is 54.1%, just above the 52% +/- 2 target, since the RTL grew by 422 cells after the die outline was fixed.
-
-The top was rebuilt on that partition (run 021) but stopped in its ECO: routed in the top region that the wider partitions left (562.56 um instead of 623.52), it read -14.35 ns before the ECO, on a few very long routes, and the ECO's antenna round stopped the detailed router (DRT-0352).
-Its figures below are therefore those of its last sign-off run (run 019), which predate the ECO fixes of run 020.
-On run 019's routed top, the rebuilt ECO met setup and hold in the flow, with no router marker and no antenna net, and re-balanced the stop controllers' clocks (run 020).
+Run 022 shortened the timebase tracking paths in the RTL (a change after freeze, with run 021's setup report as its reason), placed the partition without timing-driven buffers, built its clock tree without `sg13g2_buf_16`, and sized it with the growth it now shows (1.16), so the partition is 1,112.64 um wide and the top region 652.80 um within the frozen die outline.
+The ECO stage was corrected on the way: its search for overloaded nets had never found a pin of a bus bit, long overloaded nets get their buffer halfway along, the top splits clock nets over the fanout limit, and the top takes three rounds.
 
 RTL freeze was declared at commit e8f99ac.
-The changes since are the answers to the second plan review (cases 3 and 4 in the RTL, cases 2 and 5 in the specification), which the review table lists as S2 to S5, and which a review of the changed plan checked before they were written.
-The die outline stays 5,152.32 x 1,035.72 um (4.97:1): the partitions grew by 13.92 um each and the top region gave up the difference.
+The changes since are the answers to the second plan review (cases 3 and 4 in the RTL, cases 2 and 5 in the specification), which the review table lists as S2 to S5 and which a review of the changed plan checked before they were written, and the shorter timebase tracking paths of run 022, which the bench, equivalence and sign-off of both levels cover.
+The die outline stays 5,152.32 x 1,035.72 um (4.97:1).
 
 Closed:
 
 - the specification, the interface document and the review table, with a test or run named for every finding, the layout findings L1 to L4 and the second review's cases S1 to S5;
 - the RTL of both levels (`LAGS` = 16), a bit-exact reference model and a self-checking testbench of twelve runs, which pass under `signoff` at both levels: among them the clock offset of +/-300 ppm with tracking, the hop plan changed under a held descriptor, a next beam in a dwell's tail, reset sweeps over every cycle of a transfer in both directions, and stop and restart with the SRAMs compared word by word;
-- on the partition (run 021): every sign-off check but setup; scan flush, the four-state reset check, keep-outs, pins, chains;
-- no pulse shorter than half a period on any partition's gated root clock over 48 stops and restarts of the final netlists with the cells' delays at slow and fast (`make clock-gate-glitch`, an own check, since `signoff`'s gate-level runs cannot carry a monitor; partition of run 021, top of run 019); the latch's setup and hold are left to sign-off's timing;
-- the flow's timing now agrees with sign-off's: the ECO reads its corner's parasitics, scaled as sign-off scales them, and the constraints again after them (runs 020 and 021).
+- the partition's sign-off (run 022), with `runs/signoff.csv` recorded from it;
+- on the top (run 022): every sign-off check but the electrical limits;
+- the project's own checks on run 022: scan flush of every chain at both levels, the four-state reset check on RTL, synthesized and final netlists, utilization (52.2%), keep-outs, pins, gaps, TopMetal2 spacing, flat clock insertion and skew in both modes at slow and fast, flat hold, recovery and removal;
+- the hand-off views, built from run 022's databases and read back (`make handoff-views`).
 
 Open (figures in `signoff/pending` and the runs named):
 
-- partition: setup -0.305 ns in the timebase tracking logic, and utilization 54.1% (run 021);
-- top: run 021 stopped in the ECO (-14.35 ns before it on very long routes in the narrower top region; DRT-0352 in the antenna round); run 019's figures stand in the table below;
-- flat timing and flat clock skew across the hierarchy, to be measured on run 021's layout (run 019: setup -3.045 ns, recovery -0.740 ns, skew 0.806 and 0.912 ns);
-- `make signoff` and `make handoff` from a clean checkout, `runs/signoff.csv` and release 1.0.
+- top: one SRAM read pin at 64.61 fF against 64 fF (run 022);
+- flat setup -0.028 ns at `u_merge.u_log.u_macro/A_DIN[4]` with the kit's Liberty revision 0.1.4, where sign-off, with the flow platform's revision 0.1.3, has the top at +0.135 ns (run 022);
+- sign-off's mutants leave survivors that the bench cannot see from the block's ports (listed below);
+- `make signoff` and `make handoff` from a clean checkout, and release 1.0.
+
+The surviving mutants of the partition's last run are `u_dwell.stage_i` never reset, `u_nco.out_valid` and `u_accumulator.macro_valid` never reset, `held_segments == 0` stuck at 0, `start_now` inverted in commands' epoch of the last TAKEN, and `measure_sample` inverted where commands copy the measured error; the first five are equivalent at the block's ports (a reset always comes with a clock edge that clears the valid flags, the sequencer never sends a descriptor of 0 segments, and no new epoch can reach the channel within two cycles of a dwell start), and the last only delays window word 650 by one cycle.
+The bench's sweeps across a stop and across dwell starts were placed from latencies measured on the RTL and do not check that they still span the cycles that matter.
 
 ## Targets and results
 
-Partition figures come from the layout that commit 9f42664 built (run 021), top and flat figures from that of commit 6167a45 (run 019), the top's last sign-off run; each row names its run. Timing is sign-off's, at slow with 5% OCV for setup and at fast for hold, on extracted parasitics, unless a row says otherwise.
+Figures come from the layouts that the scripts of commit 745e04c build (run 022) unless a row names another run. Timing is sign-off's, at slow with 5% OCV for setup and at fast for hold, on extracted parasitics, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| ch_clk setup, partition, 137.5 MHz | WNS >= 0 | -0.305 ns (28 endpoints, timebase tracking); recovery met | 021 |
-| fab_clk setup, top, 100 MHz | WNS >= 0 | -2.858 ns (132 endpoints); output -2.258 ns; recovery met | 019 |
-| hold at fast and slow | WNS >= 0 | partition +0.055 ns (021); top +0.006 ns (019) | 021, 019 |
-| flat timing across the hierarchy | met | setup -3.045 ns, recovery -0.740 ns at slow; hold -0.019 ns at fast | 019 |
-| clock insertion, port to any flop or SRAM, flat | <= 4.6 ns | 3.022 ns at slow | 019 |
-| clock skew per domain, flat | <= 0.6 ns | 0.806 ns (ch_clk0), 0.912 ns (ch_clk3), 0.465 and 0.491 ns (ch_clk1, ch_clk2), 0.538 ns (fab_clk) at slow | 019 |
-| partition utilization, final layout | 52% +/- 2 | 54.1% | 021 |
-| gaps between channels 0-1 and 2-3 | <= 25 um | 20.16 and 19.68 um | 019 |
-| die outline | 5:1, at most 5,336,400 um2 | 5,152.32 x 1,035.72 um (4.97:1) | 021 (floorplan) |
-| cells, partition (`LAGS` = 16) | planned 17,000, limit 34,000 | 18,863 at synthesis, hierarchy kept | 021 |
-| cells, top's own logic | planned 14,000, limit 28,000 | 8,078 at synthesis (plan corrected to 7,900) | 021 |
+| ch_clk setup, partition, 137.5 MHz | WNS >= 0 | +0.300 ns; recovery met | 022 |
+| fab_clk setup, top, 100 MHz | WNS >= 0 | +0.135 ns (all clocks of the top) | 022 |
+| hold at fast and slow | WNS >= 0 | partition +0.059 ns, top +0.050 ns | 022 |
+| flat timing across the hierarchy | met | setup -0.028 ns (one SRAM write pin, kit Liberty 0.1.4) at slow; hold +0.025 ns at fast; recovery +0.201 ns, removal +0.072 ns | 022 |
+| clock insertion, port to any flop or SRAM, flat | <= 4.6 ns | 3.026 ns at slow | 022 |
+| clock skew per domain, flat | <= 0.6 ns | 0.547 ns on each ch_clkN, 0.451 ns on fab_clk at slow | 022 |
+| partition utilization, final layout | 52% +/- 2 | 52.2% | 022 |
+| gaps between channels 0-1 and 2-3 | <= 25 um | 20.16 and 19.68 um | 022 |
+| die outline | 5:1, at most 5,336,400 um2 | 5,152.32 x 1,035.72 um (4.97:1) | 022 |
+| cells, partition (`LAGS` = 16) | planned 17,000, limit 34,000 | 18,969 at synthesis, hierarchy kept | 022 |
+| cells, top's own logic | planned 14,000, limit 28,000 | 8,072 at synthesis (plan corrected to 7,900) | 022 |
 | samples derotated per 1,000 cycles | >= 1000 | 1000 | bench `test=workload` |
 | accumulator updates per complete segment | >= 100% | 100% | bench `test=workload` |
 | restart, stop_req low to stop_ack low | <= 64 cycles | 12 cycles | bench `test=stop_restart` |
 | dwell start error at +/-300 ppm, with TRACK | within the 16 guard samples | at most 4 samples over 20 superframes | bench `test=drift` |
-| scan shift through every chain, 0101 | all chains | partition: 4 chains of 782 to 783 flops (021); top: 20 chains (019) | 021, 019 |
-| global route overflow, top (R10) | 0 | 0 | 015, 019 |
-| global route, partition | no overflow | 400 in CUGR's count; detailed route ends with no marker | 021 |
-| static IR drop, partition / top | 2.0% / 1.0% | 0.056% (021) / 0.050% (019) at sign-off, ideal supplies at the pins | 021, 019 |
-| DRC, LVS, antennas | clean | partition: DRC, LVS and antennas clean (021); top: LVS clean, 1 TM1.b marker, 28 antenna nets (019) | 021, 019 |
-| power on the workload, partition / top | reported | 25.85 mW (021) / 106.5 mW (019) | 021, 019 |
+| scan shift through every chain, 0101 | all chains | partition: 4 chains of 790 to 791 flops; top: 20 chains of 633 to 802 flops | 022 |
+| global route overflow, top (R10) | 0 | 0 | 022 |
+| global route, partition | no overflow | 33 in CUGR's count; detailed route ends with no marker | 022 |
+| static IR drop, partition / top | 2.0% / 1.0% | 0.063% / 0.057% at sign-off, ideal supplies at the pins | 022 |
+| DRC, LVS, antennas | clean | clean at both levels | 022 |
+| electrical limits | met | partition met; top: one SRAM read pin at 64.61 fF against 64 fF | 022 |
+| power on the workload, partition / top | reported | 22.60 mW / 98.75 mW | 022 |
 
 ## Building and testing
 
@@ -99,7 +102,7 @@ Each stage is redone when the content of its inputs changes.
 `make handoff` builds the views that chip integration takes, under `build/handoff`, once `make signoff` has run.
 `make handoff-views` builds the same views from the final databases and sign-off's outputs as they stand, and runs no flow stage.
 It stops when sign-off's layout is not the final database of a level, or when a GDS or the partition's abstract is older than that database.
-Neither level is signed off yet, so the views come from the best routed databases (run 019).
+The views of run 022 come from the signed-off partition and from the top, whose sign-off has one item open.
 
 | File | Contents |
 |---|---|
