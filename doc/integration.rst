@@ -7,15 +7,14 @@ It contains four copies of the channel partition (``bhs_channel``) in a row, wit
 Samples and clocks enter on the north edge, and every other port is on the south edge, facing the payload controller.
 The block has one supply pair, ``VDD`` and ``VSS``, brought out as TopMetal2 straps across the whole die.
 
-The block is not yet signed off, and the figures here come from the layout of run 019.
-Since then the partition has grown to 1,135.20 x 945.00 um (run 021) and the top region has shrunk to 562.56 um to keep the die outline, so the positions given below for run 019 move with the next layout of the top; the die outline and the pin edges stay.
+The partition is signed off and the block is not yet, with one load limit open at the top, and the figures here come from the layout of run 022.
 What is seen at the ports and registers is specified in the interface document (*Plumbago-BHS interface*), and the structure behind it in the specification (*Plumbago-BHS specification*).
 
 Outline
 =======
 
 The origin is the south-west corner of the die.
-The outline gives 4.97:1 and 5,336,361 um2, within the 5,336,400 um2 fixed at RTL freeze (run 019).
+The outline gives 4.97:1 and 5,336,361 um2, within the 5,336,400 um2 fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +40,7 @@ The outline gives 4.97:1 and 5,336,361 um2, within the 5,336,400 um2 fixed at RT
      - 5,148.00, 1,031.94
      - sample and clock routes from the pins down to the partitions
 
-The partitions are placed in one row, each 1,121.28 x 945.00 um.
+The partitions are placed in one row, each 1,112.64 x 945.00 um.
 Channels 2 and 3 are mirrored so that every partition's south pins face the top region.
 
 .. list-table::
@@ -54,25 +53,25 @@ Channels 2 and 3 are mirrored so that every partition's south pins face the top 
    * - ``u_channel0``
      - 4.32, 64.26
      - R0
-     - 4.32 to 1,125.60
+     - 4.32 to 1,116.96
    * - ``u_channel1``
-     - 1,145.76, 64.26
+     - 1,137.12, 64.26
      - R0
-     - 1,145.76 to 2,267.04
+     - 1,137.12 to 2,249.76
    * - top region
      -
      -
-     - 2,267.04 to 2,885.28
+     - 2,249.76 to 2,902.56
    * - ``u_channel2``
-     - 2,885.28, 64.26
+     - 2,902.56, 64.26
      - MY
-     - 2,885.28 to 4,006.56
+     - 2,902.56 to 4,015.20
    * - ``u_channel3``
-     - 4,026.24, 64.26
+     - 4,034.88, 64.26
      - MY
-     - 4,026.24 to 5,147.52
+     - 4,034.88 to 5,147.52
 
-The gaps between channels 0 and 1 and between channels 2 and 3 are 20.16 and 19.68 um, against 25 um (run 019).
+The gaps between channels 0 and 1 and between channels 2 and 3 are 20.16 and 19.68 um, against 25 um (run 022).
 The top region holds the dwell table (R90, at its west side) and the detection log (R270, at its east side), both hanging from the top of the core.
 
 The block's abstract is written with every layer it occupies turned into an obstruction over the outline.
@@ -83,7 +82,7 @@ Signal pins
 
 All 219 signal pins are on Metal4, 0.20 um wide and 0.72 um deep from the die edge, on the 0.48 um Metal4 track grid and at least 0.96 um apart.
 Each channel's pins sit above or below the partition they serve.
-The positions are those of the run 019 layout.
+The positions are those of the run 022 layout.
 
 .. list-table::
    :header-rows: 1
@@ -95,11 +94,11 @@ The positions are those of the run 019 layout.
    * - channel 0 clock and samples
      - ``ch_clk0``, ``ch0_axis_tdata[15:0]``, ``ch0_axis_tvalid``
      - north
-     - 404.16 to 430.08
+     - 396.48 to 422.40
    * - channel 1 clock and samples
      - ``ch_clk1``, ``ch1_axis_*``
      - north
-     - 1,545.60 to 1,571.52
+     - 1,529.28 to 1,555.20
    * - fabric clock
      - ``fab_clk``
      - north
@@ -107,37 +106,37 @@ The positions are those of the run 019 layout.
    * - channel 2 clock and samples
      - ``ch_clk2``, ``ch2_axis_*``
      - north
-     - 3,590.40 to 3,607.68
+     - 3,606.72 to 3,624.00
    * - channel 3 clock and samples
      - ``ch_clk3``, ``ch3_axis_*``
      - north
-     - 4,731.84 to 4,748.16
+     - 4,739.52 to 4,755.84
    * - channel 0 reset, stop handshake, scan chains 0 to 3
      - ``ch0_rst_n``, ``ch0_stop_req``, ``ch0_stop_ack``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - south
-     - 995.52 to 1,063.68
+     - 979.20 to 1,047.36
    * - channel 1, chains 4 to 7
      - ``ch1_rst_n``, ``ch1_stop_*``, ``scan_in[7:4]``, ``scan_out[7:4]``
      - south
-     - 2,136.96 to 2,205.12
+     - 2,112.00 to 2,180.16
    * - AHB-Lite, superframe pulse, fabric reset, scan control, chains 16 to 19
      - ``ahb_*``, ``superframe_pulse``, ``fab_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[19:16]``, ``scan_out[19:16]``
      - south
-     - 2,287.68 to 2,605.44
+     - 2,270.40 to 2,605.44
    * - channel 2, chains 8 to 11
      - ``ch2_rst_n``, ``ch2_stop_*``, ``scan_in[11:8]``, ``scan_out[11:8]``
      - south
-     - 2,947.20 to 3,014.40
+     - 2,972.16 to 3,039.36
    * - channel 3, chains 12 to 15
      - ``ch3_rst_n``, ``ch3_stop_*``, ``scan_in[15:12]``, ``scan_out[15:12]``
      - south
-     - 4,088.64 to 4,155.84
+     - 4,104.96 to 4,172.16
 
 Supplies and power grid
 =======================
 
 Inside a partition the grid is the Metal1 followpins and TopMetal1 straps, 3.2 um wide at a pitch of 50 um per net, joined by stacked vias.
-The partition's supply pins are its TopMetal1 straps (23 for ``VDD``, 22 for ``VSS``).
+The partition's supply pins are its TopMetal1 straps (22 for ``VDD``, 22 for ``VSS``).
 The top uses the same Metal1 and TopMetal1 grid for its own cells and adds TopMetal2 straps, which join the partitions' TopMetal1 pins where they cross them.
 
 The TopMetal2 straps are the block's supply pins.
@@ -166,14 +165,14 @@ TopMetal2 is the kit's top metal, so the chip cannot cross the block on a higher
 It connects at the west and east ends of the straps, 4.32 um inside the die edges, for example from a ring or from collinear straps beside the block.
 
 The straps are 4.0 um wide, under the 5 um at which the kit's TM2.bR spacing rule applies.
-The project's TopMetal2 check found 69 TopMetal2 shapes in the block's GDS and none wider than 5 um (run 019).
+The project's TopMetal2 check found 69 TopMetal2 shapes in the block's GDS and none wider than 5 um (run 022).
 A chip TopMetal2 line wider than 5 um that runs beside a strap for over 50 um must keep 5 um from it.
 The north ``VDD`` strap ends 2.44 um below the north die edge, so such a line along the north edge must stay at least 2.56 um outside the outline.
 The south strap is 9.28 um above the south edge.
 
 The 3% static IR-drop budget per rail is shared between the levels, because their drops add.
 A partition has 2.0% of it and the top 1.0%.
-Sign-off measured the static drop with ideal supplies over the whole of each level's supply pins (run 019).
+Sign-off measured the static drop with ideal supplies over the whole of each level's supply pins (run 022).
 The top's analysis loads each partition with the power of its own run.
 
 .. list-table::
@@ -185,20 +184,20 @@ The top's analysis loads each partition with the power of its own run.
      - ``VSS``
    * - partition, below its TopMetal1 pins
      - 2.0%
-     - 0.074% (0.893 mV)
-     - 0.072% (0.869 mV)
+     - 0.063% (0.752 mV)
+     - 0.046% (0.548 mV)
    * - top, below its TopMetal2 pins
      - 1.0%
-     - 0.047% (0.568 mV)
-     - 0.050% (0.602 mV)
+     - 0.057% (0.685 mV)
+     - 0.045% (0.534 mV)
 
 The drop along the straps from where the chip feeds them is not in these figures, because sign-off treats every strap as a source along its whole length.
 We have not measured it.
 As an estimate, a strap of 5,143.68 um at 4.0 um and the 0.0145 ohm per square that sign-off uses for TopMetal2 is about 18.6 ohm end to end.
-With the block's 106.5 mW on the bench's workload spread evenly over 35 straps (about 2.5 mA each), a strap fed at both ends drops about 6 mV (0.5%) at its middle, which fits the top's 1.0% share.
-Fed from one end only, it drops about 24 mV (2.0%), which does not, so the chip should feed both ends.
+With the block's 98.7 mW on the bench's workload spread evenly over 35 straps (about 2.4 mA each), a strap fed at both ends drops about 5.5 mV (0.5%) at its middle, which fits the top's 1.0% share.
+Fed from one end only, it drops about 22 mV (1.8%), which does not, so the chip should feed both ends.
 
-Power on the bench's sustained workload at typical is 106.5 mW for the block, of which 24.6 mW is each partition (sign-off, run 019).
+Power on the bench's sustained workload at typical is 98.7 mW for the block, of which 22.6 mW is each partition (sign-off, run 022).
 The activity comes from a simulation without cell delays, so glitch power is not included.
 
 Clocks
@@ -228,11 +227,9 @@ Five clocks enter on the north edge, all mutually asynchronous.
 Timing is signed off at slow (1.08 V, 125 C) with 5% OCV, and hold at fast as well.
 The limits are an insertion delay of at most 4.6 ns from the port to any flop or SRAM, and a skew of at most 0.6 ns per domain, both measured flat across the hierarchy.
 
-The measured figures below come from the project's flat clock check of run 019, on sign-off's final netlists and parasitics.
-They are the same in both modes.
-The skews of ``ch_clk0`` and ``ch_clk3`` fail the limit and are being fixed.
-The earliest sinks there are the stop controllers, which the top's tree clocks up to 0.8 ns before the partitions' flops.
-The last column is the mean clock arrival at the block's port registers from sign-off (run 019), which the port budgets count from.
+The measured figures below come from the project's flat clock check of run 022, on sign-off's final netlists and parasitics.
+They are the same in both modes, and every domain meets both limits.
+The last column is the mean clock arrival at the block's port registers from sign-off (run 022), which the port budgets count from.
 
 .. list-table::
    :header-rows: 1
@@ -244,35 +241,35 @@ The last column is the mean clock arrival at the block's port registers from sig
      - Skew, fast
      - Arrival at port registers, slow
    * - ``ch_clk0``
-     - 3.020 ns
-     - 0.806 ns, fails
-     - 1.300 ns
-     - 0.332 ns
-     - 2.112 ns
+     - 3.023 ns
+     - 0.547 ns
+     - 1.253 ns
+     - 0.233 ns
+     - 2.553 ns
    * - ``ch_clk1``
-     - 2.987 ns
-     - 0.465 ns
-     - 1.291 ns
-     - 0.181 ns
-     - 2.386 ns
-   * - ``ch_clk2``
      - 2.988 ns
-     - 0.491 ns
-     - 1.291 ns
-     - 0.181 ns
-     - 2.360 ns
+     - 0.547 ns
+     - 1.243 ns
+     - 0.233 ns
+     - 2.458 ns
+   * - ``ch_clk2``
+     - 2.991 ns
+     - 0.547 ns
+     - 1.244 ns
+     - 0.233 ns
+     - 2.494 ns
    * - ``ch_clk3``
-     - 3.022 ns
-     - 0.912 ns, fails
-     - 1.300 ns
-     - 0.374 ns
-     - 1.995 ns
+     - 3.026 ns
+     - 0.547 ns
+     - 1.255 ns
+     - 0.233 ns
+     - 2.572 ns
    * - ``fab_clk``
-     - 2.354 ns
-     - 0.538 ns
-     - 0.999 ns
-     - 0.271 ns
-     - 1.965 ns
+     - 2.353 ns
+     - 0.451 ns
+     - 0.978 ns
+     - 0.186 ns
+     - 1.964 ns
 
 ``ch_clkN`` may stop only as the stop handshake allows (see *Stop and restart*).
 The stop controller is clocked by ``ch_clkN`` ahead of the partition's root gate, so the clock must stop and start again without runt pulses.
@@ -334,9 +331,9 @@ A weaker driver or a larger load must be timed on the block's Liberty models or 
 
 Rising edges of ``superframe_pulse`` must be at least 16 ``fab_clk`` cycles apart.
 
-At slow, sign-off of run 019 finds two of these budgets missed.
-The AHB-Lite outputs miss by 2.258 ns (``ahb_hrdata``, 16 of 58 output endpoints), and the AHB-Lite inputs into the detection log by 2.082 ns (``ahb_haddr[9]``).
-Hold at the ports is met at fast (+0.006 ns for the whole top).
+At slow, sign-off of run 022 meets every one of these budgets.
+The outputs keep at least +0.271 ns (``ahb_hrdata[30]``), and no path of the top, inputs included, has less than +0.136 ns.
+Hold at the ports is met at fast (+0.050 ns for the whole top).
 These figures time each partition by its Liberty model.
 
 Resets
@@ -376,8 +373,8 @@ Over that time ``ch_clkN`` must run cleanly or stay stopped, although ``chN_stop
 After the reset ``chN_stop_ack`` stays high until the stop controller samples ``chN_stop_req`` low on a running clock, and the channel then starts as after a stop.
 A payload controller that keeps ``chN_stop_req`` low through the reset therefore sees the channel start right after it.
 
-Top-level sign-off meets recovery at slow (+1.148 ns) and removal at fast (+0.354 ns) on the reset ports (run 019).
-Flat across the hierarchy, removal is met (+0.347 ns at fast) but recovery of the channel resets misses by 0.740 ns at slow on 7,131 endpoints (run 019), and this is open.
+Top-level sign-off meets recovery at slow (+1.270 ns) and removal at fast (+0.117 ns) on the reset ports (run 022).
+Flat across the hierarchy, channel resets included, run 022 meets recovery at slow (+0.201 ns) and removal at fast (+0.072 ns).
 
 Reset of a running domain
 -------------------------
@@ -438,7 +435,7 @@ While the channel is stopped its samples are ignored, the top sends it no comman
 ``BEAM_INIT`` and read-window reads for a channel whose run state is low get an AHB-Lite ERROR.
 A dwell cut by the stop keeps the totals of its completed segments and makes no report.
 
-The restart took 12 cycles from step 5 to ``chN_stop_ack`` falling in every restart of the bench's stop-and-restart run, on the RTL and on the final netlists, against 64 (sign-off, run 019).
+The restart took 12 cycles from step 5 to ``chN_stop_ack`` falling in every restart of the bench's stop-and-restart run, on the RTL and on the final netlists, against 64 (sign-off, run 022).
 In the superframe-phase run, where channel 3's samples have gaps, the count reached 17 cycles.
 
 SRAMs
@@ -511,19 +508,22 @@ Each partition has four chains on its channel clock, and channel N's stop contro
 
    * - Chains
      - Clock
-     - Flops per chain (run 019)
+     - Flops per chain (run 022)
    * - 4N
      - ``ch_clkN``
-     - 785 (773 in the partition, 12 in the stop controller)
-   * - 4N + 1 to 4N + 3
+     - 802 (790 in the partition, 12 in the stop controller)
+   * - 4N + 1 and 4N + 2
      - ``ch_clkN``
-     - 774
+     - 790
+   * - 4N + 3
+     - ``ch_clkN``
+     - 791
    * - 16 to 18
      - ``fab_clk``
-     - 630
+     - 633
    * - 19
      - ``fab_clk``
-     - 631
+     - 634
 
 .. list-table::
    :header-rows: 1
@@ -543,14 +543,15 @@ Each partition has four chains on its channel clock, and channel N's stop contro
 
 In ``test_mode`` the root clock gates are forced open and the stop hold is gated off, so shift sees only the reset ports, which the tester holds high.
 Only the functional and shift modes are constrained.
-A 0101 pattern flushed through all 20 chains of the final netlists with no mismatch over 1,666 shift cycles at 25 MHz (run 019).
+A 0101 pattern flushed through all 20 chains of the final netlists with no mismatch over 1,700 shift cycles at 25 MHz (run 022).
 
 Views
 =====
 
 The hand-off views are built under ``build/handoff`` by ``make handoff`` after ``make signoff``, or by ``make handoff-views`` from the databases as they stand.
 The README (section *Hand-off views*) lists every file, the corners and how each view is read back.
-Until the block is signed off, the views are written from the run 019 databases, and ``make handoff`` has not yet run from a clean checkout.
+Until the block is signed off, the views are written from the best routed databases.
+``make handoff-views`` built and read back every view from the run 022 databases, and ``make handoff`` has not yet run from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -578,13 +579,12 @@ Open items
 ==========
 
 The block is not signed off.
-Neither level's ``signoff`` run passes, and the views come from the best routed databases.
-The open classes are those of the README, all from run 019:
+In run 022 the partition's ``signoff`` run passes, and the top's stays open on one electrical limit.
+The open items are:
 
-- partition: two antenna nets, slew on 8 pins (2.856 ns against 2.507) and SRAM output load (78.5 fF against 64), recovery -0.208 ns and setup -0.178 ns at slow, with its ECO stage written but off;
-- top: setup -2.858 ns and output setup -2.258 ns at slow, slew up to 4.2 ns and load up to 464 fF on the wires to channel 3, 28 antenna nets and one TM1.b fault, all left by the ECO;
-- flat timing across the hierarchy: setup -3.045 ns, recovery of the channel resets -0.740 ns at slow, hold -0.019 ns at fast, and flat clock skew of 0.806 ns on ``ch_clk0`` and 0.912 ns on ``ch_clk3`` against 0.6;
-- ``make signoff`` and ``make handoff`` from a clean checkout, which are written but not yet run, and the record of a signed-off run.
+- top: a load of 64.61 fF against 64 fF at slow on one read data pin of the dwell table (``u_sequencer.u_table.u_macro/A_DOUT[28]``), in both modes;
+- flat timing across the hierarchy: setup -0.028 ns at slow in the functional mode on one endpoint (``u_merge.u_log.u_macro/A_DIN[4]``), timed with the kit's own standard-cell Liberty (revision 0.1.4), where the top's own sign-off, with the flow platform's copy (revision 0.1.3), has no setup miss (worst +0.136 ns);
+- ``make signoff`` and ``make handoff`` from a clean checkout, which are written but not yet run, and release 1.0.
 
 The flow places the signal pins within their edge regions again on every rebuild, so the positions in *Signal pins* can change, and the abstract of the release is the one to place from.
 Timing figures and the views will change with every rebuild.

@@ -254,3 +254,19 @@ The project's flat checks on both final netlists and sign-off's parasitics:
 The partitions' internal paths now pass flat, and the last miss is the top's own, with the kit's Liberty against the platform copy's +0.135 ns at sign-off.
 Flat recovery, which failed by 0.740 ns in run 019, and flat skew, which reached 0.912 ns, now pass.
 Scan flush of every chain, the four-state reset check, utilization (52.2%), the gaps (20.16 and 19.68 um) and TopMetal2 spacing pass, and ``make handoff-views`` built and read back every view from these databases.
+
+The clock gate glitch check passed at slow and fast on these netlists, with no pulse under half a period over 48 stops and restarts.
+
+A further top build, not adopted
+--------------------------------
+
+To clear both open items, the top's ECO was run again from the same routed top with setup repaired to 0.25 ns, as in the partition, and the SRAMs' output pins held a tenth under their 64 fF when it looks for overloaded nets.
+Its three rounds reached setup +0.288 ns and hold +0.052 ns in the flow, with no router marker and no antenna net, but the last round's reroute of the partitions' and ports' nets left two new load faults, where the build above has one:
+
+.. code-block:: text
+
+   _05340_/Y                         0.30    0.32   -0.02 (VIOLATED)
+   u_merge.u_log.u_macro/A_DOUT[56]  0.06    0.07   -0.00 (VIOLATED)
+
+Each ECO round routes every net on a partition pin or a port again (the detailed router could not read their wires back, DRT-1010), so every round can break a limit on nets that it did not repair.
+The change is not committed, and the build above stands; a round that keeps those wires is the next step for the top.

@@ -34,7 +34,8 @@ Closed:
 - the partition's sign-off (run 022), with `runs/signoff.csv` recorded from it;
 - on the top (run 022): every sign-off check but the electrical limits;
 - the project's own checks on run 022: scan flush of every chain at both levels, the four-state reset check on RTL, synthesized and final netlists, utilization (52.2%), keep-outs, pins, gaps, TopMetal2 spacing, flat clock insertion and skew in both modes at slow and fast, flat hold, recovery and removal;
-- the hand-off views, built from run 022's databases and read back (`make handoff-views`).
+- the hand-off views, built from run 022's databases and read back (`make handoff-views`);
+- no pulse shorter than half a period on any partition's gated root clock over 48 stops and restarts of run 022's final netlists with the cells' delays at slow and fast (`make clock-gate-glitch`, an own check, since `signoff`'s gate-level runs cannot carry a monitor); the latch's setup and hold are left to sign-off's timing.
 
 Open (figures in `signoff/pending` and the runs named):
 
