@@ -119,20 +119,25 @@ foreach inst [$block getInsts] {
 }
 
 # Nets on a new, resized or moved cell lose their wires and are routed
-# again. So do the nets on the level's ports and on a hardened block's pins:
-# the detailed router could not read back their wires (DRT-1010, a
-# non-orthogonal segment at a partition pin in run 016 and at a port of the
-# top in run 020).
+# again. So do the nets on the level's ports and on a hardened block's pins
+# where eco_reroute_pin_nets is set: the detailed router could not read back
+# their wires (DRT-1010, a non-orthogonal segment at a partition pin in run
+# 016 and at a port of the top in run 020). With extraction in a session of
+# its own, the top's router read them back (run 022), and rerouting them in
+# every round broke load limits on nets that no repair had touched.
+if {![info exists eco_reroute_pin_nets]} {
+  set eco_reroute_pin_nets 1
+}
 set touched {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getBTerms]] > 0} {
+  if {$eco_reroute_pin_nets && ![$net isSpecial] && [llength [$net getBTerms]] > 0} {
     dict set touched [$net getName] $net
   }
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set unchanged [expr {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]}]
-  if {$unchanged && ![[$inst getMaster] isBlock]} {
+  if {$unchanged && !($eco_reroute_pin_nets && [[$inst getMaster] isBlock])} {
     continue
   }
   foreach iterm [$inst getITerms] {
