@@ -7,7 +7,7 @@ It contains four copies of the channel partition (``bhs_channel``) in a row, wit
 Samples and clocks enter on the north edge, and every other port is on the south edge, facing the payload controller.
 The block has one supply pair, ``VDD`` and ``VSS``, brought out as TopMetal2 straps across the whole die.
 
-The partition is signed off and the block is not yet, with one load limit open at the top, and the figures here come from the layout of run 022.
+The partition is signed off and the block is not yet, with one antenna net open at the top, and the figures here come from the layout of run 022.
 What is seen at the ports and registers is specified in the interface document (*Plumbago-BHS interface*), and the structure behind it in the specification (*Plumbago-BHS specification*).
 
 Outline
@@ -245,31 +245,31 @@ The last column is the mean clock arrival at the block's port registers from sig
      - 0.547 ns
      - 1.253 ns
      - 0.233 ns
-     - 2.553 ns
+     - 2.545 ns
    * - ``ch_clk1``
      - 2.988 ns
      - 0.547 ns
      - 1.243 ns
      - 0.233 ns
-     - 2.458 ns
+     - 2.439 ns
    * - ``ch_clk2``
-     - 2.991 ns
+     - 2.989 ns
      - 0.547 ns
      - 1.244 ns
      - 0.233 ns
-     - 2.494 ns
+     - 2.500 ns
    * - ``ch_clk3``
-     - 3.026 ns
+     - 3.023 ns
      - 0.547 ns
-     - 1.255 ns
+     - 1.253 ns
      - 0.233 ns
-     - 2.572 ns
+     - 2.588 ns
    * - ``fab_clk``
-     - 2.353 ns
-     - 0.451 ns
-     - 0.978 ns
-     - 0.186 ns
-     - 1.964 ns
+     - 2.344 ns
+     - 0.437 ns
+     - 0.980 ns
+     - 0.187 ns
+     - 1.975 ns
 
 ``ch_clkN`` may stop only as the stop handshake allows (see *Stop and restart*).
 The stop controller is clocked by ``ch_clkN`` ahead of the partition's root gate, so the clock must stop and start again without runt pulses.
@@ -332,8 +332,8 @@ A weaker driver or a larger load must be timed on the block's Liberty models or 
 Rising edges of ``superframe_pulse`` must be at least 16 ``fab_clk`` cycles apart.
 
 At slow, sign-off of run 022 meets every one of these budgets.
-The outputs keep at least +0.271 ns (``ahb_hrdata[30]``), and no path of the top, inputs included, has less than +0.136 ns.
-Hold at the ports is met at fast (+0.050 ns for the whole top).
+The outputs keep at least +0.468 ns (``ahb_hrdata[20]``), and no path of the top, inputs included, has less than +0.284 ns.
+Hold at the ports is met at fast (+0.051 ns for the whole top).
 These figures time each partition by its Liberty model.
 
 Resets
@@ -373,8 +373,8 @@ Over that time ``ch_clkN`` must run cleanly or stay stopped, although ``chN_stop
 After the reset ``chN_stop_ack`` stays high until the stop controller samples ``chN_stop_req`` low on a running clock, and the channel then starts as after a stop.
 A payload controller that keeps ``chN_stop_req`` low through the reset therefore sees the channel start right after it.
 
-Top-level sign-off meets recovery at slow (+1.270 ns) and removal at fast (+0.117 ns) on the reset ports (run 022).
-Flat across the hierarchy, channel resets included, run 022 meets recovery at slow (+0.201 ns) and removal at fast (+0.072 ns).
+Top-level sign-off meets recovery at slow (+1.194 ns) and removal at fast (+0.115 ns) on the reset ports (run 022).
+Flat across the hierarchy, channel resets included, run 022 meets recovery at slow (+0.199 ns) and removal at fast (+0.064 ns).
 
 Reset of a running domain
 -------------------------
@@ -579,11 +579,10 @@ Open items
 ==========
 
 The block is not signed off.
-In run 022 the partition's ``signoff`` run passes, and the top's stays open on one electrical limit.
+In run 022 the partition's ``signoff`` run passes, and the top's fails only the antenna rule on one net.
 The open items are:
 
-- top: a load of 64.61 fF against 64 fF at slow on one read data pin of the dwell table (``u_sequencer.u_table.u_macro/A_DOUT[28]``), in both modes;
-- flat timing across the hierarchy: setup -0.028 ns at slow in the functional mode on one endpoint (``u_merge.u_log.u_macro/A_DIN[4]``), timed with the kit's own standard-cell Liberty (revision 0.1.4), where the top's own sign-off, with the flow platform's copy (revision 0.1.3), has no setup miss (worst +0.136 ns);
+- top: one net over the antenna rule, ``u_report_receiver0.beat_data[8]`` at ratio 207.92 against 200 on Metal4, which the ECO's last round left;
 - ``make signoff`` and ``make handoff`` from a clean checkout, which are written but not yet run, and release 1.0.
 
 The flow places the signal pins within their edge regions again on every rebuild, so the positions in *Signal pins* can change, and the abstract of the release is the one to place from.

@@ -172,8 +172,8 @@ The first top built on this partition met setup and hold after its ECO (+0.158 n
 - Where an H-tree's segments are short, the tree builder leaves out the buffers of its upper levels; one root drove the 16 buffers of its fourth level. The top's ECO splits such loads into groups of at most 8, each behind a buffer of the driver's size.
 - Removing buffers to meet setup left nets of 10 to 14 loads; the top's ECO no longer removes buffers.
 
-Top, final build
-----------------
+Top, second build
+-----------------
 
 The top was built again on the partition's final views, with the ECO fixes above and a third ECO round, since the second still left one ``ahb_hrdata`` output 0.078 ns short and three drivers over their limits.
 Global route ended without overflow, against 25 extra iterations to clear it in run 021.
@@ -219,8 +219,8 @@ The stop controllers' registers arrive at 2.58 to 2.74 ns, against 3.00 to 3.04 
 
 One driver is left over its fanout limit: ``fanout1471`` drives 9 loads, because the ECO's antenna repair, which runs after its load and fanout repairs, put six diodes on its net to channel 1.
 
-Sign-off and the project's checks
----------------------------------
+Sign-off of the second build
+----------------------------
 
 The partition's sign-off with the bench's new checks recorded ``runs/signoff.csv``, and the run after it ended:
 
@@ -269,4 +269,64 @@ Its three rounds reached setup +0.288 ns and hold +0.052 ns in the flow, with no
    u_merge.u_log.u_macro/A_DOUT[56]  0.06    0.07   -0.00 (VIOLATED)
 
 Each ECO round routes every net on a partition pin or a port again (the detailed router could not read their wires back, DRT-1010), so every round can break a limit on nets that it did not repair.
-The change is not committed, and the build above stands; a round that keeps those wires is the next step for the top.
+A single round on the same routed top that left those wires in place, timed as a trial, read them back without DRT-1010 and ended with no marker, so the next build kept them.
+
+Top, final ECO
+--------------
+
+The ECO of the final top keeps the setup target of 0.25 ns and the tenth under the SRAMs' output limit, and routes a net on a partition pin or a port again only when a repair changes it.
+Each round now routes far fewer nets again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - fab_clk setup at slow
+     - Hold at fast
+     - Cells added, nets routed again
+     - Flow's limits after the round
+   * - before the ECO
+     - -2.161 ns, 50 endpoints
+     - -0.021 ns
+     - 
+     - 
+   * - 1
+     - -0.918 ns
+     - +0.047 ns
+     - 427, 985
+     - slew on one register input, fanout and load on three buffers
+   * - 2
+     - +0.190 ns
+     - +0.050 ns
+     - 95, 157
+     - fanout 9 to 12 on three buffers
+   * - 3, final
+     - +0.286 ns
+     - +0.051 ns
+     - 36, 59
+     - none
+
+The final round left no router marker and one antenna net, which sign-off reports as the only failure of the top:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed
+         fail nets: 1 nets break an antenna rule: u_report_receiver0.beat_data[8] on Metal4 at u_report_receiver0.reply_low[8]$_DFFE_PN0P_/D (ratio 207.92, at most 200.00)
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   SIGNOFF FAIL bhs_top (not signed off): 29 passed; failed: antenna; not applicable: frozen, rebuilt, faults, record
+
+The run recorded the top's figures in ``runs/signoff.csv`` (setup +0.284 ns, hold +0.051 ns) and was made before the antenna net had its pending row, so it reads FAIL where the row now makes it open.
+The project's flat checks on this top all pass, setup included:
+
+.. code-block:: text
+
+   PASS setup func slow: worst slack 0.048 ns, 0 failing endpoints
+   PASS hold func fast: worst slack 0.023 ns, 0 failing endpoints
+   PASS recovery func slow: worst slack 0.199 ns, 0 failing endpoints
+   PASS skew ch_clk0 func slow: 0.547 ns at most 0.6 (latency 2.476 to 3.023 ns)
+   PASS skew fab_clk func slow: 0.437 ns at most 0.6 (latency 1.907 to 2.344 ns)
+
+Scan flush of the top's 20 chains, the four-state reset check on its final netlist, the floorplan checks and TopMetal2 spacing pass on it, and ``make handoff-views`` built and read back every view from it.
+The antenna net is the ECO's to repair in its last round; its antenna loop stops after three repairs, and this net was still 4% over.
+The clock gate glitch check passed on this top's netlist too, at slow and fast.

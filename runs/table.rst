@@ -251,10 +251,19 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - 413,781
    * - 022
      - bhs_top
-     - top region 652.80 um, three ECO rounds; sign-off OPEN on one SRAM read pin (64.61 fF against 64)
+     - top region 652.80 um, three ECO rounds; second build: sign-off open on one SRAM read pin (64.61 fF against 64), flat setup -0.028 ns
      - +0.135
      - 0.000
      - +0.050 (fast)
      - 0
      - 0 router markers; sign-off DRC, LVS, antennas clean
      - 294,880
+   * - 022
+     - bhs_top
+     - final ECO to 0.25 ns, partition and port nets routed only when changed; sign-off fails only the antenna rule on one net (207.92 against 200); flat checks pass
+     - +0.284
+     - 0.000
+     - +0.051 (fast)
+     - 0
+     - 0 router markers; sign-off DRC and LVS clean, 1 antenna net
+     - 295,422

@@ -14,14 +14,13 @@ The specification is in `doc/spec.rst` and `doc/interface.rst`, the review of th
 
 ## Status
 
-The partition (`bhs_channel`) is signed off: `signoff run signoff/bhs_channel.toml` ends in SIGNOFF PASS (run 022).
-The top (`bhs_top`) is not: its run ends in SIGNOFF OPEN with one item, a read pin of the dwell table at 64.61 fF against the SRAM's 64 fF.
-Every other check of the top passes, among them setup (+0.135 ns), hold, DRC, LVS, antennas, equivalence, gate-level simulation, bench, mutants and the partition's own sign-off.
-The project's flat timing misses setup by 0.028 ns at one write pin of the detection log, because it times with the kit's own Liberty, about 2% slower than the flow platform's copy that the flow and sign-off read.
-Flat clock skew and insertion now meet their limits.
+The partition (`bhs_channel`) is signed off: `signoff run signoff/bhs_channel.toml` ends in SIGNOFF PASS, and so does the same run with `--release` (run 022).
+The top (`bhs_top`) is not: its last sign-off run fails only the antenna check, on one net at ratio 207.92 against 200 on Metal4, which a pending row now lists.
+Every other check of the top passes, among them setup (+0.284 ns), hold, electrical limits, DRC, LVS, equivalence, gate-level simulation, bench, mutants and the partition's own sign-off.
+The project's flat checks pass in both modes at slow and fast: setup, hold, recovery and removal across the hierarchy, clock insertion and skew.
 
 Run 022 shortened the timebase tracking paths in the RTL (a change after freeze, with run 021's setup report as its reason), placed the partition without timing-driven buffers, built its clock tree without `sg13g2_buf_16`, and sized it with the growth it now shows (1.16), so the partition is 1,112.64 um wide and the top region 652.80 um within the frozen die outline.
-The ECO stage was corrected on the way: its search for overloaded nets had never found a pin of a bus bit, long overloaded nets get their buffer halfway along, the top splits clock nets over the fanout limit, and the top takes three rounds.
+The ECO stage was corrected on the way: its search for overloaded nets had never found a pin of a bus bit, long overloaded nets get their buffer halfway along, the top splits clock nets over the fanout limit, repairs setup to 0.25 ns at both levels, because the kit's own Liberty is about 2% slower than the flow platform's copy that the flow and sign-off read, and the top's three rounds route a net on a partition pin or port again only when a repair changes it.
 
 RTL freeze was declared at commit e8f99ac.
 The changes since are the answers to the second plan review (cases 3 and 4 in the RTL, cases 2 and 5 in the specification), which the review table lists as S2 to S5 and which a review of the changed plan checked before they were written, and the shorter timebase tracking paths of run 022, which the bench, equivalence and sign-off of both levels cover.
@@ -32,15 +31,14 @@ Closed:
 - the specification, the interface document and the review table, with a test or run named for every finding, the layout findings L1 to L4 and the second review's cases S1 to S5;
 - the RTL of both levels (`LAGS` = 16), a bit-exact reference model and a self-checking testbench of twelve runs, which pass under `signoff` at both levels: among them the clock offset of +/-300 ppm with tracking, the hop plan changed under a held descriptor, a next beam in a dwell's tail, reset sweeps over every cycle of a transfer in both directions, and stop and restart with the SRAMs compared word by word;
 - the partition's sign-off (run 022), with `runs/signoff.csv` recorded from it;
-- on the top (run 022): every sign-off check but the electrical limits;
-- the project's own checks on run 022: scan flush of every chain at both levels, the four-state reset check on RTL, synthesized and final netlists, utilization (52.2%), keep-outs, pins, gaps, TopMetal2 spacing, flat clock insertion and skew in both modes at slow and fast, flat hold, recovery and removal;
+- on the top (run 022): every sign-off check but the antenna rule on one net;
+- the project's own checks on run 022: scan flush of every chain at both levels, the four-state reset check on RTL, synthesized and final netlists, utilization (52.2%), keep-outs, pins, gaps, TopMetal2 spacing, flat setup, hold, recovery and removal, flat clock insertion and skew, in both modes at slow and fast;
 - the hand-off views, built from run 022's databases and read back (`make handoff-views`);
 - no pulse shorter than half a period on any partition's gated root clock over 48 stops and restarts of run 022's final netlists with the cells' delays at slow and fast (`make clock-gate-glitch`, an own check, since `signoff`'s gate-level runs cannot carry a monitor); the latch's setup and hold are left to sign-off's timing.
 
 Open (figures in `signoff/pending` and the runs named):
 
-- top: one SRAM read pin at 64.61 fF against 64 fF (run 022);
-- flat setup -0.028 ns at `u_merge.u_log.u_macro/A_DIN[4]` with the kit's Liberty revision 0.1.4, where sign-off, with the flow platform's revision 0.1.3, has the top at +0.135 ns (run 022);
+- top: one net over the antenna rule, `u_report_receiver0.beat_data[8]` at ratio 207.92 against 200 on Metal4, left by the ECO's last round (run 022);
 - sign-off's mutants leave survivors that the bench cannot see from the block's ports (listed below);
 - `make signoff` and `make handoff` from a clean checkout, and release 1.0.
 
@@ -49,16 +47,16 @@ The bench's sweeps across a stop and across dwell starts were placed from latenc
 
 ## Targets and results
 
-Figures come from the layouts that the scripts of commit 745e04c build (run 022) unless a row names another run. Timing is sign-off's, at slow with 5% OCV for setup and at fast for hold, on extracted parasitics, unless a row says otherwise.
+Figures come from the layouts that the scripts of commit c047f84 build (run 022) unless a row names another run. Timing is sign-off's, at slow with 5% OCV for setup and at fast for hold, on extracted parasitics, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | ch_clk setup, partition, 137.5 MHz | WNS >= 0 | +0.300 ns; recovery met | 022 |
-| fab_clk setup, top, 100 MHz | WNS >= 0 | +0.135 ns (all clocks of the top) | 022 |
-| hold at fast and slow | WNS >= 0 | partition +0.059 ns, top +0.050 ns | 022 |
-| flat timing across the hierarchy | met | setup -0.028 ns (one SRAM write pin, kit Liberty 0.1.4) at slow; hold +0.025 ns at fast; recovery +0.201 ns, removal +0.072 ns | 022 |
-| clock insertion, port to any flop or SRAM, flat | <= 4.6 ns | 3.026 ns at slow | 022 |
-| clock skew per domain, flat | <= 0.6 ns | 0.547 ns on each ch_clkN, 0.451 ns on fab_clk at slow | 022 |
+| fab_clk setup, top, 100 MHz | WNS >= 0 | +0.284 ns (all clocks of the top) | 022 |
+| hold at fast and slow | WNS >= 0 | partition +0.059 ns, top +0.051 ns | 022 |
+| flat timing across the hierarchy, kit Liberty | met | setup +0.048 ns and recovery +0.199 ns at slow; hold +0.023 ns and removal +0.064 ns at fast | 022 |
+| clock insertion, port to any flop or SRAM, flat | <= 4.6 ns | 3.023 ns at slow | 022 |
+| clock skew per domain, flat | <= 0.6 ns | 0.547 ns on each ch_clkN, 0.437 ns on fab_clk at slow | 022 |
 | partition utilization, final layout | 52% +/- 2 | 52.2% | 022 |
 | gaps between channels 0-1 and 2-3 | <= 25 um | 20.16 and 19.68 um | 022 |
 | die outline | 5:1, at most 5,336,400 um2 | 5,152.32 x 1,035.72 um (4.97:1) | 022 |
@@ -72,8 +70,8 @@ Figures come from the layouts that the scripts of commit 745e04c build (run 022)
 | global route overflow, top (R10) | 0 | 0 | 022 |
 | global route, partition | no overflow | 33 in CUGR's count; detailed route ends with no marker | 022 |
 | static IR drop, partition / top | 2.0% / 1.0% | 0.063% / 0.057% at sign-off, ideal supplies at the pins | 022 |
-| DRC, LVS, antennas | clean | clean at both levels | 022 |
-| electrical limits | met | partition met; top: one SRAM read pin at 64.61 fF against 64 fF | 022 |
+| DRC, LVS, antennas | clean | partition clean; top DRC and LVS clean, one net at antenna ratio 207.92 against 200 | 022 |
+| electrical limits | met | met at both levels | 022 |
 | power on the workload, partition / top | reported | 22.60 mW / 98.75 mW | 022 |
 
 ## Building and testing
