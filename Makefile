@@ -157,7 +157,7 @@ $(CHANNEL)/5_route.odb: $(CHANNEL)/route.digest
 
 # The last repairs are an ECO on the routed database, timed from extracted
 # parasitics; only the nets of changed cells are routed again.
-$(CHANNEL)/eco.digest: $(CHANNEL)/5_route.odb flow/eco.tcl flow/extract.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/lib/parasitics.tcl flow/lib/long_wires.tcl flow/bhs_channel/routing.tcl flow/bhs_channel/eco.tcl $(CHANNEL_SETUP) FORCE
+$(CHANNEL)/eco.digest: $(CHANNEL)/5_route.odb flow/eco.tcl flow/extract.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/lib/parasitics.tcl flow/lib/long_wires.tcl flow/lib/antennas.tcl flow/bhs_channel/routing.tcl flow/bhs_channel/eco.tcl $(CHANNEL_SETUP) FORCE
 	@$(digest)
 
 # Two rounds, each timed on parasitics extracted in a session of its own
@@ -238,7 +238,7 @@ $(TOP)/5_route.odb: $(TOP)/route.digest
 
 # The last repairs are an ECO on the routed database, timed from extracted
 # parasitics; only the nets of changed cells are routed again.
-$(TOP)/eco.digest: $(TOP)/5_route.odb flow/eco.tcl flow/extract.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/lib/parasitics.tcl flow/lib/long_wires.tcl flow/bhs_top/routing.tcl flow/bhs_top/eco.tcl flow/bhs_top/skew.tcl $(TOP_SETUP) FORCE
+$(TOP)/eco.digest: $(TOP)/5_route.odb flow/eco.tcl flow/extract.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/lib/parasitics.tcl flow/lib/long_wires.tcl flow/lib/antennas.tcl flow/bhs_top/routing.tcl flow/bhs_top/eco.tcl flow/bhs_top/skew.tcl $(TOP_SETUP) FORCE
 	@$(digest)
 
 $(TOP)/5_2_eco.odb: $(TOP)/eco.digest

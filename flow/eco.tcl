@@ -5,6 +5,7 @@ source flow/lib/report.tcl
 source flow/lib/route_report.tcl
 source flow/lib/parasitics.tcl
 source flow/lib/long_wires.tcl
+source flow/lib/antennas.tcl
 source flow/$level/routing.tcl
 if {[file exists flow/$level/eco.tcl]} {
   source flow/$level/eco.tcl
@@ -161,11 +162,23 @@ set route_args [list -output_drc $build/reports/${to}_drc.rpt -droute_end_iter $
 detailed_route {*}$route_args
 
 # ANTENNAS
-# Diodes go where fill stood, and only their nets are routed again.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin 20
-  global_connect
+# Diodes go where fill stood, and only their nets are routed again. A gate
+# pin that three diode rounds leave gets a buffer of its own (see
+# flow/lib/antennas.tcl), and the diode rounds run again.
+proc repair_antennas_by_diodes {route_args} {
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas $::antenna_diode -iterations 1 -ratio_margin 20
+    global_connect
+    detailed_route {*}$route_args
+  }
+}
+repair_antennas_by_diodes $route_args
+if {[check_antennas -report_file $build/reports/${to}_antennas_diodes.rpt]} {
+  global_route -start_incremental -allow_congestion
+  buffer_antenna_pins $build/reports/${to}_antennas_diodes.rpt sg13g2_buf_8
+  global_route -end_incremental -allow_congestion
   detailed_route {*}$route_args
+  repair_antennas_by_diodes $route_args
 }
 check_antennas -report_file $build/reports/${to}_antennas.rpt
 filler_placement $fill_cells
