@@ -7,7 +7,7 @@ It contains four copies of the channel partition (``bhs_channel``) in a row, wit
 Samples and clocks enter on the north edge, and every other port is on the south edge, facing the payload controller.
 The block has one supply pair, ``VDD`` and ``VSS``, brought out as TopMetal2 straps across the whole die.
 
-The partition is signed off and the block is not yet, with one antenna net open at the top, and the figures here come from the layout of run 022.
+Both levels are signed off (release 1.0, run 023, built from a clean checkout of commit 1e34b02), and the figures here come from that run's layout.
 What is seen at the ports and registers is specified in the interface document (*Plumbago-BHS interface*), and the structure behind it in the specification (*Plumbago-BHS specification*).
 
 Outline
@@ -71,7 +71,7 @@ Channels 2 and 3 are mirrored so that every partition's south pins face the top 
      - MY
      - 4,034.88 to 5,147.52
 
-The gaps between channels 0 and 1 and between channels 2 and 3 are 20.16 and 19.68 um, against 25 um (run 022).
+The gaps between channels 0 and 1 and between channels 2 and 3 are 20.16 and 19.68 um, against 25 um (run 023).
 The top region holds the dwell table (R90, at its west side) and the detection log (R270, at its east side), both hanging from the top of the core.
 
 The block's abstract is written with every layer it occupies turned into an obstruction over the outline.
@@ -82,7 +82,7 @@ Signal pins
 
 All 219 signal pins are on Metal4, 0.20 um wide and 0.72 um deep from the die edge, on the 0.48 um Metal4 track grid and at least 0.96 um apart.
 Each channel's pins sit above or below the partition they serve.
-The positions are those of the run 022 layout.
+The positions are those of the run 023 layout.
 
 .. list-table::
    :header-rows: 1
@@ -165,14 +165,14 @@ TopMetal2 is the kit's top metal, so the chip cannot cross the block on a higher
 It connects at the west and east ends of the straps, 4.32 um inside the die edges, for example from a ring or from collinear straps beside the block.
 
 The straps are 4.0 um wide, under the 5 um at which the kit's TM2.bR spacing rule applies.
-The project's TopMetal2 check found 69 TopMetal2 shapes in the block's GDS and none wider than 5 um (run 022).
+The project's TopMetal2 check found 69 TopMetal2 shapes in the block's GDS and none wider than 5 um (run 023).
 A chip TopMetal2 line wider than 5 um that runs beside a strap for over 50 um must keep 5 um from it.
 The north ``VDD`` strap ends 2.44 um below the north die edge, so such a line along the north edge must stay at least 2.56 um outside the outline.
 The south strap is 9.28 um above the south edge.
 
 The 3% static IR-drop budget per rail is shared between the levels, because their drops add.
 A partition has 2.0% of it and the top 1.0%.
-Sign-off measured the static drop with ideal supplies over the whole of each level's supply pins (run 022).
+Sign-off measured the static drop with ideal supplies over the whole of each level's supply pins (run 023).
 The top's analysis loads each partition with the power of its own run.
 
 .. list-table::
@@ -197,7 +197,7 @@ As an estimate, a strap of 5,143.68 um at 4.0 um and the 0.0145 ohm per square t
 With the block's 98.7 mW on the bench's workload spread evenly over 35 straps (about 2.4 mA each), a strap fed at both ends drops about 5.5 mV (0.5%) at its middle, which fits the top's 1.0% share.
 Fed from one end only, it drops about 22 mV (1.8%), which does not, so the chip should feed both ends.
 
-Power on the bench's sustained workload at typical is 98.7 mW for the block, of which 22.6 mW is each partition (sign-off, run 022).
+Power on the bench's sustained workload at typical is 98.7 mW for the block, of which 22.6 mW is each partition (sign-off, run 023).
 The activity comes from a simulation without cell delays, so glitch power is not included.
 
 Clocks
@@ -227,9 +227,9 @@ Five clocks enter on the north edge, all mutually asynchronous.
 Timing is signed off at slow (1.08 V, 125 C) with 5% OCV, and hold at fast as well.
 The limits are an insertion delay of at most 4.6 ns from the port to any flop or SRAM, and a skew of at most 0.6 ns per domain, both measured flat across the hierarchy.
 
-The measured figures below come from the project's flat clock check of run 022, on sign-off's final netlists and parasitics.
+The measured figures below come from the project's flat clock check of run 023, on sign-off's final netlists and parasitics.
 They are the same in both modes, and every domain meets both limits.
-The last column is the mean clock arrival at the block's port registers from sign-off (run 022), which the port budgets count from.
+The last column is the mean clock arrival at the block's port registers from sign-off (run 023), which the port budgets count from.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +331,7 @@ A weaker driver or a larger load must be timed on the block's Liberty models or 
 
 Rising edges of ``superframe_pulse`` must be at least 16 ``fab_clk`` cycles apart.
 
-At slow, sign-off of run 022 meets every one of these budgets.
+At slow, sign-off of run 023 meets every one of these budgets.
 The outputs keep at least +0.468 ns (``ahb_hrdata[20]``), and no path of the top, inputs included, has less than +0.284 ns.
 Hold at the ports is met at fast (+0.051 ns for the whole top).
 These figures time each partition by its Liberty model.
@@ -373,8 +373,8 @@ Over that time ``ch_clkN`` must run cleanly or stay stopped, although ``chN_stop
 After the reset ``chN_stop_ack`` stays high until the stop controller samples ``chN_stop_req`` low on a running clock, and the channel then starts as after a stop.
 A payload controller that keeps ``chN_stop_req`` low through the reset therefore sees the channel start right after it.
 
-Top-level sign-off meets recovery at slow (+1.194 ns) and removal at fast (+0.115 ns) on the reset ports (run 022).
-Flat across the hierarchy, channel resets included, run 022 meets recovery at slow (+0.199 ns) and removal at fast (+0.064 ns).
+Top-level sign-off meets recovery at slow (+1.194 ns) and removal at fast (+0.115 ns) on the reset ports (run 023).
+Flat across the hierarchy, channel resets included, run 023 meets recovery at slow (+0.199 ns) and removal at fast (+0.064 ns).
 
 Reset of a running domain
 -------------------------
@@ -435,7 +435,7 @@ While the channel is stopped its samples are ignored, the top sends it no comman
 ``BEAM_INIT`` and read-window reads for a channel whose run state is low get an AHB-Lite ERROR.
 A dwell cut by the stop keeps the totals of its completed segments and makes no report.
 
-The restart took 12 cycles from step 5 to ``chN_stop_ack`` falling in every restart of the bench's stop-and-restart run, on the RTL and on the final netlists, against 64 (sign-off, run 022).
+The restart took 12 cycles from step 5 to ``chN_stop_ack`` falling in every restart of the bench's stop-and-restart run, on the RTL and on the final netlists, against 64 (sign-off, run 023).
 In the superframe-phase run, where channel 3's samples have gaps, the count reached 17 cycles.
 
 SRAMs
@@ -508,7 +508,7 @@ Each partition has four chains on its channel clock, and channel N's stop contro
 
    * - Chains
      - Clock
-     - Flops per chain (run 022)
+     - Flops per chain (run 023)
    * - 4N
      - ``ch_clkN``
      - 802 (790 in the partition, 12 in the stop controller)
@@ -543,15 +543,14 @@ Each partition has four chains on its channel clock, and channel N's stop contro
 
 In ``test_mode`` the root clock gates are forced open and the stop hold is gated off, so shift sees only the reset ports, which the tester holds high.
 Only the functional and shift modes are constrained.
-A 0101 pattern flushed through all 20 chains of the final netlists with no mismatch over 1,700 shift cycles at 25 MHz (run 022).
+A 0101 pattern flushed through all 20 chains of the final netlists with no mismatch over 1,700 shift cycles at 25 MHz (run 023).
 
 Views
 =====
 
 The hand-off views are built under ``build/handoff`` by ``make handoff`` after ``make signoff``, or by ``make handoff-views`` from the databases as they stand.
 The README (section *Hand-off views*) lists every file, the corners and how each view is read back.
-Until the block is signed off, the views are written from the best routed databases.
-``make handoff-views`` built and read back every view from the run 022 databases, and ``make handoff`` has not yet run from a clean checkout.
+``make handoff`` built and read back every view from the signed-off databases of run 023, from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -578,12 +577,8 @@ The partition's own views are for analysis of the block, since the chip places `
 Open items
 ==========
 
-The block is not signed off.
-In run 022 the partition's ``signoff`` run passes, and the top's fails only the antenna rule on one net.
-The open items are:
-
-- top: one net over the antenna rule, ``u_report_receiver0.beat_data[8]`` at ratio 207.92 against 200 on Metal4, which the ECO's last round left;
-- ``make signoff`` and ``make handoff`` from a clean checkout, which are written but not yet run, and release 1.0.
+``signoff run`` passes at both levels, with and without ``--release``, in run 023, and no item is open at sign-off.
+The README lists the weaknesses found besides: the mutants that the bench cannot see from the ports, a stricter antenna deck's reading of up to 223.86 at a gate inside one of the partition's SRAMs, and repeated overload buffers on some of the top's nets.
 
 The flow places the signal pins within their edge regions again on every rebuild, so the positions in *Signal pins* can change, and the abstract of the release is the one to place from.
 Timing figures and the views will change with every rebuild.

@@ -267,3 +267,21 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - 0
      - 0 router markers; sign-off DRC and LVS clean, 1 antenna net
      - 295,422
+   * - 023
+     - bhs_channel
+     - release run from a clean checkout of 1e34b02; final database byte-identical to run 022's; sign-off PASS, --release PASS
+     - +0.300
+     - 0.000
+     - +0.059 (fast)
+     - 33 (CUGR)
+     - 0 router markers; sign-off DRC, LVS, antennas clean
+     - 413,781
+   * - 023
+     - bhs_top
+     - release run; a buffer of its own for the gate pin that the diode rounds left; sign-off PASS, --release PASS; own checks and hand-off read-back pass
+     - +0.284
+     - 0.000
+     - +0.051 (fast)
+     - 0
+     - 0 router markers; sign-off DRC, LVS, antennas clean
+     - 295,446

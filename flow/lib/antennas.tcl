@@ -2,7 +2,7 @@
 # The top's last ECO round of run 022 left one net, u_report_receiver0's
 # beat_data[8] (530 um from its driver to five of its seven loads), with one
 # scan flop's D at a ratio of 208 against 200 on Metal4 after its three
-# diode rounds. Four more rounds, tried on that routed database, each added
+# diode rounds. Three more rounds, tried on that routed database, each added
 # a diode and left the same pin at 208 (the diodes never entered that pin's
 # Metal4 ratio, whose required ratio stayed at the bare 200). A buffer, tried
 # on the same database, cleared it at once. A gate pin that still breaks the

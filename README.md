@@ -8,71 +8,81 @@ The channels run at 137.5 MHz on their own clocks, and the block holds 14 SRAMs.
 
 ![bhs_top routed: channels 0 to 3, the top's own logic between channels 1 and 2 with the dwell table and the detection log at its sides](runs/bhs_top.png)
 
-The picture is the top's GDS with the four routed partitions merged in (run 022); `runs/bhs_channel.png` is the partition alone, from the same run.
+The picture is the top's GDS with the four routed partitions merged in (run 023, the release run); `runs/bhs_channel.png` is the partition alone, from the same run.
 
 The specification is in `doc/spec.rst` and `doc/interface.rst`, the review of the plan and the findings of the layout in `doc/design_review.rst`, and the run records in `runs/`.
 
 ## Status
 
-The partition (`bhs_channel`) is signed off: `signoff run signoff/bhs_channel.toml` ends in SIGNOFF PASS, and so does the same run with `--release` (run 022).
-The top (`bhs_top`) is not: its last sign-off run fails only the antenna check, on one net at ratio 207.92 against 200 on Metal4, which a pending row now lists.
-Every other check of the top passes, among them setup (+0.284 ns), hold, electrical limits, DRC, LVS, equivalence, gate-level simulation, bench, mutants and the partition's own sign-off.
-The project's flat checks pass in both modes at slow and fast: setup, hold, recovery and removal across the hierarchy, clock insertion and skew.
+Release 1.0 is commit 1e34b02, built and signed off from a clean checkout (run 023).
+In a fresh clone with `build/` linked to an empty folder, one `make -j3 handoff` ran every stage of both levels, `signoff run` at each level, `make own-checks` and the hand-off views in 104 minutes:
 
-Run 022 shortened the timebase tracking paths in the RTL (a change after freeze, with run 021's setup report as its reason), placed the partition without timing-driven buffers, built its clock tree without `sg13g2_buf_16`, and sized it with the growth it now shows (1.16), so the partition is 1,112.64 um wide and the top region 652.80 um within the frozen die outline.
-The ECO stage was corrected on the way: its search for overloaded nets had never found a pin of a bus bit, long overloaded nets get their buffer halfway along, the top splits clock nets over the fanout limit, repairs setup to 0.25 ns at both levels, because the kit's own Liberty is about 2% slower than the flow platform's copy that the flow and sign-off read, and the top's three rounds route a net on a partition pin or port again only when a repair changes it.
+```
+SIGNOFF PASS bhs_channel: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+SIGNOFF PASS bhs_top: 31 passed; not applicable: frozen, rebuilt, faults
+OWN CHECKS PASSED
+HAND-OFF READ-BACK PASSED
+```
+
+`signoff run --record` then wrote `runs/signoff.csv` at each level in a run of its own (SIGNOFF PASS at both), and `signoff run --release` ended in SIGNOFF PASS at each level, `bhs_channel` with 29 checks passed and `bhs_top` with 31.
+`signoff/pending` is empty.
+The commits after 1e34b02 change only documents, run records and one comment in the flow; every figure below comes from run 023.
+
+Run 023 changed one thing in the flow against run 022: a gate pin that the ECO's diode rounds leave gets a buffer of its own (the top's `u_report_receiver0.beat_data[8]`, ratio 207.92 against 200 on Metal4 in run 022, which three more diode rounds did not move).
+The partition's final database of run 023 is byte-identical to run 022's, and the top's timing is the same to the picosecond, with one buffer more.
 
 RTL freeze was declared at commit e8f99ac.
-The changes since are the answers to the second plan review (cases 3 and 4 in the RTL, cases 2 and 5 in the specification), which the review table lists as S2 to S5 and which a review of the changed plan checked before they were written, and the shorter timebase tracking paths of run 022, which the bench, equivalence and sign-off of both levels cover.
+The changes since are the answers to the second plan review (cases 3 and 4 in the RTL, cases 2 and 5 in the specification), which the review table lists as S2 to S5 and which a review of the changed plan checked before they were written, and the shorter timebase tracking paths of run 022 (with run 021's setup report as their reason), which the bench, equivalence and sign-off of both levels cover.
 The die outline stays 5,152.32 x 1,035.72 um (4.97:1).
 
 Closed:
 
 - the specification, the interface document and the review table, with a test or run named for every finding, the layout findings L1 to L4 and the second review's cases S1 to S5;
 - the RTL of both levels (`LAGS` = 16), a bit-exact reference model and a self-checking testbench of twelve runs, which pass under `signoff` at both levels: among them the clock offset of +/-300 ppm with tracking, the hop plan changed under a held descriptor, a next beam in a dwell's tail, reset sweeps over every cycle of a transfer in both directions, and stop and restart with the SRAMs compared word by word;
-- the partition's sign-off (run 022), with `runs/signoff.csv` recorded from it;
-- on the top (run 022): every sign-off check but the antenna rule on one net;
-- the project's own checks on run 022: scan flush of every chain at both levels, the four-state reset check on RTL, synthesized and final netlists, utilization (52.2%), keep-outs, pins, gaps, TopMetal2 spacing, flat setup, hold, recovery and removal, flat clock insertion and skew, in both modes at slow and fast;
-- the hand-off views, built from run 022's databases and read back (`make handoff-views`);
-- no pulse shorter than half a period on any partition's gated root clock over 48 stops and restarts of run 022's final netlists with the cells' delays at slow and fast (`make clock-gate-glitch`, an own check, since `signoff`'s gate-level runs cannot carry a monitor); the latch's setup and hold are left to sign-off's timing.
+- sign-off of both levels from a clean checkout (run 023), with `runs/signoff.csv` recorded from it;
+- the project's own checks on run 023: scan flush of every chain at both levels, the four-state reset check on RTL, synthesized and final netlists, utilization (52.2%), keep-outs, pins, gaps, TopMetal2 spacing, flat setup, hold, recovery and removal, flat clock insertion and skew, in both modes at slow and fast;
+- the hand-off views, built from run 023's signed-off databases and read back (`make handoff`);
+- no pulse shorter than half a period on any partition's gated root clock over 48 stops and restarts of run 023's final netlists with the cells' delays at slow and fast (`make clock-gate-glitch`, an own check, since `signoff`'s gate-level runs cannot carry a monitor); the latch's setup and hold are left to sign-off's timing.
 
-Open (figures in `signoff/pending` and the runs named):
+Open, and weaknesses found (none of them is a sign-off item):
 
-- top: one net over the antenna rule, `u_report_receiver0.beat_data[8]` at ratio 207.92 against 200 on Metal4, left by the ECO's last round (run 022);
 - sign-off's mutants leave survivors that the bench cannot see from the block's ports (listed below);
-- `make signoff` and `make handoff` from a clean checkout, and release 1.0.
+- the stricter copy of the kit's antenna deck that `signoff help closing` gives (it counts a diode only where the layer itself joins it, and no driver) was run once on run 023's top GDS, by hand and outside the flow: its highest ratio is 223.86, cumulative from Metal2 up, at a gate inside the partition's SRAM `u_bank0.u_macro`, above the 220 that the same text lets stand; three more gates of the partition and four of the top read 200.16 to 203.75; sign-off's antenna check and the flow's pass all of them, and the deck's driver-blind rule was not traced further on that SRAM pin;
+- the ECO's search for overloaded nets runs on the netlist as it was extracted, so a net that it buffered once can be buffered again in the same round: 184 of the top's 309 overload buffers drive only another overload buffer (run 023); timing and electrical limits are met with them.
+
+What sign-off's notes in run 023 say it left out, at one level or both: the layout density rules and the kit's extra rules (not run for a release of over 10,000 cells); the antenna rule on the partitions' inputs at the top, since the abstract has no gate areas (the top puts a diode beside each of them, and the stricter deck above read those gates); the inside of the SRAMs and of the partition at the top (the partition by its own run); glitch power; extraction corners, which scale the kit's nominal rules by 1.12 and 0.88; and one listed crossing, `u_command_sender*.u_send.req_reg`, taken with its reason and not verified.
 
 The surviving mutants of the partition's last run are `u_dwell.stage_i` never reset, `u_nco.out_valid` and `u_accumulator.macro_valid` never reset, `held_segments == 0` stuck at 0, `start_now` inverted in commands' epoch of the last TAKEN, and `measure_sample` inverted where commands copy the measured error; the first five are equivalent at the block's ports (a reset always comes with a clock edge that clears the valid flags, the sequencer never sends a descriptor of 0 segments, and no new epoch can reach the channel within two cycles of a dwell start), and the last only delays window word 650 by one cycle.
 The bench's sweeps across a stop and across dwell starts were placed from latencies measured on the RTL and do not check that they still span the cycles that matter.
 
 ## Targets and results
 
-Figures come from the layouts that the scripts of commit c047f84 build (run 022) unless a row names another run. Timing is sign-off's, at slow with 5% OCV for setup and at fast for hold, on extracted parasitics, unless a row says otherwise.
+Figures come from the release run 023 (commit 1e34b02, clean checkout) unless a row names a bench run. Timing is sign-off's, at slow with 5% OCV for setup and at fast for hold, on extracted parasitics, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| ch_clk setup, partition, 137.5 MHz | WNS >= 0 | +0.300 ns; recovery met | 022 |
-| fab_clk setup, top, 100 MHz | WNS >= 0 | +0.284 ns (all clocks of the top) | 022 |
-| hold at fast and slow | WNS >= 0 | partition +0.059 ns, top +0.051 ns | 022 |
-| flat timing across the hierarchy, kit Liberty | met | setup +0.048 ns and recovery +0.199 ns at slow; hold +0.023 ns and removal +0.064 ns at fast | 022 |
-| clock insertion, port to any flop or SRAM, flat | <= 4.6 ns | 3.023 ns at slow | 022 |
-| clock skew per domain, flat | <= 0.6 ns | 0.547 ns on each ch_clkN, 0.437 ns on fab_clk at slow | 022 |
-| partition utilization, final layout | 52% +/- 2 | 52.2% | 022 |
-| gaps between channels 0-1 and 2-3 | <= 25 um | 20.16 and 19.68 um | 022 |
-| die outline | 5:1, at most 5,336,400 um2 | 5,152.32 x 1,035.72 um (4.97:1) | 022 |
-| cells, partition (`LAGS` = 16) | planned 17,000, limit 34,000 | 18,969 at synthesis, hierarchy kept | 022 |
-| cells, top's own logic | planned 14,000, limit 28,000 | 8,072 at synthesis (plan corrected to 7,900) | 022 |
+| ch_clk setup, partition, 137.5 MHz | WNS >= 0 | +0.300 ns; recovery met | 023 |
+| fab_clk setup, top, 100 MHz | WNS >= 0 | +0.284 ns (all clocks of the top) | 023 |
+| hold at fast and slow | WNS >= 0 | partition +0.059 ns, top +0.051 ns | 023 |
+| flat timing across the hierarchy, kit Liberty | met | setup +0.048 ns and recovery +0.199 ns at slow; hold +0.023 ns and removal +0.064 ns at fast | 023 |
+| clock insertion, port to any flop or SRAM, flat | <= 4.6 ns | 3.023 ns at slow | 023 |
+| clock skew per domain, flat | <= 0.6 ns | 0.547 ns on each ch_clkN, 0.437 ns on fab_clk at slow | 023 |
+| partition utilization, final layout | 52% +/- 2 | 52.2% | 023 |
+| gaps between channels 0-1 and 2-3 | <= 25 um | 20.16 and 19.68 um | 023 |
+| die outline | 5:1, at most 5,336,400 um2 | 5,152.32 x 1,035.72 um (4.97:1) | 023 |
+| cells, partition (`LAGS` = 16) | planned 17,000, limit 34,000 | 18,969 at synthesis, hierarchy kept | 023 |
+| cells, top's own logic | planned 14,000, limit 28,000 | 8,072 at synthesis (plan corrected to 7,900) | 023 |
 | samples derotated per 1,000 cycles | >= 1000 | 1000 | bench `test=workload` |
 | accumulator updates per complete segment | >= 100% | 100% | bench `test=workload` |
 | restart, stop_req low to stop_ack low | <= 64 cycles | 12 cycles | bench `test=stop_restart` |
 | dwell start error at +/-300 ppm, with TRACK | within the 16 guard samples | at most 4 samples over 20 superframes | bench `test=drift` |
-| scan shift through every chain, 0101 | all chains | partition: 4 chains of 790 to 791 flops; top: 20 chains of 633 to 802 flops | 022 |
-| global route overflow, top (R10) | 0 | 0 | 022 |
-| global route, partition | no overflow | 33 in CUGR's count; detailed route ends with no marker | 022 |
-| static IR drop, partition / top | 2.0% / 1.0% | 0.063% / 0.057% at sign-off, ideal supplies at the pins | 022 |
-| DRC, LVS, antennas | clean | partition clean; top DRC and LVS clean, one net at antenna ratio 207.92 against 200 | 022 |
-| electrical limits | met | met at both levels | 022 |
-| power on the workload, partition / top | reported | 22.60 mW / 98.75 mW | 022 |
+| scan shift through every chain, 0101 | all chains | partition: 4 chains of 790 to 791 flops; top: 20 chains of 633 to 802 flops | 023 |
+| global route overflow, top (R10) | 0 | 0 | 023 |
+| global route, partition | no overflow | 33 in CUGR's count; detailed route ends with no marker | 023 |
+| static IR drop, partition / top | 2.0% / 1.0% | 0.063% / 0.057% at sign-off, ideal supplies at the pins | 023 |
+| DRC, LVS, antennas | clean | clean at both levels | 023 |
+| electrical limits | met | met at both levels | 023 |
+| power on the workload, partition / top | reported | 22.60 mW / 98.75 mW | 023 |
 
 ## Building and testing
 
@@ -88,7 +98,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS signs a level off.
 | `make gds-bhs_top` | the top on the partition's views, through the same stages, with the partition's GDS merged in |
 | `make own-checks` | the project's own checks on sign-off's final netlists and parasitics: scan flush, four-state reset check, flat timing, clock tree, utilization and gaps, TopMetal2 spacing, clock gate glitch |
 | `make clock-gate-glitch` | every channel stopped and restarted on the final netlists, with cell delays from sign-off's parasitics at slow and at fast; fails on a pulse of a partition's gated root clock shorter than half the `ch_clk` period, less the duty-cycle distortion of the path from the port |
-| `make signoff`, `make handoff` | every level from a clean checkout to GDS, `signoff run` at each level and the own checks; then the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) under `build/handoff` (both written, not yet run from a clean checkout) |
+| `make signoff`, `make handoff` | every level from a clean checkout to GDS, `signoff run` at each level and the own checks; then the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) under `build/handoff` (run from a clean checkout of commit 1e34b02 in 104 minutes with `make -j3 handoff`, run 023) |
 
 Sign-off is the `signoff` command: `signoff run signoff/bhs_channel.toml`, then `signoff run signoff/bhs_top.toml`, each writing under `build/signoff/`.
 Only SIGNOFF PASS signs a level off.
@@ -101,7 +111,7 @@ Each stage is redone when the content of its inputs changes.
 `make handoff` builds the views that chip integration takes, under `build/handoff`, once `make signoff` has run.
 `make handoff-views` builds the same views from the final databases and sign-off's outputs as they stand, and runs no flow stage.
 It stops when sign-off's layout is not the final database of a level, or when a GDS or the partition's abstract is older than that database.
-The views of run 022 come from the signed-off partition and from the top, whose sign-off has one item open.
+The views of run 023 come from the signed-off databases of both levels.
 
 | File | Contents |
 |---|---|
