@@ -140,7 +140,7 @@ Second pass
      - The channel clocks are asynchronous to the superframe, so a timebase aligned once drifts (137.5 samples a second at 1 ppm) until dwells leave their guard and mix beams.
      - serious
      - With ``CH_CTRL.TRACK`` set, every later mark is measured; an error beyond a dead band of 2 samples (up to 16) is corrected one timebase value per sample outside a dwell, never skipping a held start. The change was reviewed before it was written.
-     - Bench run ``test=drift``: +300 and -300 ppm over 20 superframes, every dwell within its guard with tracking, and seen to drift without it.
+     - Bench run ``test=drift``: +300 and -300 ppm over 20 superframes, with every offset changing sign at the middle pulse so that each tracked channel both repeats and skips. Every dwell stays within its guard with tracking, each mark's correction matches its measured error, and the channels without tracking are seen to drift out and back.
    * - S4
      - A descriptor held from a hop plan that software has disabled and rewritten still starts, and takes the place of the new plan's first descriptor.
      - serious

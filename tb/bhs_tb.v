@@ -4312,21 +4312,25 @@ module bhs_tb;
 
   // DRIFT RUN
   // Channels 0 and 2 run 300 ppm fast and channels 1 and 3 300 ppm slow
-  // against the superframe pulse. Channels 0 and 1 track it, and 2 and 3 do
-  // not. Real time belongs to the pulse: a hop lies its start sample, counted
-  // in nominal sample periods, after the pulse, plus the mark's latency into
-  // a channel. That latency (two fab_clk edges, then one and a half ch_clk
-  // cycles on average through the synchronizer) was absorbed at alignment.
-  // The signals are placed in real time, each beam at a lag of its own, so a
-  // report's peak lag gives its dwell's start error. Totals are not compared
-  // with the model here, because the corrections depend on the clock phase
-  // at which each mark lands.
+  // against the superframe pulse for the first half of the run, and the
+  // offsets change sign at its middle pulse, so that a tracked channel needs
+  // repeats in one half and skips in the other. Channels 0 and 1 track the
+  // pulse, and 2 and 3 do not. Real time belongs to the pulse: a hop lies its
+  // start sample, counted in nominal sample periods, after the pulse, plus the
+  // mark's latency into a channel. That latency (two fab_clk edges, then one
+  // and a half ch_clk cycles on average through the synchronizer) was absorbed
+  // at alignment. The signals are placed in real time, each beam at a lag of
+  // its own, so a report's peak lag gives its dwell's start error. Totals are
+  // not compared with the model here, because the corrections depend on the
+  // clock phase at which each mark lands.
   localparam DRIFT_SUPERFRAMES = 20;
   localparam DRIFT_SF_LEN      = 4000;
   localparam DRIFT_DWELLS      = 3;
   localparam DRIFT_NONE        = 999;
   localparam DRIFT_LIMIT       = 8;       // start error allowed by the specification
   localparam DRIFT_PPM         = 300.0;
+  localparam DRIFT_DEAD_BAND   = 2.0;     // measured error left uncorrected
+  localparam DRIFT_MEASURE     = 2.375;   // pulse on fab_clk (1.375) and synchronizer (1), in samples
 
   localparam WORD_TRACKING    = 650;   // error 7:0, correction steps 15:8, marks out of range 23:16
 
@@ -4337,6 +4341,8 @@ module bhs_tb;
   integer   drift_start   [0:DRIFT_DWELLS-1];
   integer   drift_segments;
   integer   drift_error   [0:4*DRIFT_DWELLS*(DRIFT_SUPERFRAMES+1)-1];
+  integer   drift_mark    [0:2*(DRIFT_SUPERFRAMES+1)-1];   // error measured at each mark of a tracked channel
+  integer   drift_steps   [0:2*(DRIFT_SUPERFRAMES+1)-1];   // correction steps taken after it
   event     drift_pulse_event;
 
   function [15:0] drift_sample;
@@ -4378,19 +4384,28 @@ module bhs_tb;
     end
   endfunction
 
+  // Cyclic autocorrelation of a chip sequence at one shift
+  function integer shifted_correlation;
+    input [63:0]  chips;
+    input integer shift;
+    integer position;
+    begin
+      shifted_correlation = 0;
+      for (position = 0; position < 64; position = position + 1) begin
+        shifted_correlation = shifted_correlation + ((chips[position] == chips[(position + shift) % 64]) ? 1 : -1);
+      end
+    end
+  endfunction
+
   // Largest cyclic autocorrelation of a chip sequence off its peak
   function integer sidelobe;
     input [63:0] chips;
     integer shift;
-    integer position;
     integer sum;
     begin
       sidelobe = 0;
       for (shift = 1; shift < 64; shift = shift + 1) begin
-        sum = 0;
-        for (position = 0; position < 64; position = position + 1) begin
-          sum = sum + ((chips[position] == chips[(position + shift) % 64]) ? 1 : -1);
-        end
+        sum = shifted_correlation(chips, shift);
         if (sum > sidelobe) sidelobe = sum;
         if (-sum > sidelobe) sidelobe = -sum;
       end
@@ -4452,27 +4467,50 @@ module bhs_tb;
     end
   endtask
 
+  // Sign of a channel's clock offset in one half of the run, + for fast
+  function integer drift_sign;
+    input integer channel;
+    input integer half;
+    begin
+      drift_sign = ((channel % 2) == half) ? 1 : -1;
+    end
+  endfunction
+
   task run_drift;
     integer    channel;
     integer    dwell;
     integer    superframe;
-    integer    position;
     integer    slot;
     integer    outside;
     integer    largest;
     integer    missing;
     integer    first_out;
+    integer    last_out;
     integer    rises_before [0:3];
     real       times_before [0:3];
+    integer    rises_middle [0:3];
+    real       times_middle [0:3];
     real       measured;
+    real       before_ppm;
+    real       after_ppm;
     real       first_edge;
     integer    edge_count;
     integer    sidelobe_count;
+    integer    neighbour_sum;
     reg [31:0] word;
     reg [31:0] tracking;
     reg [31:0] tracking_before [0:3];
+    reg [7:0]  steps_before [0:1];
+    reg [7:0]  step_delta;
     integer    last_error;
-    integer    drift_total;
+    integer    expected;
+    integer    repeats;
+    integer    skips;
+    integer    net;
+    integer    net_middle;
+    real       half_drift;
+    real       left_middle;
+    real       left_end;
     reg        error;
     begin
       clear_plans;
@@ -4481,25 +4519,32 @@ module bhs_tb;
       drift_start[1] = 1 + 16 + 64*drift_segments;
       drift_start[2] = 1 + 2*(16 + 64*drift_segments);
       for (channel = 0; channel < 4; channel = channel + 1) begin
-        ch_period[channel]     = CH_PERIOD / (1.0 + ((channel % 2) ? -DRIFT_PPM : DRIFT_PPM) * 1.0e-6);
+        ch_period[channel]     = CH_PERIOD / (1.0 + drift_sign(channel, 0) * DRIFT_PPM * 1.0e-6);
         cfg_sf_len[channel]    = DRIFT_SF_LEN;
         cfg_threshold[channel] = 17'd2600;
         cfg_scale[channel]     = 3'd2;
         cfg_gain[channel]      = 4'd0;
         noise_amp[channel]     = 20;
-        // A slipped sample splits a dwell's sum between two lags, so the
-        // chips have low sidelobes and the threshold lies below half the peak.
+        // A slipped sample splits a dwell's sum between two neighbouring
+        // lags, and each part leaks into the other lag by the chips'
+        // correlation at a shift of one. The chips have low sidelobes and
+        // none below zero at that shift, so a split dwell keeps at least half
+        // its peak, and the threshold lies below that.
         sidelobe_count = 64;
-        while (sidelobe_count > 16) begin
+        neighbour_sum  = -1;
+        while (sidelobe_count > 16 || neighbour_sum < 0) begin
           next_random(ref_hdr[channel][31:0]);
           next_random(ref_hdr[channel][63:32]);
           sidelobe_count = sidelobe(ref_hdr[channel]);
+          neighbour_sum  = shifted_correlation(ref_hdr[channel], 1);
         end
         ref_sof[channel] = ref_hdr[channel];
 
         // A fast channel starts early and sees its beam at a higher lag.
-        // Untracked channels get the lag that leaves most room for the drift.
-        drift_lag[channel] = (channel == 0) ? 5 : (channel == 1) ? 10 : (channel == 2) ? 1 : 14;
+        // Tracked channels drift both ways and get a lag near the middle.
+        // Untracked channels get the lag that leaves most room for the drift
+        // of the first half, which the second half takes back.
+        drift_lag[channel] = (channel == 0) ? 7 : (channel == 1) ? 8 : (channel == 2) ? 1 : 14;
         for (dwell = 0; dwell < DRIFT_DWELLS; dwell = dwell + 1) begin
           set_plan(channel, dwell, drift_start[dwell], 3*channel + dwell + 1, drift_segments);
           for (superframe = 0; superframe <= DRIFT_SUPERFRAMES; superframe = superframe + 1) begin
@@ -4523,6 +4568,10 @@ module bhs_tb;
       for (channel = 0; channel < 4; channel = channel + 1) begin
         wait_config_sent(channel);
       end
+      for (channel = 0; channel < 2; channel = channel + 1) begin
+        window_read(channel, WORD_TRACKING, word, error);
+        steps_before[channel] = word[15:8];
+      end
 
       // Pulses on fab_clk edges, each as near as one can be to a whole number
       // of nominal superframes after the first
@@ -4541,8 +4590,17 @@ module bhs_tb;
       drift_on    = 4'b1111;
       -> drift_pulse_event;
 
-      // each superframe's reports, read in its gap
+      // each superframe's reports and corrections, read in its gap
       for (superframe = 0; superframe <= DRIFT_SUPERFRAMES; superframe = superframe + 1) begin
+        if (superframe == DRIFT_SUPERFRAMES / 2) begin
+          // offsets change sign at the middle pulse
+          #(drift_pulse[superframe] - $realtime);
+          for (channel = 0; channel < 4; channel = channel + 1) begin
+            rises_middle[channel] = rise_count[channel];
+            times_middle[channel] = rise_time[channel];
+            ch_period[channel]    = CH_PERIOD / (1.0 + drift_sign(channel, 1) * DRIFT_PPM * 1.0e-6);
+          end
+        end
         if (superframe == DRIFT_SUPERFRAMES) begin
           // no dwell after the last one of the run
           #(drift_pulse[superframe] + drift_latency + 1800.0*CH_PERIOD - $realtime);
@@ -4551,15 +4609,46 @@ module bhs_tb;
         end
         #(drift_pulse[superframe] + drift_latency + 3000.0*CH_PERIOD - $realtime);
         drift_collect(superframe);
+
+        // A mark's correction ends well inside the gap, and one of |e|
+        // from 3 to 16 takes exactly |e| steps.
+        for (channel = 0; channel < 2; channel = channel + 1) begin
+          window_read(channel, WORD_TRACKING, word, error);
+          if (error) begin
+            fail("drift: window read answered ERROR");
+          end
+          slot                  = channel*(DRIFT_SUPERFRAMES + 1) + superframe;
+          step_delta            = word[15:8] - steps_before[channel];
+          steps_before[channel] = word[15:8];
+          drift_mark[slot]      = $signed(word[7:0]);
+          drift_steps[slot]     = step_delta;
+          expected = 0;
+          if (superframe > 0 && (drift_mark[slot] >= 3 && drift_mark[slot] <= 16)) begin
+            expected = drift_mark[slot];
+          end
+          if (superframe > 0 && (drift_mark[slot] <= -3 && drift_mark[slot] >= -16)) begin
+            expected = -drift_mark[slot];
+          end
+          if (drift_steps[slot] != expected) begin
+            $display("[%0t] channel %0d superframe %0d: error %0d measured, %0d correction steps", $time,
+                     channel, superframe, drift_mark[slot], drift_steps[slot]);
+            fail("drift: correction steps differ from the measured error");
+          end
+          tracking_before[channel] = word;
+        end
       end
       for (channel = 0; channel < 4; channel = channel + 1) begin
-        measured = (rise_time[channel] - times_before[channel]) / (rise_count[channel] - rises_before[channel]);
-        $display("[%0t] channel %0d clock %0s%0.1f ppm against the superframe, %0s", $time, channel,
-                 (CH_PERIOD >= measured) ? "+" : "-", 1.0e6 * ((CH_PERIOD >= measured) ? (CH_PERIOD / measured - 1.0) : (1.0 - CH_PERIOD / measured)),
+        measured   = (times_middle[channel] - times_before[channel]) / (rises_middle[channel] - rises_before[channel]);
+        before_ppm = 1.0e6 * (CH_PERIOD / measured - 1.0);
+        measured   = (rise_time[channel] - times_middle[channel]) / (rise_count[channel] - rises_middle[channel]);
+        after_ppm  = 1.0e6 * (CH_PERIOD / measured - 1.0);
+        $display("[%0t] channel %0d clock %0s%0.1f ppm, then %0s%0.1f ppm against the superframe, %0s", $time, channel,
+                 (before_ppm >= 0.0) ? "+" : "-", (before_ppm >= 0.0) ? before_ppm : -before_ppm,
+                 (after_ppm >= 0.0) ? "+" : "-", (after_ppm >= 0.0) ? after_ppm : -after_ppm,
                  (channel < 2) ? "TRACK 1" : "TRACK 0");
       end
 
-      for (channel = 0; channel < 4; channel = channel + 1) begin
+      for (channel = 2; channel < 4; channel = channel + 1) begin
         window_read(channel, WORD_TRACKING, tracking_before[channel], error);
       end
 
@@ -4579,6 +4668,7 @@ module bhs_tb;
         largest   = 0;
         missing   = 0;
         first_out = -1;
+        last_out  = -1;
         for (superframe = 0; superframe <= DRIFT_SUPERFRAMES; superframe = superframe + 1) begin
           $write("channel %0d superframe %2d start errors", channel, superframe);
           for (dwell = 0; dwell < DRIFT_DWELLS; dwell = dwell + 1) begin
@@ -4587,6 +4677,7 @@ module bhs_tb;
               missing = missing + 1;
               outside = outside + 1;
               if (first_out < 0) first_out = superframe;
+              last_out = superframe;
               $write("   none");
             end else begin
               if (drift_error[slot] > largest || -drift_error[slot] > largest) begin
@@ -4595,16 +4686,20 @@ module bhs_tb;
               if (drift_error[slot] > DRIFT_LIMIT || drift_error[slot] < -DRIFT_LIMIT) begin
                 outside = outside + 1;
                 if (first_out < 0) first_out = superframe;
+                last_out = superframe;
               end
               $write(" %6d", drift_error[slot]);
             end
+          end
+          if (channel < 2) begin
+            slot = channel*(DRIFT_SUPERFRAMES + 1) + superframe;
+            $write("   mark error %4d, %2d steps", drift_mark[slot], drift_steps[slot]);
           end
           $write("\n");
         end
         window_read(channel, 643, word, error);
         window_read(channel, WORD_TRACKING, tracking, error);
         last_error = $signed(tracking_before[channel][7:0]);
-        drift_total = $rtoi(DRIFT_PPM * 1.0e-6 * DRIFT_SF_LEN * DRIFT_SUPERFRAMES + 0.5);
         $display("[%0t] channel %0d (TRACK %0d): %0d dwells started, largest start error %0d, %0d outside +/-%0d, %0d without a report",
                  $time, channel, channel < 2, word, largest, outside, DRIFT_LIMIT, missing);
         $display("[%0t] channel %0d word 650: 0x%08h after the run (last error %0d, %0d correction steps, %0d out of range), 0x%08h after the stray mark",
@@ -4618,11 +4713,37 @@ module bhs_tb;
             fail("drift: a tracked dwell started outside its guard");
           end
 
-          // Every step corrects one sample of the drift, less what is pending
-          // or inside the dead band at the end.
-          if (tracking_before[channel][15:8] < drift_total - 5 || tracking_before[channel][15:8] > drift_total + 2) begin
-            $display("[%0t] %0d correction steps against %0d samples of drift", $time, tracking_before[channel][15:8], drift_total);
-            fail("drift: correction steps of a tracked channel differ from its drift");
+          // Net correction in samples, repeats positive. A correction leaves
+          // up to the dead band plus one measurement's error in the direction
+          // of the drift, and up to one measurement's error against it. So by
+          // the middle mark the net must match the first half's drift, and by
+          // the last mark the whole run's, which is zero.
+          repeats    = 0;
+          skips      = 0;
+          net_middle = 0;
+          for (superframe = 0; superframe <= DRIFT_SUPERFRAMES; superframe = superframe + 1) begin
+            slot = channel*(DRIFT_SUPERFRAMES + 1) + superframe;
+            if (drift_mark[slot] > 0) begin
+              repeats = repeats + drift_steps[slot];
+            end else begin
+              skips = skips + drift_steps[slot];
+            end
+            if (superframe == DRIFT_SUPERFRAMES / 2) begin
+              net_middle = repeats - skips;
+            end
+          end
+          net         = repeats - skips;
+          half_drift  = DRIFT_PPM * 1.0e-6 * DRIFT_SF_LEN * (DRIFT_SUPERFRAMES / 2);
+          left_middle = half_drift - drift_sign(channel, 0) * net_middle;
+          left_end    = 0.0 - drift_sign(channel, 1) * net;
+          $display("[%0t] channel %0d corrections: %0d repeats and %0d skips against %0.1f samples %0s then %0.1f %0s; %0.1f left at the middle mark, %0.1f at the last",
+                   $time, channel, repeats, skips, half_drift, (drift_sign(channel, 0) > 0) ? "fast" : "slow",
+                   half_drift, (drift_sign(channel, 1) > 0) ? "fast" : "slow", left_middle, left_end);
+          if (left_middle < -DRIFT_MEASURE || left_middle > DRIFT_DEAD_BAND + DRIFT_MEASURE) begin
+            fail("drift: net correction of a tracked channel by the middle differs from its drift");
+          end
+          if (left_end < -DRIFT_MEASURE || left_end > DRIFT_DEAD_BAND + DRIFT_MEASURE) begin
+            fail("drift: net correction of a tracked channel over the run differs from its drift");
           end
           if (last_error > 4 || last_error < -4) begin
             fail("drift: last error of a tracked channel beyond d + 2 samples");
@@ -4640,9 +4761,11 @@ module bhs_tb;
           if (outside == 0) begin
             fail("drift: the untracked channel did not leave its guard");
           end else begin
-            $display("[%0t] channel %0d without tracking: outside its guard from superframe %0d, as expected",
-                     $time, channel, first_out);
-            $display("         (after a dwell without a report its beam's totals keep adding, so later figures mix superframes)");
+            $display("[%0t] channel %0d without tracking: outside its guard from superframe %0d to %0d, as expected",
+                     $time, channel, first_out, last_out);
+            if (missing != 0) begin
+              $display("         (after a dwell without a report its beam's totals keep adding, so later figures mix superframes)");
+            end
           end
           if (tracking != 32'd0) begin
             fail("drift: an untracked channel measured marks");
