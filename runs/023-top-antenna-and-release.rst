@@ -120,7 +120,7 @@ Sign-off's figures:
      - 0.057%
    * - mutants, main / control draw
      - 96.7% / 75%
-     - 100% / 95%
+     - 100% / 95% (100% / 100% with the bench of 6444ebc, below)
    * - line and branch coverage
      - 99.6% / 98.9%
      - 99.7% / 99.0%
@@ -179,3 +179,41 @@ Overload buffers
 Of the top's 309 overload buffers, 184 drive only another overload buffer (the partition: 1 of 2), counted on the final database.
 The search for overloaded nets reads the netlist as extracted, so a net that one call buffered can be buffered again by the next call of the same round.
 Timing and electrical limits are met with them; the flow was not changed, since a change would also move the signed-off partition.
+
+A survivor at the top, and the drift run
+----------------------------------------
+
+The top's sign-off in this run, as in run 022, left one mutant of its control draw alive:
+
+.. code-block:: text
+
+   note: survivor 107 (control): rtl/bhs_dwell_control.v:381: '!start_next' stuck at 0 in
+         'eligible && !correction_ahead && !start_next', in the logic of u_channel0.u_dwell.step_skip
+
+With it, channel 0 never takes a skip correction.
+The bench's drift run kept channel 0 300 ppm fast for all 20 superframes, so channel 0 needed only repeats, and channel 1 only skips.
+The run now reverses every channel's offset at its middle pulse, and reads window word 650 of both tracked channels in each superframe's gap, so that each mark's correction is checked against its measured error by the specification's rule, and the net correction at the middle and last marks against the drift seen so far.
+
+.. code-block:: text
+
+   channel 0 corrections: 12 repeats and 9 skips against 12.0 samples fast then 12.0 slow; 0.0 left at the middle mark, 3.0 at the last
+   channel 1 corrections: 12 repeats and 12 skips against 12.0 samples slow then 12.0 fast; 0.0 left at the middle mark, 0.0 at the last
+   channel 2 without tracking: outside its guard from superframe 7 to 12, as expected
+   channel 3 without tracking: outside its guard from superframe 6 to 13, as expected
+
+Mutated copies of the RTL, with skips or repeats held off on channel 0 or on channel 1, each fail the run, and sign-off's mutant check of the top then catches 30 of 30 and 20 of 20, with the drift run catching mutant 107.
+The run takes 2.47 s against 2.45 s before.
+
+Seeds other than sign-off's showed a flaw of the former bench: with a sample slipped, a dwell's peak splits between two lags, each part leaks into the other lag by the chips' correlation at a shift of one, and where that is negative the peak can fall under the detection threshold, so the dwell counts as outside its guard (seeds 36 and 40 of 40).
+The chip sequences are now drawn with a non-negative correlation at a shift of one, and 60 seeds of 60 pass.
+
+This is a bench change after the release build; no flow stage reads the bench, so the layouts stand, and sign-off ran again with ``--release`` at both levels on the same databases at commit 6444ebc:
+
+.. code-block:: text
+
+   SIGNOFF PASS bhs_channel: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults   (--release)
+   SIGNOFF PASS bhs_top: 31 passed; not applicable: frozen, rebuilt, faults   (--release)
+   bhs_top mutants 100% / control 100%; bhs_channel 96.7% / 75%, the same six survivors as before
+
+Weaknesses of the drift run, listed in the README: the last error of a tracked channel is held to +/-4 samples, while the specification's figures allow 5 (a dead band of 2, 1.2 of drift between marks and 2.375 of measurement error); over 60 seeds -4 came 12 times in 120 and 5 never.
+The step checks take the direction of each correction from the channel's own measured error, so a channel that corrects by the right amount in the wrong direction is caught only by the guard and last-error checks.

@@ -14,7 +14,7 @@ The specification is in `doc/spec.rst` and `doc/interface.rst`, the review of th
 
 ## Status
 
-Release 1.0 is commit 1e34b02, built and signed off from a clean checkout (run 023).
+Release 1.0 is commit 6444ebc: its layouts and hand-off views come from a clean checkout of commit 1e34b02 (run 023), and sign-off passes at both levels at 6444ebc on those databases.
 In a fresh clone with `build/` linked to an empty folder, one `make -j3 handoff` ran every stage of both levels, `signoff run` at each level, `make own-checks` and the hand-off views in 104 minutes:
 
 ```
@@ -25,8 +25,10 @@ HAND-OFF READ-BACK PASSED
 ```
 
 `signoff run --record` then wrote `runs/signoff.csv` at each level in a run of its own (SIGNOFF PASS at both), and `signoff run --release` ended in SIGNOFF PASS at each level, `bhs_channel` with 29 checks passed and `bhs_top` with 31.
+Commit 6444ebc then strengthened the bench's drift run, so that each tracked channel needs corrections of both directions: the top's control draw had left one mutant alive (`!start_next` stuck at 0 in channel 0's `step_skip`, so channel 0 never skipped), because channel 0 ran fast for the whole run.
+No flow stage reads the bench, so the layouts stand, and `signoff run --release` on the same databases at 6444ebc ended in SIGNOFF PASS at both levels again (`bhs_channel` 29 checks passed, `bhs_top` 31), with the top's mutants at 30 of 30 and 20 of 20.
 `signoff/pending` is empty.
-The commits after 1e34b02 change only documents, run records and one comment in the flow; every figure below comes from run 023.
+Besides the bench, the commits after 1e34b02 change only documents, run records and one comment in the flow; every figure below comes from run 023.
 
 Run 023 changed one thing in the flow against run 022: a gate pin that the ECO's diode rounds leave gets a buffer of its own (the top's `u_report_receiver0.beat_data[8]`, ratio 207.92 against 200 on Metal4 in run 022, which three more diode rounds did not move).
 The partition's final database of run 023 is byte-identical to run 022's, and the top's timing is the same to the picosecond, with one buffer more.
@@ -46,7 +48,8 @@ Closed:
 
 Open, and weaknesses found (none of them is a sign-off item):
 
-- sign-off's mutants leave survivors that the bench cannot see from the block's ports (listed below);
+- sign-off's mutants leave survivors in the partition's draw that the bench cannot see from the block's ports (listed below);
+- the drift run holds a tracked channel's last error to +/-4 samples, while the specification's figures allow 5 (a dead band of 2, 1.2 samples of drift between marks and 2.375 of measurement error), so a correct design could fail it on another seed (over 60 seeds, -4 came 12 times in 120 and 5 never); and its step checks take each correction's direction from the channel's own measured error, so a correction of the right size in the wrong direction is caught only by the guard and last-error checks;
 - the stricter copy of the kit's antenna deck that `signoff help closing` gives (it counts a diode only where the layer itself joins it, and no driver) was run once on run 023's top GDS, by hand and outside the flow: its highest ratio is 223.86, cumulative from Metal2 up, at a gate inside the partition's SRAM `u_bank0.u_macro`, above the 220 that the same text lets stand; three more gates of the partition and four of the top read 200.16 to 203.75; sign-off's antenna check and the flow's pass all of them, and the deck's driver-blind rule was not traced further on that SRAM pin;
 - the ECO's search for overloaded nets runs on the netlist as it was extracted, so a net that it buffered once can be buffered again in the same round: 184 of the top's 309 overload buffers drive only another overload buffer (run 023); timing and electrical limits are met with them.
 
