@@ -53,7 +53,7 @@ Open, and weaknesses found (none of them is a sign-off item):
 - the stricter copy of the kit's antenna deck that `signoff help closing` gives (it counts a diode only where the layer itself joins it, and no driver) was run once on run 023's top GDS, by hand and outside the flow: its highest ratio is 223.86, cumulative from Metal2 up, at a gate inside the partition's SRAM `u_bank0.u_macro`, above the 220 that the same text lets stand; three more gates of the partition and four of the top read 200.16 to 203.75; sign-off's antenna check and the flow's pass all of them, and the deck's driver-blind rule was not traced further on that SRAM pin;
 - the ECO's search for overloaded nets runs on the netlist as it was extracted, so a net that it buffered once can be buffered again in the same round: 184 of the top's 309 overload buffers drive only another overload buffer (run 023); timing and electrical limits are met with them.
 
-What sign-off's notes in run 023 say it left out, at one level or both: the layout density rules and the kit's extra rules (not run for a release of over 10,000 cells); the antenna rule on the partitions' inputs at the top, since the abstract has no gate areas (the top puts a diode beside each of them, and the stricter deck above read those gates); the inside of the SRAMs and of the partition at the top (the partition by its own run); glitch power; extraction corners, which scale the kit's nominal rules by 1.12 and 0.88; and one listed crossing, `u_command_sender*.u_send.req_reg`, taken with its reason and not verified.
+What sign-off's notes in run 023 say it left out, at one level or both: the layout density rules and the kit's extra rules (not run for a release of over 10,000 cells); the antenna rule on the partitions' inputs at the top, since the abstract has no gate areas (the top puts a diode beside each of them, and the stricter deck above ran over the whole GDS); the inside of the SRAMs and of the partition at the top (the partition by its own run); glitch power; extraction corners, which scale the kit's nominal rules by 1.12 and 0.88; and one listed crossing, `u_command_sender*.u_send.req_reg`, taken with its reason and not verified.
 
 The surviving mutants of the partition's last run are `u_dwell.stage_i` never reset, `u_nco.out_valid` and `u_accumulator.macro_valid` never reset, `held_segments == 0` stuck at 0, `start_now` inverted in commands' epoch of the last TAKEN, and `measure_sample` inverted where commands copy the measured error; the first five are equivalent at the block's ports (a reset always comes with a clock edge that clears the valid flags, the sequencer never sends a descriptor of 0 segments, and no new epoch can reach the channel within two cycles of a dwell start), and the last only delays window word 650 by one cycle.
 The bench's sweeps across a stop and across dwell starts were placed from latencies measured on the RTL and do not check that they still span the cycles that matter.
