@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it, from the requirements and the plan alone.
 Each row is a fault they showed with a failing case, the fix now in the specification, and the test or run that exercises it.
-A second pass over the plan raised the cases in the last table.
+A second pass over the plan raised the cases in the second table.
 
 Findings
 ========
@@ -186,3 +186,23 @@ Faults in the plan that only the layout showed, with the change made and the run
      - serious
      - The controller's ``clk_en`` register resets to 1, so the root gate is open during the reset and for the first edge after the release, with the datapath held; it then closes unless ``chN_stop_req`` was sampled low. ``ch_clkN`` must run cleanly over that time (interface rule). Three assertions are disabled in reset. An enable from ``rst_n`` itself was rejected, because it missed the gate's setup at slow by about 0.5 ns.
      - RTL bench from random starts, 60 of 60 runs, and from zero starts, 20 of 20 (run 018); ``signoff`` gatesim at the top.
+
+Bench findings
+==============
+
+Faults in the specification that only the testbench showed, with the rule added and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - At 300 ppm about one dwell of 12 segments in four has a slipped sample, which splits its peak between two neighbouring lags. Each share also reaches the other lag by the reference's correlation at a shift of one. Where that is negative (down to -16 of 64 in the references drawn) a dwell split near its middle peaks as low as 2,304 against a ``THRESHOLD`` of 2,600, and its detection is missed.
+     - minor
+     - No change to the RTL. The specification derives the split peak, ``P * (64 + R1) / 128`` at worst, and the interface document gives software the rule: references whose correlation at a shift of one is 0 or more, and ``THRESHOLD`` at least ``4 * sigma_T + 2N`` below ``P / 2``. The drift run draws its references by that rule.
+     - Bench run ``test=drift``: with references drawn by their sidelobes alone, seeds 36 and 40 of 40 missed a dwell; drawn by the rule, 60 seeds of 60 pass (run 023).

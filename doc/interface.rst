@@ -367,6 +367,20 @@ A ``TAKEN`` still in flight when software toggles ``ENABLE`` or ``SEQ_ENABLE`` t
 
 The run state of channel N, seen in ``STATUS``, falls when the stop controller first sees ``chN_stop_req`` high or when ``chN_rst_n`` asserts, and rises when ``chN_stop_ack`` falls.
 
+Sequences and threshold
+-----------------------
+
+A clock offset slips the signal by one sample against the timebase now and then, and a dwell with a slip in it has its peak split between two neighbouring lags.
+Software must choose ``SOF_REF``, ``HDR_REF`` and ``THRESHOLD`` so that such a dwell is still detected:
+
+- each reference has a cyclic correlation at a shift of one, ``R1 = sum over n of c(n) * c((n + 1) mod 64)`` with chips as +1 and -1, of 0 or more, so that at most 32 of its 64 pairs of neighbouring chips (chips 63 and 0 included) differ;
+- ``THRESHOLD`` is at least ``4 * sigma_T + 2N`` below ``P / 2``.
+
+``P = 64 * N * A / 2^SCALE`` is the peak of a dwell of ``N`` segments whose chips all lie at one lag, with ``A = |YI| + |YQ|`` the derotated amplitude of a chip.
+``sigma_T = 8 * sigma * sqrt(N) / 2^SCALE`` is the noise on a total, for noise of standard deviation ``sigma`` per sample and component.
+A split peak is at least ``P / 2`` when ``R1`` is 0 or more, and falls to ``P * (64 + R1) / 128`` otherwise (specification, *Sequences and threshold*).
+With a reference or threshold outside the rule, a dwell split near its middle can miss its detection: no report is sent, the beam's estimate is not updated and its totals are not restarted, so its next dwell adds onto them.
+
 Dwell table
 -----------
 

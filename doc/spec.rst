@@ -1,6 +1,6 @@
-========================
+==========================
 Plumbago-BHS specification
-========================
+==========================
 
 Plumbago-BHS is the beam-hopping superframe sniffer of a satellite repeater.
 It listens to four receive chains.
@@ -218,6 +218,52 @@ On a detection the detector:
 - sets the beam's ``fresh`` flag.
 
 A dwell cut short by a stop has no detection.
+
+Sequences and threshold
+-----------------------
+
+A beam whose chips all lie at one lag ``k`` gives that lag the peak
+
+``P = 64 * N * A / 2^SCALE``
+
+over a dwell of ``N`` segments, where ``A = |YI| + |YQ|`` is the derotated amplitude of a chip.
+In the bench's drift run (``A`` = 32, ``N`` = 12, ``SCALE`` = 2) ``P`` is 6,144.
+
+A clock offset ``p`` moves the signal against the timebase by one sample every ``1/p`` samples (3,333 at 300 ppm), so about one dwell in four of 12 segments has a slip in it.
+From the slip on, the chips lie at the neighbouring lag (``k + 1`` or ``k - 1``).
+If a fraction ``f`` of the dwell lies at ``k``, each of the two lags holds its own share and the other share scaled by ``R1 / 64``:
+
+- ``M(k) = P * (f + (1 - f) * R1 / 64)``
+- ``M(k + 1) = P * ((1 - f) + f * R1 / 64)``
+
+``R1`` is the cyclic correlation of the reference at a shift of one, ``sum over n of c(n) * c((n + 1) mod 64)`` with chips taken as +1 and -1.
+Without that term (``R1`` = 0) the lags keep ``f * P`` and ``(1 - f) * P``, so the larger keeps at least ``P / 2``.
+A positive ``R1`` adds to both lags and a negative one takes from both.
+The worst case is a slip in the middle of the dwell, where both lags read ``P * (64 + R1) / 128``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``R1``
+     - Split peak, drift run
+   * - +16
+     - 3,840
+   * - 0
+     - 3,072
+   * - -16
+     - 2,304
+
+The drift run used to draw its references by their sidelobes alone (at most 16), so ``R1`` could be as low as -16, and with ``THRESHOLD`` at 2,600 a split dwell was missed in 2 seeds of 40 (run 023).
+We ask for ``R1`` of 0 or more instead, which keeps a split peak at ``P / 2`` or above whatever the sequence.
+
+``THRESHOLD`` must then stay below ``P / 2`` by the noise on the peak lag's ``TI`` and the loss of the segment shift.
+For noise of standard deviation ``sigma`` per sample and component, a total carries ``sigma_T = 8 * sigma * sqrt(N) / 2^SCALE``, and the shift, which rounds down, loses less than ``N`` per component.
+We leave ``4 * sigma_T + 2N``, which Gaussian noise undershoots in about one split dwell in 30,000.
+In the drift run (uniform noise of +/-20, ``sigma`` = 11.8) ``sigma_T`` is 82, so the margin is 352, and ``THRESHOLD`` = 2,600 leaves 472 below 3,072.
+
+A split peak under ``THRESHOLD`` is no detection.
+The channel sends no report, keeps the beam's estimate and does not restart its totals, so the beam's next dwell adds onto them.
+The resulting rule for software is in the interface document (*Sequences and threshold*).
 
 Beam state
 ----------

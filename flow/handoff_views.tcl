@@ -53,6 +53,20 @@ switch $::env(VIEW) {
     # The chip drives the clock ports, so the model takes them with sharp edges.
     set_input_transition 0.0 [get_ports -quiet {ch_clk* fab_clk}]
     write_timing_model -library_name ${design}_$corner -cell_name $design $out
+
+    # SUPPLY PINS
+    set supplies {}
+    foreach type {POWER GROUND} {
+      set names [lmap bterm [[ord::get_db_block] getBTerms] {
+        expr {[$bterm getSigType] eq $type ? [$bterm getName] : [continue]}
+      }]
+      if {[llength $names] != 1} {
+        error "a timing model takes one $type port, not [llength $names] ($names)"
+      }
+      lappend supplies {*}$names
+    }
+    source flow/liberty_supplies.tcl
+    puts "Supply pins [join $supplies { and }], related to [add_supply_pins $out {*}$supplies] signal pins"
   }
 
   default {

@@ -134,7 +134,15 @@ The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C) and fas
 The kit characterizes the SRAMs at -55 C for the fast corner, and the fast views use those.
 Each timing model comes from the parasitics of its own corner, in an OpenROAD session that loads that corner alone, because a session with several gives every view the slow delays.
 The models are written with a sharp edge at the clock ports instead of the constraints' driving cell, so that the chip times its own clock driver.
-The models declare `VDD` and `VSS` as plain input pins, since OpenROAD writes no supply pins into a timing model.
+OpenROAD writes a block's supply ports into a timing model as plain input pins, which a chip's timing run would see as two unconstrained inputs on supply nets.
+Each model is therefore rewritten in the session that writes it (`flow/liberty_supplies.tcl`): `VDD` and `VSS` become `pg_pin` groups of type `primary_power` and `primary_ground`, a `voltage_map` sets `VDD` to the corner's voltage (1.08, 1.20 or 1.32 V) and `VSS` to 0 V, and every signal pin names them as its `related_power_pin` and `related_ground_pin`.
+We give supply pins rather than leave them out, because the kit's own SRAM models come in that form, so a chip flow that reads those reads these, and because power-aware checks take a macro's supplies and their voltages from its Liberty, not from its LEF.
+The models with supply pins were built by `make handoff-views` from run 023's final databases and sign-off outputs.
+Their arcs are those of run 023's models, the top's included, although the top's are now written against partition models with supply pins, and every other view is byte-identical to run 023's.
+
+The partition's flow views under `build/bhs_channel`, which the top's flow and sign-off read, come from the same command in `flow/abstract.tcl` and still declare `VDD` and `VSS` as plain inputs.
+With supply pins added, they gave the top the same worst slacks in OpenROAD with the partition's abstract (Liberty read after the LEF as in the flow, and before the database as sign-off does) and in OpenSTA with the top's final netlist.
+They are left as they are, because a change to them rebuilds the top from its floorplan.
 
 The committed constraints source the sign-off installation's helpers, so the hand-off constraints are read against the final netlist with propagated clocks and written again with `write_sdc`.
 Every port delay then counts from the clock pin of one named register (`-reference_pin`), so these files hold only for these netlists.
@@ -146,7 +154,7 @@ Timing with parasitics should therefore use `*.physical.v`.
 
 We read every view back in the tool that uses it, and any failure fails the target:
 
-- LEF and Liberty in OpenROAD, with each model's pins matched against the abstract of its level;
+- LEF and Liberty in OpenROAD, with each model's pins matched against the abstract of its level, and its supplies checked as `pg_pin` groups of the abstract's supply pins, at the corner's voltage and related to every signal pin;
 - each GDS in KLayout, for its top cell, its shapes and, in the block, the four partitions;
 - each netlist with each mode's constraints in a plain OpenSTA session with the kit's cells, the SRAM views and, for the top, the partition's models, at all three corners with their parasitics, through `report_checks` and `check_setup -verbose`.
 
