@@ -132,6 +132,56 @@ proc place_upright {inst x y orientation {east_limit ""}} {
 # edge beside them; eight is the library's fanout limit. It runs after
 # repair_tie_fanout, which would split the shared cells again, and removes
 # the tie cells that it leaves without a load.
+# A pin whose gate the macro joins only above the pin's own layer gets a tie
+# cell of its own (address pins 2 and 3 of both SRAMs, joined on Metal3, each
+# with 10.6 to 13.1 um2 of Metal2 inside the macro). Shared, the router
+# strapped such a pin to its neighbours on Metal2 at the pin edge, and the
+# neighbours' gates, which are on Metal2, then collected that metal: the
+# stricter antenna deck read 223.86 at a gate of bank 0 in run 023's top GDS.
+# check_antennas sees neither a macro's own metal nor the layer of its gates.
+
+# Input pins of a macro whose gate area its LEF gives only on layers above
+# the pin's own. An input pin without a gate area stops the flow, since its
+# exposure cannot be judged.
+proc pins_with_gates_above_pin_layer {lef_file} {
+  set file [open $lef_file]
+  set lines [split [read $file] "\n"]
+  close $file
+  set pins {}
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+      set input 0
+      set gate_layers {}
+      set port_layer ""
+      set in_port 0
+      continue
+    }
+    if {$pin eq ""} continue
+    if {[regexp {^\s*DIRECTION\s+INPUT} $line]} {
+      set input 1
+    } elseif {[regexp {ANTENNAGATEAREA\s+\S+\s+LAYER\s+(\S+)} $line -> layer]} {
+      lappend gate_layers $layer
+    } elseif {[regexp {^\s*PORT} $line]} {
+      set in_port 1
+    } elseif {$in_port && $port_layer eq "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set port_layer $layer
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> ended] && $ended eq $pin} {
+      if {$input} {
+        if {[llength $gate_layers] == 0} {
+          error "$lef_file: input pin $pin has no ANTENNAGATEAREA"
+        }
+        if {$port_layer ni $gate_layers} {
+          lappend pins $pin
+        }
+      }
+      set pin ""
+    }
+  }
+  return $pins
+}
+
 proc tie_sram_pins {srams halo_x} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -151,8 +201,14 @@ proc tie_sram_pins {srams halo_x} {
       set row_height [[$row getSite] getHeight]
     }
   }
+  set solo_pins [dict create]
+  set solo 0
   foreach inst $srams {
     set edge [$inst getBBox]
+    set macro [[$inst getMaster] getName]
+    if {![dict exists $solo_pins $macro]} {
+      dict set solo_pins $macro [pins_with_gates_above_pin_layer [macro_view $macro lef]]
+    }
     set pins [dict create]
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -163,14 +219,20 @@ proc tie_sram_pins {srams halo_x} {
       set kind [[[$driver getInst] getMaster] getName]
       if {$kind ni {sg13g2_tielo sg13g2_tiehi}} continue
       set box [$iterm getBBox]
-      dict lappend pins $kind [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set share [expr {[[$iterm getMTerm] getName] ni [dict get $solo_pins $macro]}]
+      if {!$share} {
+        incr solo
+      }
+      dict lappend pins [list $kind $share] [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    dict for {kind list} $pins {
+    dict for {key list} $pins {
+      lassign $key kind share
+      set group [expr {$share ? 8 : 1}]
       set master [$db findMaster $kind]
       set output [expr {$kind eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]
       set list [lsort -integer -index 2 $list]
-      for {set first 0} {$first < [llength $list]} {incr first 8} {
-        set chunk [lrange $list $first [expr {$first + 7}]]
+      for {set first 0} {$first < [llength $list]} {incr first $group} {
+        set chunk [lrange $list $first [expr {$first + $group - 1}]]
         set x 0
         set y 0
         foreach pin $chunk {
@@ -227,7 +289,7 @@ proc tie_sram_pins {srams halo_x} {
       }
     }
   }
-  puts "SRAM TIES $made tie cells for $moved pins, $removed single-pin tie cells removed"
+  puts "SRAM TIES $made tie cells for $moved pins ($solo with a cell of their own), $removed single-pin tie cells removed"
 }
 
 # SRAM READ CAPTURE

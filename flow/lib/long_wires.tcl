@@ -79,7 +79,17 @@ proc buffer_overloaded_nets {margin buffer_cell {split_length_um 0} {rerouted_on
   set_max_transition [expr {(1.0 - $margin) * 2.5074}] [current_design]
   set_max_capacitance [expr {(1.0 - $margin) * 0.3}] [current_design]
   with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
-  set done [dict create]
+
+  # Every net is taken from this one report before any buffer goes in, and
+  # a net that this session has already buffered, or made for a buffer's
+  # input, is left to the next round. The parasitics stay those extracted
+  # before the round, so a buffered net still reads its old wire and load,
+  # and buffering it again only chains a second buffer onto the first (184
+  # of 309 buffers in run 023). The next round extracts the new wires.
+  if {![info exists ::overload_round_nets]} {
+    set ::overload_round_nets [dict create]
+  }
+  set overloaded {}
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
     # The report prints bus bits without escapes. A bus port of a cell or
@@ -94,11 +104,18 @@ proc buffer_overloaded_nets {margin buffer_cell {split_length_um 0} {rerouted_on
       continue
     }
     set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] || [dict exists $done [$net getName]]} continue
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+    set net_name [$net getName]
+    if {[dict exists $::overload_round_nets $net_name] || $net_name in $overloaded} continue
     if {$rerouted_only && ![rerouted_net $net]} continue
+    if {[$net getFirstOutput] eq "NULL"} continue
+    lappend overloaded $net_name
+  }
+
+  # Buffer insertion
+  foreach net_name $overloaded {
+    set net [$block findNet $net_name]
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    dict set done [$net getName] 1
     set box [$driver getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -110,8 +127,20 @@ proc buffer_overloaded_nets {margin buffer_cell {split_length_um 0} {rerouted_on
     }
     set x [ord::dbu_to_microns $x]
     set y [ord::dbu_to_microns $y]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer_cell -location [list $x $y] \
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    insert_buffer -net [get_nets $net_name] -buffer_cell $buffer_cell -location [list $x $y] \
       -buffer_name overload_buffer -net_name overload_net
+    # Both sides of the new buffer: the driver's net and the loads' net.
+    dict set ::overload_round_nets $net_name 1
+    dict set ::overload_round_nets [[$driver getNet] getName] 1
+    foreach iterm $loads {
+      dict set ::overload_round_nets [[$iterm getNet] getName] 1
+    }
   }
-  puts "Overloaded nets: [dict size $done] buffered"
+  puts "Overloaded nets: [llength $overloaded] buffered"
 }
