@@ -129,7 +129,7 @@ endef
 CHANNEL := build/bhs_channel
 CHANNEL_SETUP := flow/bhs_channel/setup.tcl constraints/bhs_channel.func.sdc constraints/bhs_channel.shift.sdc $(LIBRARY)
 
-$(CHANNEL)/cts.digest: $(CHANNEL)/3_place.odb flow/cts.tcl flow/bhs_channel/clock.tcl flow/modes.tcl $(CHANNEL_SETUP) FORCE
+$(CHANNEL)/cts.digest: $(CHANNEL)/3_place.odb flow/cts.tcl flow/bhs_channel/clock.tcl flow/lib/clock_balance.tcl flow/modes.tcl $(CHANNEL_SETUP) FORCE
 	@$(digest)
 
 $(CHANNEL)/4_cts.odb: $(CHANNEL)/cts.digest
@@ -209,7 +209,7 @@ picture-bhs_channel: runs/bhs_channel.png
 TOP := build/bhs_top
 TOP_SETUP := flow/bhs_top/setup.tcl flow/bhs_top/report.tcl constraints/bhs_top.func.sdc constraints/bhs_top.shift.sdc $(LIBRARY)
 
-$(TOP)/cts.digest: $(TOP)/3_place.odb flow/bhs_top/clock.tcl flow/bhs_top/scan.tcl flow/bhs_top/skew.tcl flow/modes.tcl $(TOP_SETUP) FORCE
+$(TOP)/cts.digest: $(TOP)/3_place.odb flow/bhs_top/clock.tcl flow/bhs_top/scan.tcl flow/bhs_top/skew.tcl flow/lib/clock_balance.tcl flow/modes.tcl $(TOP_SETUP) FORCE
 	@$(digest)
 
 $(TOP)/4_cts.odb: $(TOP)/cts.digest
@@ -238,7 +238,7 @@ $(TOP)/5_route.odb: $(TOP)/route.digest
 
 # The last repairs are an ECO on the routed database, timed from extracted
 # parasitics; only the nets of changed cells are routed again.
-$(TOP)/eco.digest: $(TOP)/5_route.odb flow/eco.tcl flow/extract.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/lib/parasitics.tcl flow/lib/long_wires.tcl flow/lib/antennas.tcl flow/bhs_top/routing.tcl flow/bhs_top/eco.tcl flow/bhs_top/skew.tcl $(TOP_SETUP) FORCE
+$(TOP)/eco.digest: $(TOP)/5_route.odb flow/eco.tcl flow/extract.tcl flow/reset_trees.tcl flow/lib/route_report.tcl flow/lib/parasitics.tcl flow/lib/long_wires.tcl flow/lib/antennas.tcl flow/bhs_top/routing.tcl flow/bhs_top/eco.tcl flow/bhs_top/skew.tcl flow/lib/clock_balance.tcl $(TOP_SETUP) FORCE
 	@$(digest)
 
 $(TOP)/5_2_eco.odb: $(TOP)/eco.digest

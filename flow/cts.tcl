@@ -2,6 +2,7 @@ set level $::env(LEVEL)
 source flow/$level/setup.tcl
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
+source flow/lib/clock_balance.tcl
 
 load_stage 3_place
 

@@ -13,6 +13,7 @@ if {[file exists flow/$level/eco.tcl]} {
 if {$level eq "bhs_top"} {
   source flow/bhs_top/report.tcl
   source flow/bhs_top/skew.tcl
+  source flow/lib/clock_balance.tcl
 }
 
 # A round reads a routed stage and the parasitics extracted from it, and

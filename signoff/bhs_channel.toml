@@ -95,3 +95,18 @@ reason = "command request, report acknowledge and superframe mark come from fab_
 scheme = "qualified"
 from = ["msg_in_type", "msg_in_data"]
 reason = "the sender holds type and payload from the request's rise to the acknowledge's rise, and the receiver captures them only on its synchronized request"
+
+# POWER AND AREA: release 1.1 against run 023 (22.60 mW, 413,781 um2 of cells)
+[[goal]]
+figure = "power_mw"
+max = 19.2
+
+[[goal]]
+figure = "cell_area_um2"
+max = 413781
+
+[[goal]]
+figure = "logic_utilisation_pct"
+value = "100 * cell_area_um2 / (core_area_um2 - macro_area_um2)"
+min = 50
+max = 54

@@ -66,3 +66,12 @@ scheme = "other"
 from = ["u_command_sender*.u_send.req_reg", "u_command_sender*.u_send.type_hold", "u_command_sender*.u_send.data_hold", "u_report_receiver*.u_recv.ack_reg", "u_superframe.mark_reg"]
 to = ["u_channel*.msg_in_req", "u_channel*.msg_in_type", "u_channel*.msg_in_data", "u_channel*.msg_out_ack", "u_channel*.sf_mark"]
 reason = "received inside bhs_channel, by a two-stage synchronizer on the request, the acknowledge and the superframe mark, and as held payload qualified by the synchronized request; the partition's own run judges that structure"
+
+# POWER: release 1.1 against run 023 (98.75 mW, the partitions included)
+[[goal]]
+figure = "power_mw"
+max = 84.0
+
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"

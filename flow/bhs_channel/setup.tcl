@@ -5,7 +5,7 @@ set sdc_shift constraints/bhs_channel.shift.sdc
 
 # FLOORPLAN
 set utilization 0.52
-set growth 1.16                ;# clock tree, repair and hold buffers after synthesis (run 022)
+set growth 1.13                ;# clock tree, repair and hold buffers after synthesis (run 024)
 set channel_north 76.0         ;# above the SRAM column, sized for a 5:1 die
 set channel_south 76.0         ;# below the SRAM column
 set macro_halo_x 8.0
