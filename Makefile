@@ -338,9 +338,17 @@ check-floorplan-bad-case:
 test:
 	scripts/run_tests.sh
 
+# ENABLE PROOFS
+# The clock-gate enables against the RTL of release 1.0, then the same with a
+# broken enable in each module, which must fail. The prediction takes about
+# 15 minutes, so this stays out of CI.
+prove-enables:
+	scripts/enable_equivalence.py
+	scripts/enable_equivalence.py --bad
+
 $(foreach level,$(LEVELS),$(eval clean-$(level): ; rm -rf build/$(level)/*))
 
-.PHONY: FORCE ci-flow check-floorplan check-floorplan-bad-case test views-bhs_channel cts-bhs_channel global-route-bhs_channel route-bhs_channel eco-bhs_channel final-bhs_channel gds-bhs_channel picture-bhs_channel cts-bhs_top global-route-bhs_top route-bhs_top eco-bhs_top final-bhs_top gds-bhs_top picture-bhs_top $(foreach stage,synth floorplan global-place place check-floorplan clean,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: FORCE ci-flow check-floorplan check-floorplan-bad-case test prove-enables views-bhs_channel cts-bhs_channel global-route-bhs_channel route-bhs_channel eco-bhs_channel final-bhs_channel gds-bhs_channel picture-bhs_channel cts-bhs_top global-route-bhs_top route-bhs_top eco-bhs_top final-bhs_top gds-bhs_top picture-bhs_top $(foreach stage,synth floorplan global-place place check-floorplan clean,$(addprefix $(stage)-,$(LEVELS)))
 
 include mk/checks.mk
 include mk/release.mk

@@ -225,11 +225,19 @@ module bhs_channel_commands #(
   // A set on the edge of a dwell start wins over that start's clear, so a
   // detection or initialization is never lost. A dwell cut by a stop before
   // its first segment hands back the fresh flag that it took.
+  // The flags load only on these events, so that both words share one clock
+  // gate. The enable takes INIT_WAIT instead of the grant, because the grant
+  // is given only in that state and its priority logic is too deep for the
+  // gate's setup.
+  wire flags_change;
+
+  assign flags_change = start_now || init_request || fresh_set || fresh_return;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh_flags       <= 32'd0;
       initialized_flags <= 32'd0;
-    end else begin
+    end else if (flags_change) begin
       fresh_flags <= (fresh_flags
                       & ~({31'd0, start_now} << start_beam))
                      | ({31'd0, fresh_set} << fresh_beam)

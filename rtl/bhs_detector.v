@@ -104,16 +104,27 @@ module bhs_detector #(
   reg [3:0]  magnitude_lag;
   reg        magnitude_negative_i;
   reg [15:0] magnitude_q;
+  wire       magnitude_load;
+
+  assign magnitude_load = update_valid && update_last && active;
+
+  // The pipeline registers below load only when the stage's valid flag
+  // will be set, since nothing reads them otherwise.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_valid <= 1'b0;
+    end else begin
+      magnitude_valid <= magnitude_load;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      magnitude_valid      <= 1'b0;
       magnitude            <= 17'd0;
       magnitude_lag        <= 4'd0;
       magnitude_negative_i <= 1'b0;
       magnitude_q          <= 16'd0;
-    end else begin
-      magnitude_valid      <= update_valid && update_last && active;
+    end else if (magnitude_load) begin
       magnitude            <= absolute_i + absolute_q;
       magnitude_lag        <= update_lag;
       magnitude_negative_i <= total_i[15];
@@ -158,16 +169,28 @@ module bhs_detector #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       detected         <= 1'b0;
-      signed_q         <= 17'd0;
       shifted_valid    <= 1'b0;
-      correction       <= 32'd0;
       correction_valid <= 1'b0;
     end else begin
       detected         <= deciding && (peak >= threshold);
-      signed_q         <= peak_negative_i ? 17'd0 - {peak_q[15], peak_q} : {peak_q[15], peak_q};
       shifted_valid    <= detected;
-      correction       <= {{15{signed_q[16]}}, signed_q} << gain;
       correction_valid <= shifted_valid;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      signed_q <= 17'd0;
+    end else if (detected) begin
+      signed_q <= peak_negative_i ? 17'd0 - {peak_q[15], peak_q} : {peak_q[15], peak_q};
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction <= 32'd0;
+    end else if (shifted_valid) begin
+      correction <= {{15{signed_q[16]}}, signed_q} << gain;
     end
   end
 

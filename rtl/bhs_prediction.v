@@ -331,23 +331,37 @@ module bhs_prediction (
 
   // PIPELINE
   // The carry-propagate adds are split into 16-bit halves over two cycles.
+  // Each stage loads only in the cycle that sets its valid flag, since the
+  // load values are read at low_valid alone.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid        <= 1'b0;
-      product_sum          <= 32'd0;
-      product_carry        <= 32'd0;
-      low_valid            <= 1'b0;
+      product_valid <= 1'b0;
+      low_valid     <= 1'b0;
+    end else begin
+      product_valid <= product_start;
+      low_valid     <= product_valid;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_sum   <= 32'd0;
+      product_carry <= 32'd0;
+    end else if (product_start) begin
+      product_sum   <= tree[ROWS+2*STEPS-2];
+      product_carry <= tree[ROWS+2*STEPS-1];
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       frequency_low        <= 17'd0;
       frequency_sum_high   <= 16'd0;
       frequency_carry_high <= 16'd0;
       phase_low            <= 17'd0;
       phase_sum_high       <= 16'd0;
       phase_carry_high     <= 16'd0;
-    end else begin
-      product_valid        <= product_start;
-      product_sum          <= tree[ROWS+2*STEPS-2];
-      product_carry        <= tree[ROWS+2*STEPS-1];
-      low_valid            <= product_valid;
+    end else if (product_valid) begin
       frequency_low        <= {1'b0, frequency_sum[15:0]} + {1'b0, frequency_carry[15:0]};
       frequency_sum_high   <= frequency_sum[31:16];
       frequency_carry_high <= frequency_carry[31:16];

@@ -112,13 +112,24 @@ module bhs_sequencer (
   );
 
   // DOUT CAPTURE
-  // The capture flops have no enable, because DOUT holds between reads and
-  // nothing may sit in the DOUT cycle.
+  // DOUT changes only after a read, so the capture flops load only in the
+  // cycle after one, and in the first cycle after reset, when they take the
+  // macro's power-up DOUT as before. The enable comes straight from flops,
+  // because nothing else may sit in the DOUT cycle.
+  reg  table_loaded;
+  wire table_load;
+
+  assign table_load = issued || capture_reg || !table_loaded;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_data <= 32'd0;
+      table_loaded <= 1'b0;
+      table_data   <= 32'd0;
     end else begin
-      table_data <= sram_dout;
+      table_loaded <= 1'b1;
+      if (table_load) begin
+        table_data <= sram_dout;
+      end
     end
   end
 
@@ -162,14 +173,12 @@ module bhs_sequencer (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (channel = 0; channel < 4; channel = channel + 1) begin
-        cursor[channel] <= 8'd0;
         buffer[channel] <= 30'd0;
       end
       buffer_valid <= 4'd0;
     end else begin
       for (channel = 0; channel < 4; channel = channel + 1) begin
         if (restart[channel]) begin
-          cursor[channel]       <= 8'd0;
           buffer_valid[channel] <= 1'b0;
         end else if (descriptor_take[channel]) begin
           buffer_valid[channel] <= 1'b0;
@@ -178,8 +187,23 @@ module bhs_sequencer (
           buffer[channel]       <= {table_data[31:27], table_data[24:0]};
         end
       end
-      if (fetch) begin
-        cursor[fetch_channel] <= cursor_next;
+    end
+  end
+
+  // Each cursor is written by its own index, so that it gets an enable of
+  // its own. A channel that fetches is never restarting.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        cursor[channel] <= 8'd0;
+      end
+    end else begin
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        if (fetch && (fetch_channel == channel[1:0])) begin
+          cursor[channel] <= cursor_next;
+        end else if (restart[channel]) begin
+          cursor[channel] <= 8'd0;
+        end
       end
     end
   end
