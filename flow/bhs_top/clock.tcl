@@ -6,7 +6,6 @@ source flow/lib/scan.tcl
 source flow/bhs_top/scan.tcl
 source flow/bhs_top/report.tcl
 source flow/bhs_top/skew.tcl
-source flow/lib/clock_balance.tcl
 
 load_stage 3_place
 
@@ -23,28 +22,10 @@ detailed_placement
 # binds clock nets too. The partitions' clock pins count with the internal
 # latency of their timing model, so the tree delays each stop controller to
 # meet the partition's own registers.
-# Every level is sg13g2_buf_4 and the leaves sg13g2_buf_2, clusters of up to
-# 150 um. With sg13g2_buf_16 at the root and sg13g2_buf_8 in the branches,
-# the builder used them at every level of the 84 gated branches of fab_clk and
-# for the delay chains that hold each stop controller to its partition's
-# latency, 20 sg13g2_buf_16 on each ch_clkN (run 023). A sg13g2_buf_2 root
-# was too weak for the trunk across the top region.
-clock_tree_synthesis \
-  -root_buf sg13g2_buf_4 \
-  -tree_buf sg13g2_buf_4 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4} \
-  -sink_clustering_enable \
-  -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 150 \
-  -sink_clustering_buffer sg13g2_buf_2 \
-  -macro_clustering_size 8 \
-  -macro_clustering_max_diameter 300 \
-  -distance_between_buffers 200 \
-  -repair_clock_nets \
-  -dont_use_dummy_load \
-  -apply_ndr none
-clone_clock_drivers 8
-split_clock_fanout 8
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+  -distance_between_buffers 100 -apply_ndr none
+repair_clock_nets
 set_propagated_clock [all_clocks]
 detailed_placement
 
