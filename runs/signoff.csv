@@ -19,17 +19,17 @@ bhs_channel,wire_length_um,1.31136e+06
 bhs_top,bench_accumulator_updates_pct,100
 bhs_top,bench_restart_cycles,12
 bhs_top,bench_samples_per_kcycle,1000
-bhs_top,cell_area_um2,281179
+bhs_top,cell_area_um2,285748
 bhs_top,core_area_um2,5.28853e+06
 bhs_top,die_area_um2,5.33636e+06
 bhs_top,excepted_endpoints,1040
 bhs_top,exceptions,16
-bhs_top,hold_slack_ns,0.050771
+bhs_top,hold_slack_ns,0.053207
 bhs_top,max_delays_ns,12.2727
-bhs_top,own_power_mw,4.85521
+bhs_top,own_power_mw,7.83615
 bhs_top,period_ns,10
-bhs_top,power_mw,73.3619
-bhs_top,setup_slack_ns,0.370768
+bhs_top,power_mw,76.3428
+bhs_top,setup_slack_ns,0.402253
 bhs_top,synth_cells,7934
 bhs_top,timed_endpoints,16242
-bhs_top,wire_length_um,1.41743e+06
+bhs_top,wire_length_um,1.39858e+06
