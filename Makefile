@@ -108,7 +108,9 @@ endef
 # last round can leave what only the next extraction shows: at the top one
 # output 0.078 ns short and three drivers over their load limits (run 022),
 # in the partition a sg13g2_buf_1 that the second round's fanout repair put
-# on a 160 fF net, 0.098 ns short (run 024). Both levels take a third round.
+# on a 160 fF net, 0.098 ns short (run 024). Both levels take a third round,
+# and the top a fourth: its third round left a sg13g2_buf_1 of repair_design
+# on 306 fF against the 300 fF limit (run 024).
 define eco_rounds
 $(call eco_round,$(1),5_route,5_2_before_eco,5_2_eco_1)
 $(call eco_round,$(1),5_2_eco_1,5_2_eco_1,5_2_eco_2)
@@ -116,6 +118,16 @@ $(call eco_round,$(1),5_2_eco_2,5_2_eco_2,5_2_eco)
 LEVEL=$(1) BUILD=build/$(1) STAGE=5_2_eco NAME=5_2_eco $(OPENROAD) flow/extract.tcl > build/$(1)/logs/5_2_eco_timing.log \
   || { grep "CHECK\|ERROR" build/$(1)/logs/5_2_eco_timing.log; exit 1; }
 @cat build/$(1)/reports/5_2_before_eco.summary build/$(1)/reports/5_2_eco_1.summary build/$(1)/reports/5_2_eco_2.summary build/$(1)/reports/5_2_eco.summary build/$(1)/reports/5_2_eco.route
+endef
+
+define eco_rounds_4
+$(call eco_round,$(1),5_route,5_2_before_eco,5_2_eco_1)
+$(call eco_round,$(1),5_2_eco_1,5_2_eco_1,5_2_eco_2)
+$(call eco_round,$(1),5_2_eco_2,5_2_eco_2,5_2_eco_3)
+$(call eco_round,$(1),5_2_eco_3,5_2_eco_3,5_2_eco)
+LEVEL=$(1) BUILD=build/$(1) STAGE=5_2_eco NAME=5_2_eco $(OPENROAD) flow/extract.tcl > build/$(1)/logs/5_2_eco_timing.log \
+  || { grep "CHECK\|ERROR" build/$(1)/logs/5_2_eco_timing.log; exit 1; }
+@cat build/$(1)/reports/5_2_before_eco.summary build/$(1)/reports/5_2_eco_1.summary build/$(1)/reports/5_2_eco_2.summary build/$(1)/reports/5_2_eco_3.summary build/$(1)/reports/5_2_eco.summary build/$(1)/reports/5_2_eco.route
 endef
 
 # CHANNEL BACK END
@@ -236,7 +248,7 @@ $(TOP)/eco.digest: $(TOP)/5_route.odb flow/eco.tcl flow/extract.tcl flow/reset_t
 	@$(digest)
 
 $(TOP)/5_2_eco.odb: $(TOP)/eco.digest
-	$(call eco_rounds,bhs_top)
+	$(call eco_rounds_4,bhs_top)
 
 $(TOP)/finish.digest: $(TOP)/5_2_eco.odb flow/bhs_top/finish.tcl flow/lib/parasitics.tcl $(TOP_SETUP) FORCE
 	@$(digest)
