@@ -7,7 +7,7 @@ It contains four copies of the channel partition (``bhs_channel``) in a row, wit
 Samples and clocks enter on the north edge, and every other port is on the south edge, facing the payload controller.
 The block has one supply pair, ``VDD`` and ``VSS``, brought out as TopMetal2 straps across the whole die.
 
-Both levels are signed off (release 1.0, run 023, built from a clean checkout of commit 1e34b02), and the figures here come from that run's layout.
+Both levels are signed off (release 1.1, run 024, built from a clean checkout), and the figures here come from that run's layout.
 What is seen at the ports and registers is specified in the interface document (*Plumbago-BHS interface*), and the structure behind it in the specification (*Plumbago-BHS specification*).
 
 Outline
@@ -40,7 +40,7 @@ The outline gives 4.97:1 and 5,336,361 um2, within the 5,336,400 um2 fixed at RT
      - 5,148.00, 1,031.94
      - sample and clock routes from the pins down to the partitions
 
-The partitions are placed in one row, each 1,112.64 x 945.00 um.
+The partitions are placed in one row, each 1,091.52 x 945.00 um.
 Channels 2 and 3 are mirrored so that every partition's south pins face the top region.
 
 .. list-table::
@@ -53,25 +53,25 @@ Channels 2 and 3 are mirrored so that every partition's south pins face the top 
    * - ``u_channel0``
      - 4.32, 64.26
      - R0
-     - 4.32 to 1,116.96
+     - 4.32 to 1,095.84
    * - ``u_channel1``
-     - 1,137.12, 64.26
+     - 1,116.00, 64.26
      - R0
-     - 1,137.12 to 2,249.76
+     - 1,116.00 to 2,207.52
    * - top region
      -
      -
-     - 2,249.76 to 2,902.56
+     - 2,207.52 to 2,944.80
    * - ``u_channel2``
-     - 2,902.56, 64.26
+     - 2,944.80, 64.26
      - MY
-     - 2,902.56 to 4,015.20
+     - 2,944.80 to 4,036.32
    * - ``u_channel3``
-     - 4,034.88, 64.26
+     - 4,056.00, 64.26
      - MY
-     - 4,034.88 to 5,147.52
+     - 4,056.00 to 5,147.52
 
-The gaps between channels 0 and 1 and between channels 2 and 3 are 20.16 and 19.68 um, against 25 um (run 023).
+The gaps between channels 0 and 1 and between channels 2 and 3 are 20.16 and 19.68 um, against 25 um (run 024).
 The top region holds the dwell table (R90, at its west side) and the detection log (R270, at its east side), both hanging from the top of the core.
 
 The block's abstract is written with every layer it occupies turned into an obstruction over the outline.
@@ -82,7 +82,7 @@ Signal pins
 
 All 219 signal pins are on Metal4, 0.20 um wide and 0.72 um deep from the die edge, on the 0.48 um Metal4 track grid and at least 0.96 um apart.
 Each channel's pins sit above or below the partition they serve.
-The positions are those of the run 023 layout.
+The positions are those of the run 024 layout.
 
 .. list-table::
    :header-rows: 1
@@ -94,11 +94,11 @@ The positions are those of the run 023 layout.
    * - channel 0 clock and samples
      - ``ch_clk0``, ``ch0_axis_tdata[15:0]``, ``ch0_axis_tvalid``
      - north
-     - 396.48 to 422.40
+     - 389.76 to 415.68
    * - channel 1 clock and samples
      - ``ch_clk1``, ``ch1_axis_*``
      - north
-     - 1,529.28 to 1,555.20
+     - 1,501.44 to 1,527.36
    * - fabric clock
      - ``fab_clk``
      - north
@@ -106,37 +106,37 @@ The positions are those of the run 023 layout.
    * - channel 2 clock and samples
      - ``ch_clk2``, ``ch2_axis_*``
      - north
-     - 3,606.72 to 3,624.00
+     - 3,634.56 to 3,651.84
    * - channel 3 clock and samples
      - ``ch_clk3``, ``ch3_axis_*``
      - north
-     - 4,739.52 to 4,755.84
+     - 4,746.24 to 4,762.56
    * - channel 0 reset, stop handshake, scan chains 0 to 3
      - ``ch0_rst_n``, ``ch0_stop_req``, ``ch0_stop_ack``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - south
-     - 979.20 to 1,047.36
+     - 965.76 to 1,033.92
    * - channel 1, chains 4 to 7
      - ``ch1_rst_n``, ``ch1_stop_*``, ``scan_in[7:4]``, ``scan_out[7:4]``
      - south
-     - 2,112.00 to 2,180.16
+     - 2,077.44 to 2,145.60
    * - AHB-Lite, superframe pulse, fabric reset, scan control, chains 16 to 19
      - ``ahb_*``, ``superframe_pulse``, ``fab_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[19:16]``, ``scan_out[19:16]``
      - south
-     - 2,270.40 to 2,605.44
+     - 2,228.16 to 2,605.44
    * - channel 2, chains 8 to 11
      - ``ch2_rst_n``, ``ch2_stop_*``, ``scan_in[11:8]``, ``scan_out[11:8]``
      - south
-     - 2,972.16 to 3,039.36
+     - 3,006.72 to 3,073.92
    * - channel 3, chains 12 to 15
      - ``ch3_rst_n``, ``ch3_stop_*``, ``scan_in[15:12]``, ``scan_out[15:12]``
      - south
-     - 4,104.96 to 4,172.16
+     - 4,118.40 to 4,185.60
 
 Supplies and power grid
 =======================
 
 Inside a partition the grid is the Metal1 followpins and TopMetal1 straps, 3.2 um wide at a pitch of 50 um per net, joined by stacked vias.
-The partition's supply pins are its TopMetal1 straps (22 for ``VDD``, 22 for ``VSS``).
+The partition's supply pins are its TopMetal1 straps (22 for ``VDD``, 21 for ``VSS``).
 The top uses the same Metal1 and TopMetal1 grid for its own cells and adds TopMetal2 straps, which join the partitions' TopMetal1 pins where they cross them.
 
 The TopMetal2 straps are the block's supply pins.
@@ -165,14 +165,14 @@ TopMetal2 is the kit's top metal, so the chip cannot cross the block on a higher
 It connects at the west and east ends of the straps, 4.32 um inside the die edges, for example from a ring or from collinear straps beside the block.
 
 The straps are 4.0 um wide, under the 5 um at which the kit's TM2.bR spacing rule applies.
-The project's TopMetal2 check found 69 TopMetal2 shapes in the block's GDS and none wider than 5 um (run 023).
+The project's TopMetal2 check found 69 TopMetal2 shapes in the block's GDS and none wider than 5 um (run 024).
 A chip TopMetal2 line wider than 5 um that runs beside a strap for over 50 um must keep 5 um from it.
 The north ``VDD`` strap ends 2.44 um below the north die edge, so such a line along the north edge must stay at least 2.56 um outside the outline.
 The south strap is 9.28 um above the south edge.
 
 The 3% static IR-drop budget per rail is shared between the levels, because their drops add.
 A partition has 2.0% of it and the top 1.0%.
-Sign-off measured the static drop with ideal supplies over the whole of each level's supply pins (run 023).
+Sign-off measured the static drop with ideal supplies over the whole of each level's supply pins (run 024).
 The top's analysis loads each partition with the power of its own run.
 
 .. list-table::
@@ -184,20 +184,20 @@ The top's analysis loads each partition with the power of its own run.
      - ``VSS``
    * - partition, below its TopMetal1 pins
      - 2.0%
-     - 0.063% (0.752 mV)
-     - 0.046% (0.548 mV)
+     - 0.040% (0.481 mV)
+     - 0.039% (0.473 mV)
    * - top, below its TopMetal2 pins
      - 1.0%
-     - 0.057% (0.685 mV)
-     - 0.045% (0.534 mV)
+     - 0.060% (0.719 mV)
+     - 0.095% (1.14 mV)
 
 The drop along the straps from where the chip feeds them is not in these figures, because sign-off treats every strap as a source along its whole length.
 We have not measured it.
 As an estimate, a strap of 5,143.68 um at 4.0 um and the 0.0145 ohm per square that sign-off uses for TopMetal2 is about 18.6 ohm end to end.
-With the block's 98.7 mW on the bench's workload spread evenly over 35 straps (about 2.4 mA each), a strap fed at both ends drops about 5.5 mV (0.5%) at its middle, which fits the top's 1.0% share.
-Fed from one end only, it drops about 22 mV (1.8%), which does not, so the chip should feed both ends.
+With the block's 76.3 mW on the bench's workload spread evenly over 35 straps (about 1.8 mA each), a strap fed at both ends drops about 4.3 mV (0.4%) at its middle, which fits the top's 1.0% share.
+Fed from one end only, it drops about 17 mV (1.4%), which does not, so the chip should feed both ends.
 
-Power on the bench's sustained workload at typical is 98.7 mW for the block, of which 22.6 mW is each partition (sign-off, run 023).
+Power on the bench's sustained workload at typical is 76.3 mW for the block, of which 17.1 mW is each partition (sign-off, run 024).
 The activity comes from a simulation without cell delays, so glitch power is not included.
 
 Clocks
@@ -227,9 +227,9 @@ Five clocks enter on the north edge, all mutually asynchronous.
 Timing is signed off at slow (1.08 V, 125 C) with 5% OCV, and hold at fast as well.
 The limits are an insertion delay of at most 4.6 ns from the port to any flop or SRAM, and a skew of at most 0.6 ns per domain, both measured flat across the hierarchy.
 
-The measured figures below come from the project's flat clock check of run 023, on sign-off's final netlists and parasitics.
+The measured figures below come from the project's flat clock check of run 024, on sign-off's final netlists and parasitics.
 They are the same in both modes, and every domain meets both limits.
-The last column is the mean clock arrival at the block's port registers from sign-off (run 023), which the port budgets count from.
+The last column is the mean clock arrival at the block's port registers from sign-off (run 024), which the port budgets count from.
 
 .. list-table::
    :header-rows: 1
@@ -241,35 +241,35 @@ The last column is the mean clock arrival at the block's port registers from sig
      - Skew, fast
      - Arrival at port registers, slow
    * - ``ch_clk0``
-     - 3.023 ns
-     - 0.547 ns
-     - 1.253 ns
-     - 0.233 ns
-     - 2.545 ns
+     - 2.972 ns
+     - 0.520 ns
+     - 1.197 ns
+     - 0.221 ns
+     - 2.548 ns
    * - ``ch_clk1``
-     - 2.988 ns
-     - 0.547 ns
-     - 1.243 ns
-     - 0.233 ns
-     - 2.439 ns
+     - 2.934 ns
+     - 0.520 ns
+     - 1.168 ns
+     - 0.201 ns
+     - 2.422 ns
    * - ``ch_clk2``
-     - 2.989 ns
-     - 0.547 ns
-     - 1.244 ns
-     - 0.233 ns
-     - 2.500 ns
+     - 2.943 ns
+     - 0.520 ns
+     - 1.159 ns
+     - 0.191 ns
+     - 2.417 ns
    * - ``ch_clk3``
-     - 3.023 ns
-     - 0.547 ns
-     - 1.253 ns
-     - 0.233 ns
-     - 2.588 ns
+     - 2.974 ns
+     - 0.520 ns
+     - 1.166 ns
+     - 0.188 ns
+     - 2.465 ns
    * - ``fab_clk``
-     - 2.344 ns
-     - 0.437 ns
-     - 0.980 ns
-     - 0.187 ns
-     - 1.975 ns
+     - 2.150 ns
+     - 0.445 ns
+     - 0.865 ns
+     - 0.155 ns
+     - 1.740 ns
 
 ``ch_clkN`` may stop only as the stop handshake allows (see *Stop and restart*).
 The stop controller is clocked by ``ch_clkN`` ahead of the partition's root gate, so the clock must stop and start again without runt pulses.
@@ -331,7 +331,7 @@ A weaker driver or a larger load must be timed on the block's Liberty models or 
 
 Rising edges of ``superframe_pulse`` must be at least 16 ``fab_clk`` cycles apart.
 
-At slow, sign-off of run 023 meets every one of these budgets.
+At slow, sign-off of run 024 meets every one of these budgets.
 The outputs keep at least +0.468 ns (``ahb_hrdata[20]``), and no path of the top, inputs included, has less than +0.284 ns.
 Hold at the ports is met at fast (+0.051 ns for the whole top).
 These figures time each partition by its Liberty model.
@@ -374,7 +374,7 @@ After the reset ``chN_stop_ack`` stays high until the stop controller samples ``
 A payload controller that keeps ``chN_stop_req`` low through the reset therefore sees the channel start right after it.
 
 Top-level sign-off meets recovery at slow (+1.194 ns) and removal at fast (+0.115 ns) on the reset ports (run 023).
-Flat across the hierarchy, channel resets included, run 023 meets recovery at slow (+0.199 ns) and removal at fast (+0.064 ns).
+Flat across the hierarchy, channel resets included, run 024 meets recovery at slow (+0.074 ns) and removal at fast (+0.074 ns).
 
 Reset of a running domain
 -------------------------
@@ -508,7 +508,7 @@ Each partition has four chains on its channel clock, and channel N's stop contro
 
    * - Chains
      - Clock
-     - Flops per chain (run 023)
+     - Flops per chain (run 024)
    * - 4N
      - ``ch_clkN``
      - 802 (790 in the partition, 12 in the stop controller)
@@ -543,14 +543,14 @@ Each partition has four chains on its channel clock, and channel N's stop contro
 
 In ``test_mode`` the root clock gates are forced open and the stop hold is gated off, so shift sees only the reset ports, which the tester holds high.
 Only the functional and shift modes are constrained.
-A 0101 pattern flushed through all 20 chains of the final netlists with no mismatch over 1,700 shift cycles at 25 MHz (run 023).
+A 0101 pattern flushed through all 20 chains of the final netlists with no mismatch over 1,700 shift cycles at 25 MHz (run 024).
 
 Views
 =====
 
 The hand-off views are built under ``build/handoff`` by ``make handoff`` after ``make signoff``, or by ``make handoff-views`` from the databases as they stand.
 The README (section *Hand-off views*) lists every file, the corners and how each view is read back.
-``make handoff`` built and read back every view from the signed-off databases of run 023, from a clean checkout.
+``make handoff-views`` built and read back every view from the signed-off databases of run 024.
 
 .. list-table::
    :header-rows: 1
@@ -577,8 +577,9 @@ The partition's own views are for analysis of the block, since the chip places `
 Open items
 ==========
 
-``signoff run`` passes at both levels, with and without ``--release``, in run 023, and no item is open at sign-off.
-The README lists the weaknesses found besides: the mutants that the bench cannot see from the ports, a stricter antenna deck's reading of up to 223.86 at a gate inside one of the partition's SRAMs, and repeated overload buffers on some of the top's nets.
+``signoff run`` passes at both levels, with and without ``--release``, in run 024, and no item is open at sign-off.
+The project's own flat setup check at slow misses by 0.010 ns on one register of each channel, so release 1.1 is not declared yet (README, *Status*).
+The README lists the weaknesses found besides: the mutants that the bench cannot see from the ports, a stricter antenna deck's reading of up to 230.62 at a gate inside the partition's state SRAM, and the top's clock trees, which keep release 1.0's settings.
 
 The flow places the signal pins within their edge regions again on every rebuild, so the positions in *Signal pins* can change, and the abstract of the release is the one to place from.
 Timing figures and the views will change with every rebuild.

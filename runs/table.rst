@@ -285,3 +285,21 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - 0
      - 0 router markers; sign-off DRC, LVS, antennas clean
      - 295,446
+   * - 024
+     - bhs_channel
+     - clock tree from its sinks, clock gates for low-change registers, narrower floorplan (growth 1.13), third ECO round; sign-off PASS, --release PASS; 17.13 mW
+     - +0.262
+     - 0.000
+     - +0.054 (fast)
+     - 38 (CUGR)
+     - 0 router markers; sign-off DRC, LVS, antennas clean
+     - 404,410
+   * - 024
+     - bhs_top
+     - release 1.0's clock trees after three tries with smaller buffers that missed the clock slew limit; one buffer tree per overloaded net and round; sign-off PASS, --release PASS; block 76.34 mW
+     - +0.397
+     - 0.000
+     - +0.053 (fast)
+     - 0
+     - 0 router markers; sign-off DRC, LVS, antennas clean
+     - 286,102

@@ -8,84 +8,106 @@ The channels run at 137.5 MHz on their own clocks, and the block holds 14 SRAMs.
 
 ![bhs_top routed: channels 0 to 3, the top's own logic between channels 1 and 2 with the dwell table and the detection log at its sides](runs/bhs_top.png)
 
-The picture is the top's GDS with the four routed partitions merged in (run 023, the release run); `runs/bhs_channel.png` is the partition alone, from the same run.
+The picture is the top's GDS with the four routed partitions merged in (run 024, the layouts of release 1.1); `runs/bhs_channel.png` is the partition alone, from the same run.
 
 The specification is in `doc/spec.rst` and `doc/interface.rst`, the review of the plan and the findings of the layout in `doc/design_review.rst`, and the run records in `runs/`.
 
 ## Status
 
-Release 1.0 is commit 6444ebc: its layouts and hand-off views come from a clean checkout of commit 1e34b02 (run 023), and sign-off passes at both levels at 6444ebc on those databases.
-In a fresh clone with `build/` linked to an empty folder, one `make -j3 handoff` ran every stage of both levels, `signoff run` at each level, `make own-checks` and the hand-off views in 104 minutes:
+Release 1.0 (commit 6444ebc, layouts of run 023) stands.
+Release 1.1 is not declared yet: its candidate, commit 5f8c579 with the layouts of run 024, passes `signoff run --release` at both levels, but one of the project's own checks fails, flat setup timing across the hierarchy with the kit's Liberty at slow, by 0.010 ns on one register of each channel (below).
+
+Run 024 was built in a clean clone of commit 217f1f5 with `build/` linked to an empty folder.
+Changes made in the same tree while it ran redid the stages they change and everything after them: the partition's ECO takes a third round (commit 481d42a), the top's clock trees, after three tries with smaller buffers that missed the clock slew limit at sign-off, went back to release 1.0's settings (commits 757aaf9, 2e40172 and 53ded52, see the run record), and the top's ECO takes a fourth round (commit 5f8c579), run by hand on the third round's database.
+On those databases, at 5f8c579:
 
 ```
-SIGNOFF PASS bhs_channel: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
-SIGNOFF PASS bhs_top: 31 passed; not applicable: frozen, rebuilt, faults
-OWN CHECKS PASSED
+SIGNOFF PASS bhs_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults   (with --release, and without at 53ded52)
+SIGNOFF PASS bhs_top: 31 passed; not applicable: frozen, rebuilt, faults             (with --release, and in make signoff)
+FAIL setup func slow: worst slack -0.010 ns, 4 failing endpoints                     (own flat timing check)
 HAND-OFF READ-BACK PASSED
 ```
 
-`signoff run --record` then wrote `runs/signoff.csv` at each level in a run of its own (SIGNOFF PASS at both), and `signoff run --release` ended in SIGNOFF PASS at each level, `bhs_channel` with 29 checks passed and `bhs_top` with 31.
-Commit 6444ebc then strengthened the bench's drift run, so that each tracked channel needs corrections of both directions: the top's control draw had left one mutant alive (`!start_next` stuck at 0 in channel 0's `step_skip`, so channel 0 never skipped), because channel 0 ran fast for the whole run.
-No flow stage reads the bench, so the layouts stand, and `signoff run --release` on the same databases at 6444ebc ended in SIGNOFF PASS at both levels again (`bhs_channel` 29 checks passed, `bhs_top` 31), with the top's mutants at 30 of 30 and 20 of 20.
+Against release 1.0 the partition draws 17.13 mW instead of 22.60 mW and the block 76.34 mW instead of 98.75 mW, on the same workload at typical, and the partition has 404,410 um2 of cells instead of 413,781 um2 at 52.4% utilization (run 024, `runs/024-power-and-area-recovery.rst`).
+The partition's clock tree is built from its sinks, registers that hold on most cycles of the workload now sit behind clock gates, the hand-off Liberty has supply pins, the rule for the sequences and `THRESHOLD` is in the specification and the interface document, the SRAMs' address pins 2 and 3 get tie cells of their own, and the ECO buffers each overloaded net once a round.
 `signoff/pending` is empty.
-Besides the bench, the commits after 1e34b02 change only documents, run records and one comment in the flow; every figure below comes from run 023.
 
-Run 023 changed one thing in the flow against run 022: a gate pin that the ECO's diode rounds leave gets a buffer of its own (the top's `u_report_receiver0.beat_data[8]`, ratio 207.92 against 200 on Metal4 in run 022, which three more diode rounds did not move).
-The partition's final database of run 023 is byte-identical to run 022's, and the top's timing is the same to the picosecond, with one buffer more.
+| Release | Commit | Layouts | Sign-off |
+|---|---|---|---|
+| 1.0 | 6444ebc | run 023, clean checkout of 1e34b02 | SIGNOFF PASS at both levels, with `--release` |
+| 1.1 (candidate, not declared) | 5f8c579 | run 024, clean checkout of 217f1f5 with the later changes of the flow | SIGNOFF PASS at both levels, with `--release`; own flat setup check fails by 0.010 ns |
 
 RTL freeze was declared at commit e8f99ac.
-The changes since are the answers to the second plan review (cases 3 and 4 in the RTL, cases 2 and 5 in the specification), which the review table lists as S2 to S5 and which a review of the changed plan checked before they were written, and the shorter timebase tracking paths of run 022 (with run 021's setup report as their reason), which the bench, equivalence and sign-off of both levels cover.
+The changes since are the answers to the second plan review (cases 3 and 4 in the RTL, cases 2 and 5 in the specification), which the review table lists as S2 to S5 and which a review of the changed plan checked before they were written, the shorter timebase tracking paths of run 022 (with run 021's setup report as their reason), and the clock-gate enables of run 024.
+The bench, equivalence and sign-off of both levels cover them all; the enables are also proven output-equivalent to release 1.0 module by module (`make prove-enables`).
 The die outline stays 5,152.32 x 1,035.72 um (4.97:1).
 
 Closed:
 
-- the specification, the interface document and the review table, with a test or run named for every finding, the layout findings L1 to L4 and the second review's cases S1 to S5;
+- the specification, the interface document and the review table, with a test or run named for every finding, the layout findings L1 to L4, the second review's cases S1 to S5 and the bench finding B1 (the rule for the sequences and `THRESHOLD`);
 - the RTL of both levels (`LAGS` = 16), a bit-exact reference model and a self-checking testbench of twelve runs, which pass under `signoff` at both levels: among them the clock offset of +/-300 ppm with tracking, the hop plan changed under a held descriptor, a next beam in a dwell's tail, reset sweeps over every cycle of a transfer in both directions, and stop and restart with the SRAMs compared word by word;
-- sign-off of both levels from a clean checkout (run 023), with `runs/signoff.csv` recorded from it;
-- the project's own checks on run 023: scan flush of every chain at both levels, the four-state reset check on RTL, synthesized and final netlists, utilization (52.2%), keep-outs, pins, gaps, TopMetal2 spacing, flat setup, hold, recovery and removal, flat clock insertion and skew, in both modes at slow and fast;
-- the hand-off views, built from run 023's signed-off databases and read back (`make handoff`);
-- no pulse shorter than half a period on any partition's gated root clock over 48 stops and restarts of run 023's final netlists with the cells' delays at slow and fast (`make clock-gate-glitch`, an own check, since `signoff`'s gate-level runs cannot carry a monitor); the latch's setup and hold are left to sign-off's timing.
+- the clock-gate enables of run 024, proven output-equivalent to release 1.0 in every cycle for each changed module, with a broken enable in each seen to fail (`make prove-enables`);
+- sign-off of both levels on run 024, with `runs/signoff.csv` recorded from it and release 1.1's goals reported by `signoff run` at each level;
+- the project's own checks on run 024 but one: scan flush of every chain at both levels, the four-state reset check on RTL, synthesized and final netlists, utilization, keep-outs, pins, gaps, TopMetal2 spacing, flat hold, recovery and removal, flat setup in the shift mode and at fast, flat clock insertion and skew, in both modes at slow and fast, and the clock gate glitch check;
+- the hand-off views, built from run 024's signed-off databases and read back (`make handoff`), with supply pins in every timing model.
 
 Open, and weaknesses found (none of them is a sign-off item):
 
-- sign-off's mutants leave survivors in the partition's draw that the bench cannot see from the block's ports (listed below);
+- the own flat timing check fails at slow in the functional mode: with the kit's Liberty (about 2% slower than the flow platform's copy that the flow and sign-off read) and the top's clock tree in front of the partition, `u_correlators.total_q[179]` of every channel misses setup by 0.010 ns, where the partition's own sign-off has +0.262 ns at its worst endpoint and run 023 had +0.048 ns flat; the partition's ECO repairs setup to a margin of 0.05 ns only, and a larger margin needs the partition and the top built again (release 1.1 waits on it);
+- sign-off's mutants leave survivors that the bench cannot see from the block's ports (listed below);
 - the drift run holds a tracked channel's last error to +/-4 samples, while the specification's figures allow 5 (a dead band of 2, 1.2 samples of drift between marks and 2.375 of measurement error), so a correct design could fail it on another seed (over 60 seeds, -4 came 12 times in 120 and 5 never); and its step checks take each correction's direction from the channel's own measured error, so a correction of the right size in the wrong direction is caught only by the guard and last-error checks;
-- the stricter copy of the kit's antenna deck that `signoff help closing` gives (it counts a diode only where the layer itself joins it, and no driver) was run once on run 023's top GDS, by hand and outside the flow: its highest ratio is 223.86, cumulative from Metal2 up, at a gate inside the partition's SRAM `u_bank0.u_macro`, above the 220 that the same text lets stand; three more gates of the partition and four of the top read 200.16 to 203.75; sign-off's antenna check and the flow's pass all of them, and the deck's driver-blind rule was not traced further on that SRAM pin;
-- the ECO's search for overloaded nets runs on the netlist as it was extracted, so a net that it buffered once can be buffered again in the same round: 184 of the top's 309 overload buffers drive only another overload buffer (run 023); timing and electrical limits are met with them.
+- the stricter copy of the kit's antenna deck that `signoff help closing` gives (it counts a diode only where the layer itself joins it, and no driver), run by hand outside the flow on run 024's partition GDS, reads 230.62 from Metal4 up at a gate inside the state SRAM `u_state_sram.u_macro`, by `A_BIST_ADDR[5]`, which shares a tie cell with seven more BIST pins, above the 220 that the same text lets stand, and 201.91 at one cell of the logic column; bank 0's gate of run 023 (223.86) is no longer flagged, since the SRAMs' address pins 2 and 3, whose gates the macros join only on Metal3, now get tie cells of their own; on the top's GDS before its fourth ECO round no gate of the top's own logic is over 200 (the deck was not run after that round, which rerouted 15 nets); sign-off's antenna check and the flow's pass all of them, and the state SRAM's tie net was not traced further;
+- the clock trees of run 024 put more neighbouring scan flops on leaves whose clocks arrive over 50 ps apart, so the partition's hold cells for scan shift caused by skew rose from 116 to 243 at the tree stage, and the partition ends with 699 hold cells against 639 in run 023; stitching the chains after the tree, in the order of clock arrival, was not done;
+- the register file's configuration words at the top are still clocked on every cycle, since each is written under its own enable with fewer than the 8 bits that synthesis gates;
+- the top's clock trees are release 1.0's (about 6 mW of the top's own power): with `sg13g2_buf_4` and `sg13g2_buf_2` they drew 2.6 mW at the tree stage, but leaves of sparse gated subtrees spanning 300 to 650 um broke the 150 ps clock slew limit, and neither sizing their drivers up nor splitting them in the ECO mended it (run 024);
+- the ECO buffers each overloaded net once a round, and a later round, on its own extraction, can add a repeater on the same long net: 42 of the top's 146 overload buffers (184 of 309 in run 023) drive only another overload buffer, 38 of them 54 to 351 um from it and four 7 to 38 um (run 024).
 
-What sign-off's notes in run 023 say it left out, at one level or both: the layout density rules and the kit's extra rules (not run for a release of over 10,000 cells); the antenna rule on the partitions' inputs at the top, since the abstract has no gate areas (the top puts a diode beside each of them, and the stricter deck above ran over the whole GDS); the inside of the SRAMs and of the partition at the top (the partition by its own run); glitch power; extraction corners, which scale the kit's nominal rules by 1.12 and 0.88; and one listed crossing, `u_command_sender*.u_send.req_reg`, taken with its reason and not verified.
+What sign-off's notes in run 024 say it left out, at one level or both: the layout density rules and the kit's extra rules (not run for a release of over 10,000 cells); the antenna rule on the partitions' inputs at the top, since the abstract has no gate areas (the top puts a diode beside each of them, and the stricter deck above ran over the whole GDS); the inside of the SRAMs and of the partition at the top (the partition by its own run); glitch power; extraction corners, which scale the kit's nominal rules by 1.12 and 0.88; and one listed crossing, `u_command_sender*.u_send.req_reg`, taken with its reason and not verified.
 
-The surviving mutants of the partition's last run are `u_dwell.stage_i` never reset, `u_nco.out_valid` and `u_accumulator.macro_valid` never reset, `held_segments == 0` stuck at 0, `start_now` inverted in commands' epoch of the last TAKEN, and `measure_sample` inverted where commands copy the measured error; the first five are equivalent at the block's ports (a reset always comes with a clock edge that clears the valid flags, the sequencer never sends a descriptor of 0 segments, and no new epoch can reach the channel within two cycles of a dwell start), and the last only delays window word 650 by one cycle.
+The surviving mutants of the partition's release run are `u_dwell.stage_i`, `u_commands.hold_held`, `u_nco.out_valid` and `u_accumulator.macro_valid` never reset, `held_segments == 0` stuck at 0, `start_now` inverted in commands' epoch of the last TAKEN, and `measure_sample` inverted where commands copy the measured error (28 of 30 and 15 of 20, against bars of 26 and 14); the first six are equivalent at the block's ports (a reset always comes with clock edges that load `hold_held` and clear the valid flags, the sequencer never sends a descriptor of 0 segments, and no new epoch can reach the channel within two cycles of a dwell start), and the last only delays window word 650 by one cycle.
+`u_commands.hold_held` was not in release 1.0's draw, which follows each expression's text and moved with the edits to that file.
+At the top, `u_sequencer.table_loaded` stuck at 0 survives (29 of 30 and 20 of 20): it turns the dwell-table capture's enable on for every cycle, which is release 1.0's design, so no test can tell it apart.
 The bench's sweeps across a stop and across dwell starts were placed from latencies measured on the RTL and do not check that they still span the cycles that matter.
 
 ## Targets and results
 
-Figures come from the release run 023 (commit 1e34b02, clean checkout) unless a row names a bench run. Timing is sign-off's, at slow with 5% OCV for setup and at fast for hold, on extracted parasitics, unless a row says otherwise.
+Figures come from run 024 (the layouts of release 1.1, see Status) unless a row names a bench run; its commit is 5f8c579. Timing is sign-off's, at slow with 5% OCV for setup and at fast for hold, on extracted parasitics, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| ch_clk setup, partition, 137.5 MHz | WNS >= 0 | +0.300 ns; recovery met | 023 |
-| fab_clk setup, top, 100 MHz | WNS >= 0 | +0.284 ns (all clocks of the top) | 023 |
-| hold at fast and slow | WNS >= 0 | partition +0.059 ns, top +0.051 ns | 023 |
-| flat timing across the hierarchy, kit Liberty | met | setup +0.048 ns and recovery +0.199 ns at slow; hold +0.023 ns and removal +0.064 ns at fast | 023 |
-| clock insertion, port to any flop or SRAM, flat | <= 4.6 ns | 3.023 ns at slow | 023 |
-| clock skew per domain, flat | <= 0.6 ns | 0.547 ns on each ch_clkN, 0.437 ns on fab_clk at slow | 023 |
-| partition utilization, final layout | 52% +/- 2 | 52.2% | 023 |
-| gaps between channels 0-1 and 2-3 | <= 25 um | 20.16 and 19.68 um | 023 |
-| die outline | 5:1, at most 5,336,400 um2 | 5,152.32 x 1,035.72 um (4.97:1) | 023 |
-| cells, partition (`LAGS` = 16) | planned 17,000, limit 34,000 | 18,969 at synthesis, hierarchy kept | 023 |
-| cells, top's own logic | planned 14,000, limit 28,000 | 8,072 at synthesis (plan corrected to 7,900) | 023 |
+| ch_clk setup, partition, 137.5 MHz | WNS >= 0 | +0.262 ns; recovery met | 024 |
+| fab_clk setup, top, 100 MHz | WNS >= 0 | +0.397 ns (all clocks of the top) | 024 |
+| hold at fast and slow | WNS >= 0 | partition +0.054 ns, top +0.053 ns | 024 |
+| flat timing across the hierarchy, kit Liberty | met | not met: setup -0.010 ns at slow on 4 endpoints, `u_correlators.total_q[179]` in each channel (sign-off's partition run, on the flow platform's Liberty, has +0.262 ns); recovery +0.074 ns at slow; hold +0.032 ns and removal +0.074 ns at fast | 024 |
+| clock insertion, port to any flop or SRAM, flat | <= 4.6 ns | 2.974 ns at slow | 024 |
+| clock skew per domain, flat | <= 0.6 ns | 0.520 ns on each ch_clkN, 0.445 ns on fab_clk at slow | 024 |
+| clock slew at register pins, typical | <= 150 ps | partition 127.9 ps, top 96.0 ps | 024 |
+| partition utilization, final layout | 52% +/- 2 | 52.4% (404,410 um2 of cells in 772,113 um2 free of SRAMs) | 024 |
+| gaps between channels 0-1 and 2-3 | <= 25 um | 20.16 and 19.68 um | 024 |
+| die outline | 5:1, at most 5,336,400 um2 | 5,152.32 x 1,035.72 um (4.97:1) | 024 |
+| cells, partition (`LAGS` = 16) | planned 17,000, limit 34,000 | 19,002 at synthesis, hierarchy kept | 024 |
+| cells, top's own logic | planned 14,000, limit 28,000 | 7,934 at synthesis (plan corrected to 7,900) | 024 |
 | samples derotated per 1,000 cycles | >= 1000 | 1000 | bench `test=workload` |
 | accumulator updates per complete segment | >= 100% | 100% | bench `test=workload` |
 | restart, stop_req low to stop_ack low | <= 64 cycles | 12 cycles | bench `test=stop_restart` |
 | dwell start error at +/-300 ppm, with TRACK | within the 16 guard samples | at most 4 samples over 20 superframes | bench `test=drift` |
-| scan shift through every chain, 0101 | all chains | partition: 4 chains of 790 to 791 flops; top: 20 chains of 633 to 802 flops | 023 |
-| global route overflow, top (R10) | 0 | 0 | 023 |
-| global route, partition | no overflow | 33 in CUGR's count; detailed route ends with no marker | 023 |
-| static IR drop, partition / top | 2.0% / 1.0% | 0.063% / 0.057% at sign-off, ideal supplies at the pins | 023 |
-| DRC, LVS, antennas | clean | clean at both levels | 023 |
-| electrical limits | met | met at both levels | 023 |
-| power on the workload, partition / top | reported | 22.60 mW / 98.75 mW | 023 |
+| scan shift through every chain, 0101 | all chains | partition: 4 chains of 790 to 791 flops; top: 20 chains of 633 to 802 flops | 024 |
+| global route overflow, top (R10) | 0 | 0 | 024 |
+| global route, partition | no overflow | 38 in CUGR's count; detailed route ends with no marker | 024 |
+| static IR drop, partition / top | 2.0% / 1.0% | 0.040% / 0.095% at sign-off, ideal supplies at the pins | 024 |
+| DRC, LVS, antennas | clean | clean at both levels | 024 |
+| electrical limits | met | met at both levels | 024 |
+| power on the workload, partition / block | reported | 17.13 mW / 76.34 mW | 024 |
+
+Release 1.1's goals, in each level's sign-off configuration and reported by `signoff run`, against release 1.0:
+
+| Goal | Bound | Run 023 | Run 024 |
+|---|---|---|---|
+| partition power on the workload, typical | at most 19.2 mW | 22.60 mW | 17.13 mW |
+| partition standard-cell area | under 413,781 um2 | 413,781 um2 | 404,410 um2 |
+| partition utilization by the floorplan's derivation | 50 to 54% | 52.2% | 52.4% |
+| block power on the workload, typical, the top's own trees included | at most 84.0 mW | 98.75 mW | 76.34 mW |
+| the top's own power (reported, no bound) | | 8.35 mW | 7.83 mW |
 
 ## Building and testing
 
@@ -114,7 +136,7 @@ Each stage is redone when the content of its inputs changes.
 `make handoff` builds the views that chip integration takes, under `build/handoff`, once `make signoff` has run.
 `make handoff-views` builds the same views from the final databases and sign-off's outputs as they stand, and runs no flow stage.
 It stops when sign-off's layout is not the final database of a level, or when a GDS or the partition's abstract is older than that database.
-The views of run 023 come from the signed-off databases of both levels.
+The views of run 024 come from the signed-off databases of both levels.
 
 | File | Contents |
 |---|---|
@@ -137,8 +159,7 @@ The models are written with a sharp edge at the clock ports instead of the const
 OpenROAD writes a block's supply ports into a timing model as plain input pins, which a chip's timing run would see as two unconstrained inputs on supply nets.
 Each model is therefore rewritten in the session that writes it (`flow/liberty_supplies.tcl`): `VDD` and `VSS` become `pg_pin` groups of type `primary_power` and `primary_ground`, a `voltage_map` sets `VDD` to the corner's voltage (1.08, 1.20 or 1.32 V) and `VSS` to 0 V, and every signal pin names them as its `related_power_pin` and `related_ground_pin`.
 We give supply pins rather than leave them out, because the kit's own SRAM models come in that form, so a chip flow that reads those reads these, and because power-aware checks take a macro's supplies and their voltages from its Liberty, not from its LEF.
-The models with supply pins were built by `make handoff-views` from run 023's final databases and sign-off outputs.
-Their arcs are those of run 023's models, the top's included, although the top's are now written against partition models with supply pins, and every other view is byte-identical to run 023's.
+On run 023's models, written before this rewrite, the read-back failed with 19 findings on the supplies; on run 024's it passes.
 
 The partition's flow views under `build/bhs_channel`, which the top's flow and sign-off read, come from the same command in `flow/abstract.tcl` and still declare `VDD` and `VSS` as plain inputs.
 With supply pins added, they gave the top the same worst slacks in OpenROAD with the partition's abstract (Liberty read after the LEF as in the flow, and before the database as sign-off does) and in OpenSTA with the top's final netlist.
@@ -149,7 +170,7 @@ Every port delay then counts from the clock pin of one named register (`-referen
 The target fails if a file still holds `source` or an absolute path.
 
 The parasitics are of the whole layout and match `*.physical.v` pin for pin.
-Against `bhs_top.v` and `bhs_channel.v` the antenna diodes' pins are missing, so the nets that hold a diode are only partly annotated (48 in the top, 19 in the partition), which moves the top's worst slack by up to 0.05 ns.
+Against `bhs_top.v` and `bhs_channel.v` the antenna diodes' pins are missing, so the nets that hold a diode are only partly annotated (in run 023, 48 nets in the top and 19 in the partition, which moved the top's worst slack by up to 0.05 ns).
 Timing with parasitics should therefore use `*.physical.v`.
 
 We read every view back in the tool that uses it, and any failure fails the target:
