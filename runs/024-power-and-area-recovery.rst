@@ -363,6 +363,7 @@ Each later commit was pulled into the same tree, and make redid only the stages 
    SIGNOFF PASS bhs_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults   (with --release, and without at 53ded52)
    SIGNOFF PASS bhs_top: 31 passed; not applicable: frozen, rebuilt, faults             (with --release, and in make signoff)
    FAIL setup func slow: worst slack -0.010 ns, 4 failing endpoints                     (own flat timing check)
+OWN CHECKS FAILED: flat-timing-func_slow                                              (every other own check passes)
    HAND-OFF READ-BACK PASSED
 
 
