@@ -1,5 +1,9 @@
 set level $::env(LEVEL)
 source flow/$level/setup.tcl
+# A level may time its ECO at more corners than its other stages.
+if {[info exists eco_extra_corners]} {
+  set extra_corners $eco_extra_corners
+}
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/route_report.tcl

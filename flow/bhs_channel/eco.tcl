@@ -1,6 +1,10 @@
 # SETUP MARGIN
-# Flat timing with the kit's own Liberty, about 2% slower than the flow
-# platform's copy that the flow and sign-off read, missed by 0.087 ns inside
-# each partition where the partition alone had +0.102 ns (run 022). The ECO
-# therefore repairs setup to a quarter of a nanosecond.
-set eco_setup_margin 0.25
+# Flat timing with the kit's own Liberty missed by 0.087 ns inside each
+# partition where the partition alone had +0.102 ns (run 022), and a margin
+# of a quarter of a nanosecond still left -0.010 ns on a path at +0.279 ns
+# with the flow's copy (run 024): the two copies differ by cell and slew,
+# not by a fixed fraction. The ECO now times the kit's copy itself as a
+# corner (eco_extra_corners in setup.tcl), with the kit copy's partition
+# slack equal to the flat figure to the picosecond on that path (run 024),
+# and keeps a tenth of a nanosecond for what a round's new wires add.
+set eco_setup_margin 0.1

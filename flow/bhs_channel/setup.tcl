@@ -37,6 +37,13 @@ set min_routing_layer Metal2
 set max_routing_layer Metal5
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp
+# The flat timing check reads the kit's own standard-cell Liberty, a later
+# revision whose slow delays run up to 7% above the flow platform's copy,
+# by cell and slew: the path to u_correlators.total_q[179] read +0.279 ns
+# with the flow's copy and -0.010 ns with the kit's, 0.29 ns more over its
+# 26 cells and its launch clock (run 024). The ECO therefore times slow with
+# both copies (flow/lib/setup.tcl), so that its repairs meet both.
+set eco_extra_corners {slow_kit}
 
 # PLACEMENT
 set place_density 0.62

@@ -28,6 +28,7 @@ proc read_extracted_parasitics {name} {
 
 proc read_corner_parasitics {name} {
   foreach corner $::corners {
-    read_spef -corner $corner $::build/$name.$corner.spef
+    set extracted [expr {[dict exists $::corner_parasitics $corner] ? [dict get $::corner_parasitics $corner] : $corner}]
+    read_spef -corner $corner $::build/$name.$extracted.spef
   }
 }

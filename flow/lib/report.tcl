@@ -28,7 +28,11 @@ proc clock_slacks {side corner} {
 }
 
 proc write_slacks {channel} {
-  foreach {side corner label} {max slow setup_slow min fast hold_fast min slow hold_slow} {
+  set checks {max slow setup_slow min fast hold_fast min slow hold_slow}
+  if {"slow_kit" in $::corners} {
+    lappend checks max slow_kit setup_slow_kit
+  }
+  foreach {side corner label} $checks {
     foreach row [clock_slacks $side $corner] {
       lassign $row name wns tns count
       puts $channel [format "%s %s wns %.3f tns %.3f failing %d" $label $name $wns $tns $count]

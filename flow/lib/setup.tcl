@@ -26,16 +26,27 @@ foreach macro $macros {
 # CORNERS
 # The SRAMs are characterized at -55 C for the fast corner, against -40 C
 # for the standard cells. A session may load one corner alone (CORNERS).
-set corner_libs {
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
-  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
-}
+# The flow and sign-off read the flow platform's copy of the standard-cell
+# Liberty; slow_kit is the slow corner with the kit's own copy, a later
+# revision that the flat timing check reads, which a session adds where it
+# sets extra_corners. Its parasitics are the slow corner's.
+set corner_libs [dict create \
+  slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C] \
+  fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C] \
+  typ [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib typ_1p20V_25C] \
+  slow_kit [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C]]
+set corner_parasitics {slow_kit slow}
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+if {[info exists extra_corners]} {
+  lappend corners {*}$extra_corners
+}
 define_corners {*}$corners
 foreach corner $corners {
   lassign [dict get $corner_libs $corner] stdcell_lib macro_corner
-  read_liberty -corner $corner $platform/lib/$stdcell_lib.lib
+  if {![file readable $stdcell_lib]} {
+    error "no standard-cell Liberty $stdcell_lib for corner $corner"
+  }
+  read_liberty -corner $corner $stdcell_lib
   foreach macro $macros {
     read_liberty -corner $corner [macro_view $macro lib $macro_corner]
   }
