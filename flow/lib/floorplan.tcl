@@ -139,10 +139,19 @@ proc place_upright {inst x y orientation {east_limit ""}} {
 # neighbours' gates, which are on Metal2, then collected that metal: the
 # stricter antenna deck read 223.86 at a gate of bank 0 in run 023's top GDS.
 # check_antennas sees neither a macro's own metal nor the layer of its gates.
+# So does a pin whose LEF declares a cumulative area ratio of 40 or more
+# (ANTENNAMAXAREACAR, from the macro's Metal2 alone): the state SRAM's
+# A_BIST_ADDR[5] declares 68.9, and the stricter deck read 188 at its gate
+# before any routed metal (62 on Metal2, 125 on Metal3), and 230.62 once it
+# shared a tie net with seven other BIST pins joined by a Metal4 jumper
+# (run 024's partition GDS). At the measured 2.7 times the declared figure,
+# a pin from 40 up holds more than half of the rule's 200 inside the macro.
+set solo_tie_area_ratio 40.0
 
 # Input pins of a macro whose gate area its LEF gives only on layers above
-# the pin's own. An input pin without a gate area stops the flow, since its
-# exposure cannot be judged.
+# the pin's own, or whose declared cumulative area ratio reaches
+# solo_tie_area_ratio. An input pin without a gate area stops the flow,
+# since its exposure cannot be judged.
 proc pins_with_gates_above_pin_layer {lef_file} {
   set file [open $lef_file]
   set lines [split [read $file] "\n"]
@@ -156,11 +165,17 @@ proc pins_with_gates_above_pin_layer {lef_file} {
       set gate_layers {}
       set port_layer ""
       set in_port 0
+      set area_ratio 0.0
       continue
     }
     if {$pin eq ""} continue
     if {[regexp {^\s*DIRECTION\s+INPUT} $line]} {
       set input 1
+    } elseif {[regexp {ANTENNAMAXAREACAR\s+(\S+)\s+LAYER} $line -> ratio]} {
+      if {![string is double -strict $ratio]} {
+        error "$lef_file: pin $pin: ANTENNAMAXAREACAR $ratio not understood"
+      }
+      set area_ratio [expr {max($area_ratio, $ratio)}]
     } elseif {[regexp {ANTENNAGATEAREA\s+\S+\s+LAYER\s+(\S+)} $line -> layer]} {
       lappend gate_layers $layer
     } elseif {[regexp {^\s*PORT} $line]} {
@@ -172,7 +187,7 @@ proc pins_with_gates_above_pin_layer {lef_file} {
         if {[llength $gate_layers] == 0} {
           error "$lef_file: input pin $pin has no ANTENNAGATEAREA"
         }
-        if {$port_layer ni $gate_layers} {
+        if {$port_layer ni $gate_layers || $area_ratio >= $::solo_tie_area_ratio} {
           lappend pins $pin
         }
       }
