@@ -93,7 +93,25 @@ if {$level eq "bhs_top"} {
 
 # Slew and load first: routed wires broke limits that the estimates had met
 # (run 017).
+# repair_design times the nets it makes without wires, since they have no
+# parasitics until the next round's extraction (EST-0027), and so gives them
+# sg13g2_buf_1: on its routed nets such a buffer drove 160 fF in run 024's
+# partition, 306 fF at its top, and 281 fF at a slew of 1.75 ns in run 025's
+# last partition round, which left -0.857 ns that the round had read as met.
+# Every buffer it adds here is made sg13g2_buf_8, as the ECO's own overload
+# and long-wire buffers are, before setup repair times them.
+set designed [instance_state]
 repair_design -slew_margin 10 -cap_margin 10
+set design_buffers 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $designed $name]} continue
+  if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+    replace_cell $name sg13g2_buf_8
+    incr design_buffers
+  }
+}
+puts "Design repair buffers made sg13g2_buf_8: $design_buffers"
 if {![info exists overload_margin]} {
   set overload_margin 0.1
 }
