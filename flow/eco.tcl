@@ -91,6 +91,46 @@ if {$level eq "bhs_top"} {
   split_clock_fanout 8
 }
 
+# CLOCK SINKS ON A TRUNK
+# The tree builder can hang a register straight on a net of its H-tree that
+# also feeds leaf buffers. In run 025's partition u_msg_in.full sat so on
+# clknet_4_4__leaf_clk_regs (sg13g2_buf_4, 133 fF) and got 164.61 ps of clock
+# slew at typical, over sign-off's 150 ps, arriving about 0.2 ns before the
+# leaves' registers. Where a level sets eco_trunk_sink_buffer, each such
+# register or SRAM clock pin gets a buffer of that cell of its own, beside
+# it, which gives it a leaf's slew and a leaf's delay.
+proc buffer_trunk_sinks {buffer_cell} {
+  set made 0
+  foreach pin [all_registers -clock_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    # Clock gates sit on the trunk by design.
+    if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "CLOCK"} continue
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set feeds_buffers 0
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set feeds_buffers 1
+      }
+    }
+    if {!$feeds_buffers} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name trunk_sink_buffer -net_name trunk_sink_net
+    puts "Trunk sink buffered: [get_full_name $pin] on [get_full_name $net]"
+    incr made
+  }
+  puts "Trunk sinks buffered: $made"
+}
+if {[info exists eco_trunk_sink_buffer]} {
+  buffer_trunk_sinks $eco_trunk_sink_buffer
+}
+
 # Slew and load first: routed wires broke limits that the estimates had met
 # (run 017).
 # repair_design times the nets it makes without wires, since they have no

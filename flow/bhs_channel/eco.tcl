@@ -8,3 +8,7 @@
 # slack equal to the flat figure to the picosecond on that path (run 024),
 # and keeps a tenth of a nanosecond for what a round's new wires add.
 set eco_setup_margin 0.1
+
+# A register that the tree builder hung on a trunk of the tree gets a leaf
+# buffer of its own (flow/eco.tcl, run 025).
+set eco_trunk_sink_buffer sg13g2_buf_2
