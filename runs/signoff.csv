@@ -2,34 +2,34 @@ name,figure,value
 bhs_channel,bench_accumulator_updates_pct,100
 bhs_channel,bench_restart_cycles,12
 bhs_channel,bench_samples_per_kcycle,1000
-bhs_channel,cell_area_um2,404410
+bhs_channel,cell_area_um2,404323
 bhs_channel,core_area_um2,1.01514e+06
 bhs_channel,die_area_um2,1.03149e+06
 bhs_channel,excepted_endpoints,172
 bhs_channel,exceptions,12
-bhs_channel,hold_slack_ns,0.054442
-bhs_channel,logic_utilisation_pct,52.377
+bhs_channel,hold_slack_ns,0.049598
+bhs_channel,logic_utilisation_pct,52.3658
 bhs_channel,max_delays_ns,7.2727
 bhs_channel,period_ns,7.2727
-bhs_channel,power_mw,17.1251
-bhs_channel,setup_slack_ns,0.261893
+bhs_channel,power_mw,17.1338
+bhs_channel,setup_slack_ns,0.32882
 bhs_channel,synth_cells,19002
 bhs_channel,timed_endpoints,18849
-bhs_channel,wire_length_um,1.31136e+06
+bhs_channel,wire_length_um,1.31003e+06
 bhs_top,bench_accumulator_updates_pct,100
 bhs_top,bench_restart_cycles,12
 bhs_top,bench_samples_per_kcycle,1000
-bhs_top,cell_area_um2,285748
+bhs_top,cell_area_um2,285879
 bhs_top,core_area_um2,5.28853e+06
 bhs_top,die_area_um2,5.33636e+06
 bhs_top,excepted_endpoints,1040
 bhs_top,exceptions,16
-bhs_top,hold_slack_ns,0.053207
+bhs_top,hold_slack_ns,0.053314
 bhs_top,max_delays_ns,12.2727
-bhs_top,own_power_mw,7.83615
+bhs_top,own_power_mw,8.03687
 bhs_top,period_ns,10
-bhs_top,power_mw,76.3428
-bhs_top,setup_slack_ns,0.402253
+bhs_top,power_mw,76.5786
+bhs_top,setup_slack_ns,0.315885
 bhs_top,synth_cells,7934
 bhs_top,timed_endpoints,16242
-bhs_top,wire_length_um,1.39858e+06
+bhs_top,wire_length_um,1.37555e+06
