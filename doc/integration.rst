@@ -7,7 +7,7 @@ It contains four copies of the channel partition (``bhs_channel``) in a row, wit
 Samples and clocks enter on the north edge, and every other port is on the south edge, facing the payload controller.
 The block has one supply pair, ``VDD`` and ``VSS``, brought out as TopMetal2 straps across the whole die.
 
-Both levels are signed off (release 1.1, run 024, built from a clean checkout), and the figures here come from that run's layout.
+The figures here come from the layout of run 025, the candidate for release 1.1 (commit 1658071): the partition is signed off; the top passes sign-off's checks, and two items of the project's own flat timing check fail (recovery into channel 3's reset and hold at channel 1's stop controller, see the README), so release 1.1 is not declared and release 1.0 (run 023) stands.
 What is seen at the ports and registers is specified in the interface document (*Plumbago-BHS interface*), and the structure behind it in the specification (*Plumbago-BHS specification*).
 
 Outline
@@ -71,7 +71,7 @@ Channels 2 and 3 are mirrored so that every partition's south pins face the top 
      - MY
      - 4,056.00 to 5,147.52
 
-The gaps between channels 0 and 1 and between channels 2 and 3 are 20.16 and 19.68 um, against 25 um (run 024).
+The gaps between channels 0 and 1 and between channels 2 and 3 are 20.16 and 19.68 um, against 25 um (run 025).
 The top region holds the dwell table (R90, at its west side) and the detection log (R270, at its east side), both hanging from the top of the core.
 
 The block's abstract is written with every layer it occupies turned into an obstruction over the outline.
@@ -82,7 +82,7 @@ Signal pins
 
 All 219 signal pins are on Metal4, 0.20 um wide and 0.72 um deep from the die edge, on the 0.48 um Metal4 track grid and at least 0.96 um apart.
 Each channel's pins sit above or below the partition they serve.
-The positions are those of the run 024 layout.
+The positions are those of the run 025 layout, whose floorplan is run 024's.
 
 .. list-table::
    :header-rows: 1
@@ -165,14 +165,14 @@ TopMetal2 is the kit's top metal, so the chip cannot cross the block on a higher
 It connects at the west and east ends of the straps, 4.32 um inside the die edges, for example from a ring or from collinear straps beside the block.
 
 The straps are 4.0 um wide, under the 5 um at which the kit's TM2.bR spacing rule applies.
-The project's TopMetal2 check found 69 TopMetal2 shapes in the block's GDS and none wider than 5 um (run 024).
+The project's TopMetal2 check found 69 TopMetal2 shapes in the block's GDS and none wider than 5 um (run 025).
 A chip TopMetal2 line wider than 5 um that runs beside a strap for over 50 um must keep 5 um from it.
 The north ``VDD`` strap ends 2.44 um below the north die edge, so such a line along the north edge must stay at least 2.56 um outside the outline.
 The south strap is 9.28 um above the south edge.
 
 The 3% static IR-drop budget per rail is shared between the levels, because their drops add.
 A partition has 2.0% of it and the top 1.0%.
-Sign-off measured the static drop with ideal supplies over the whole of each level's supply pins (run 024).
+Sign-off measured the static drop with ideal supplies over the whole of each level's supply pins (run 025).
 The top's analysis loads each partition with the power of its own run.
 
 .. list-table::
@@ -184,20 +184,20 @@ The top's analysis loads each partition with the power of its own run.
      - ``VSS``
    * - partition, below its TopMetal1 pins
      - 2.0%
-     - 0.040% (0.481 mV)
-     - 0.039% (0.473 mV)
+     - 0.037% (0.448 mV)
+     - 0.077% (0.922 mV)
    * - top, below its TopMetal2 pins
      - 1.0%
-     - 0.060% (0.719 mV)
-     - 0.095% (1.14 mV)
+     - 0.046% (0.552 mV)
+     - 0.051% (0.606 mV)
 
 The drop along the straps from where the chip feeds them is not in these figures, because sign-off treats every strap as a source along its whole length.
 We have not measured it.
 As an estimate, a strap of 5,143.68 um at 4.0 um and the 0.0145 ohm per square that sign-off uses for TopMetal2 is about 18.6 ohm end to end.
-With the block's 76.3 mW on the bench's workload spread evenly over 35 straps (about 1.8 mA each), a strap fed at both ends drops about 4.3 mV (0.4%) at its middle, which fits the top's 1.0% share.
+With the block's 76.6 mW on the bench's workload spread evenly over 35 straps (about 1.8 mA each), a strap fed at both ends drops about 4.3 mV (0.4%) at its middle, which fits the top's 1.0% share.
 Fed from one end only, it drops about 17 mV (1.4%), which does not, so the chip should feed both ends.
 
-Power on the bench's sustained workload at typical is 76.3 mW for the block, of which 17.1 mW is each partition (sign-off, run 024).
+Power on the bench's sustained workload at typical is 76.6 mW for the block, of which 17.1 mW is each partition (sign-off, run 025).
 The activity comes from a simulation without cell delays, so glitch power is not included.
 
 Clocks
@@ -227,9 +227,9 @@ Five clocks enter on the north edge, all mutually asynchronous.
 Timing is signed off at slow (1.08 V, 125 C) with 5% OCV, and hold at fast as well.
 The limits are an insertion delay of at most 4.6 ns from the port to any flop or SRAM, and a skew of at most 0.6 ns per domain, both measured flat across the hierarchy.
 
-The measured figures below come from the project's flat clock check of run 024, on sign-off's final netlists and parasitics.
+The measured figures below come from the project's flat clock check of run 025, on sign-off's final netlists and parasitics.
 They are the same in both modes, and every domain meets both limits.
-The last column is the mean clock arrival at the block's port registers from sign-off (run 024), which the port budgets count from.
+The last column is the mean clock arrival at the block's port registers from sign-off (run 025), which the port budgets count from.
 
 .. list-table::
    :header-rows: 1
@@ -241,35 +241,35 @@ The last column is the mean clock arrival at the block's port registers from sig
      - Skew, fast
      - Arrival at port registers, slow
    * - ``ch_clk0``
-     - 2.972 ns
-     - 0.520 ns
-     - 1.197 ns
-     - 0.221 ns
-     - 2.548 ns
+     - 3.034 ns
+     - 0.575 ns
+     - 1.196 ns
+     - 0.227 ns
+     - 2.554 ns
    * - ``ch_clk1``
-     - 2.934 ns
-     - 0.520 ns
-     - 1.168 ns
-     - 0.201 ns
-     - 2.422 ns
+     - 3.002 ns
+     - 0.575 ns
+     - 1.224 ns
+     - 0.264 ns
+     - 2.543 ns
    * - ``ch_clk2``
-     - 2.943 ns
-     - 0.520 ns
-     - 1.159 ns
-     - 0.191 ns
-     - 2.417 ns
+     - 3.007 ns
+     - 0.576 ns
+     - 1.216 ns
+     - 0.254 ns
+     - 2.544 ns
    * - ``ch_clk3``
-     - 2.974 ns
-     - 0.520 ns
-     - 1.166 ns
-     - 0.188 ns
-     - 2.465 ns
+     - 3.034 ns
+     - 0.576 ns
+     - 1.187 ns
+     - 0.218 ns
+     - 2.581 ns
    * - ``fab_clk``
-     - 2.150 ns
-     - 0.445 ns
-     - 0.865 ns
-     - 0.155 ns
-     - 1.740 ns
+     - 2.299 ns
+     - 0.440 ns
+     - 0.959 ns
+     - 0.184 ns
+     - 1.881 ns
 
 ``ch_clkN`` may stop only as the stop handshake allows (see *Stop and restart*).
 The stop controller is clocked by ``ch_clkN`` ahead of the partition's root gate, so the clock must stop and start again without runt pulses.
@@ -331,9 +331,9 @@ A weaker driver or a larger load must be timed on the block's Liberty models or 
 
 Rising edges of ``superframe_pulse`` must be at least 16 ``fab_clk`` cycles apart.
 
-At slow, sign-off of run 024 meets every one of these budgets.
-The outputs keep at least +0.468 ns (``ahb_hrdata[20]``), and no path of the top, inputs included, has less than +0.284 ns.
-Hold at the ports is met at fast (+0.051 ns for the whole top).
+At slow, sign-off of run 025 meets every one of these budgets: no path of the top, inputs and outputs included, has less than +0.316 ns.
+Hold at the ports is met at fast (+0.053 ns for the whole top).
+Flat, with the partitions' netlists in place of their models, ``ch1_stop_req`` misses hold at fast by 0.065 ns at channel 1's stop controller (see the README); this budget is not yet met there.
 These figures time each partition by its Liberty model.
 
 Resets
@@ -374,7 +374,7 @@ After the reset ``chN_stop_ack`` stays high until the stop controller samples ``
 A payload controller that keeps ``chN_stop_req`` low through the reset therefore sees the channel start right after it.
 
 Top-level sign-off meets recovery at slow (+1.194 ns) and removal at fast (+0.115 ns) on the reset ports (run 023).
-Flat across the hierarchy, channel resets included, run 024 meets recovery at slow (+0.074 ns) and removal at fast (+0.074 ns).
+Flat across the hierarchy, channel resets included, run 025 meets removal at fast (+0.124 ns), and misses recovery at slow by 0.084 ns on 62 registers of channel 3, behind a hold delay cell that the top's ECO put on ``ch3_rst_n`` (see the README); run 024 met both (+0.074 ns).
 
 Reset of a running domain
 -------------------------
@@ -508,7 +508,7 @@ Each partition has four chains on its channel clock, and channel N's stop contro
 
    * - Chains
      - Clock
-     - Flops per chain (run 024)
+     - Flops per chain (run 025)
    * - 4N
      - ``ch_clkN``
      - 802 (790 in the partition, 12 in the stop controller)
@@ -543,14 +543,14 @@ Each partition has four chains on its channel clock, and channel N's stop contro
 
 In ``test_mode`` the root clock gates are forced open and the stop hold is gated off, so shift sees only the reset ports, which the tester holds high.
 Only the functional and shift modes are constrained.
-A 0101 pattern flushed through all 20 chains of the final netlists with no mismatch over 1,700 shift cycles at 25 MHz (run 024).
+A 0101 pattern flushed through all 20 chains of the final netlists with no mismatch over 1,700 shift cycles at 25 MHz (run 025).
 
 Views
 =====
 
 The hand-off views are built under ``build/handoff`` by ``make handoff`` after ``make signoff``, or by ``make handoff-views`` from the databases as they stand.
 The README (section *Hand-off views*) lists every file, the corners and how each view is read back.
-``make handoff-views`` built and read back every view from the signed-off databases of run 024.
+``make handoff-views`` built and read back every view from the databases of run 025.
 
 .. list-table::
    :header-rows: 1
@@ -577,9 +577,9 @@ The partition's own views are for analysis of the block, since the chip places `
 Open items
 ==========
 
-``signoff run`` passes at both levels, with and without ``--release``, in run 024, and no item is open at sign-off.
-The project's own flat setup check at slow misses by 0.010 ns on one register of each channel, so release 1.1 is not declared yet (README, *Status*).
-The README lists the weaknesses found besides: the mutants that the bench cannot see from the ports, a stricter antenna deck's reading of up to 230.62 at a gate inside the partition's state SRAM, and the top's clock trees, which keep release 1.0's settings.
+In run 025 ``signoff run`` passes at the partition, with and without ``--release``, and at the top with ``--release``, after its record was renewed (in ``make signoff`` it failed the record check alone, on its own power, which moved by 2.6%); no item is open at sign-off.
+The project's own flat timing check misses recovery into channel 3's reset by 0.084 ns at slow and hold at channel 1's stop controller by 0.065 ns at fast, so release 1.1 is not declared yet (README, *Status*); run 024's flat setup miss is mended.
+The README lists the weaknesses found besides: the mutants that the bench cannot see from the ports, a stricter antenna deck's reading of up to 214.55 at a gate inside the partition's bank 1 and 205.00 in the top's logic, and the top's clock trees, which keep release 1.0's settings.
 
 The flow places the signal pins within their edge regions again on every rebuild, so the positions in *Signal pins* can change, and the abstract of the release is the one to place from.
 Timing figures and the views will change with every rebuild.

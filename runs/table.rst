@@ -303,3 +303,21 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - 0
      - 0 router markers; sign-off DRC, LVS, antennas clean
      - 286,102
+   * - 025
+     - bhs_channel
+     - ECO times slow with the kit's Liberty too (margin 0.1 ns), sizes its design-repair buffers to sg13g2_buf_8 and gives registers on a tree trunk a leaf buffer; SRAM pins of antenna ratio 40 or more tied alone; sign-off PASS, --release PASS; 17.13 mW
+     - +0.329
+     - 0.000
+     - +0.050 (fast)
+     - 29 (CUGR)
+     - 0 router markers; sign-off DRC, LVS, antennas clean
+     - 404,323
+   * - 025
+     - bhs_top
+     - rebuilt on the partition's new views, same settings as run 024; sign-off PASS but for the record check (own power 8.04 mW), then --release PASS; block 76.58 mW; own flat check: recovery -0.084 ns (channel 3) and hold -0.065 ns (u_stop_control1) not met
+     - +0.316
+     - 0.000
+     - +0.053 (fast)
+     - 0
+     - 0 router markers; sign-off DRC, LVS, antennas clean
+     - 285,879
