@@ -313,6 +313,8 @@ module bhs_channel #(
   wire [63:0] detector_word;
   wire        detector_grant;
   wire        detector_active;
+  wire        detector_next_active;
+  wire [4:0]  detector_next_beam;
   wire        state_enable;
   wire        state_write_enable;
   wire [5:0]  state_macro_address;
@@ -324,7 +326,8 @@ module bhs_channel #(
   // running or still being decided.
   assign init_allowed = !start_now
                         && !(running && dwell_beam == init_beam)
-                        && !(detector_active && detector_beam == init_beam);
+                        && !(detector_active && detector_beam == init_beam)
+                        && !(detector_next_active && detector_next_beam == init_beam);
 
   bhs_prediction u_prediction (
     .clk                 (clk),
@@ -560,7 +563,9 @@ module bhs_channel #(
     .write_grant         (detector_grant),
     .fresh_set           (fresh_set),
     .active              (detector_active),
-    .beam                (detector_beam)
+    .beam                (detector_beam),
+    .next_active         (detector_next_active),
+    .next_beam           (detector_next_beam)
   );
 
   // IDLE

@@ -33,14 +33,18 @@ module bhs_detector #(
 
   output reg        fresh_set,
   output reg        active,
-  output     [4:0]  beam
+  output     [4:0]  beam,
+  output            next_active,
+  output     [4:0]  next_beam
 );
 
   localparam [3:0] LAST_LAG = LAGS[3:0] - 4'd1;
 
-  // DWELL COPY
-  // Taken when the last segment starts, since a back-to-back dwell replaces
-  // the prediction's working copy and snapshot before this dwell is decided.
+  // DWELL COPIES
+  // A dwell's copy is taken when its last segment starts. A dwell that
+  // follows back to back can reach that point while this one is still being
+  // decided, so its copy waits in the second set until this dwell's report
+  // has been accepted and its state write granted.
   reg [19:0] start_sample;
   reg [4:0]  dwell;
   reg [16:0] threshold;
@@ -49,10 +53,54 @@ module bhs_detector #(
   reg [15:0] rate;
   reg [6:0]  phase;
   reg [3:0]  generation;
+  reg        next_valid;
+  reg [19:0] next_start_sample;
+  reg [4:0]  next_dwell;
+  reg [16:0] next_threshold;
+  reg [3:0]  next_gain;
+  reg [31:0] next_frequency;
+  reg [15:0] next_rate;
+  reg [6:0]  next_phase;
+  reg [3:0]  next_generation;
   reg        deciding;
   reg        detected;
   reg        shifted_valid;
   reg        done;
+  wire       copy_free;
+  wire       copy_from_next;
+  wire       copy_from_dwell;
+  wire       hold_next;
+
+  assign copy_free       = !active || done;
+  assign copy_from_next  = copy_free && next_valid;
+  assign copy_from_dwell = copy_free && !next_valid && last_segment_start;
+  assign hold_next       = last_segment_start && !copy_from_dwell;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid        <= 1'b0;
+      next_start_sample <= 20'd0;
+      next_dwell        <= 5'd0;
+      next_threshold    <= 17'd0;
+      next_gain         <= 4'd0;
+      next_frequency    <= 32'd0;
+      next_rate         <= 16'd0;
+      next_phase        <= 7'd0;
+      next_generation   <= 4'd0;
+    end else if (hold_next) begin
+      next_valid        <= 1'b1;
+      next_start_sample <= dwell_start_sample;
+      next_dwell        <= dwell_beam;
+      next_threshold    <= dwell_threshold;
+      next_gain         <= dwell_gain;
+      next_frequency    <= working_frequency;
+      next_rate         <= working_rate;
+      next_phase        <= working_phase;
+      next_generation   <= working_generation;
+    end else if (copy_from_next) begin
+      next_valid        <= 1'b0;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,7 +112,16 @@ module bhs_detector #(
       rate         <= 16'd0;
       phase        <= 7'd0;
       generation   <= 4'd0;
-    end else if (last_segment_start) begin
+    end else if (copy_from_next) begin
+      start_sample <= next_start_sample;
+      dwell        <= next_dwell;
+      threshold    <= next_threshold;
+      gain         <= next_gain;
+      frequency    <= next_frequency;
+      rate         <= next_rate;
+      phase        <= next_phase;
+      generation   <= next_generation;
+    end else if (copy_from_dwell) begin
       start_sample <= dwell_start_sample;
       dwell        <= dwell_beam;
       threshold    <= dwell_threshold;
@@ -79,14 +136,16 @@ module bhs_detector #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-    end else if (last_segment_start) begin
+    end else if (copy_from_next || copy_from_dwell) begin
       active <= 1'b1;
     end else if (done) begin
       active <= 1'b0;
     end
   end
 
-  assign beam = dwell;
+  assign beam        = dwell;
+  assign next_active = next_valid;
+  assign next_beam   = next_dwell;
 
   // MAGNITUDE
   wire [15:0] total_i;
@@ -227,8 +286,12 @@ module bhs_detector #(
     end
   end
 
+  // A detection is done once its report has been accepted and its state
+  // write granted, in either order.
   always @(*) begin
-    done = (deciding && !(peak >= threshold)) || (write_request && write_grant);
+    done = (deciding && !(peak >= threshold))
+           || ((report_valid || write_request)
+               && (!report_valid || report_accept) && (!write_request || write_grant));
   end
 
   assign report_start_sample = start_sample;
@@ -240,6 +303,12 @@ module bhs_detector #(
   always @(posedge clk) begin
     if (correction_valid) begin
       assert (!rst_n || !report_valid);
+    end
+    if (hold_next) begin
+      assert (!rst_n || !next_valid || copy_from_next);
+    end
+    if (magnitude_load) begin
+      assert (!rst_n || !(report_valid || write_request));
     end
   end
 
