@@ -21,6 +21,7 @@ module bhs_command_sender (
   input          read_start,
   input  [9:0]   read_word,
   output         read_tag,
+  output         read_sent,
 
   // descriptors
   input          descriptor_valid,
@@ -58,6 +59,7 @@ module bhs_command_sender (
   reg         read_valid;
   reg  [9:0]  word;
   reg         tag;
+  reg         sent;
   reg         busy;
   reg         group_config;
   reg  [1:0]  beat_index;
@@ -172,6 +174,21 @@ module bhs_command_sender (
         read_valid <= 1'b1;
         word       <= read_word;
       end
+    end
+  end
+
+  // NEWEST READ
+  // A reply is taken only once the newest read's READ beat has gone out. A
+  // reply of a read cut by a stop or by fab_rst_n reaches the top before
+  // that, since the channel answers in order and the replay after the
+  // restart goes ahead of any READ.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent <= 1'b0;
+    end else if (!run_state || read_start) begin
+      sent <= 1'b0;
+    end else if (beat_done && (beat_index == 2'd2) && (final_type == READ)) begin
+      sent <= 1'b1;
     end
   end
 
@@ -317,6 +334,7 @@ module bhs_command_sender (
   // replay has not begun.
   assign pending         = run_rise || (marks != 10'd0) || (busy && group_config) || drop_marked || drop_sending;
   assign read_tag        = tag;
+  assign read_sent       = sent;
   assign descriptor_take = start_dwell;
 
 endmodule

@@ -21,6 +21,7 @@ module bhs_report_receiver (
   // read window replies
   input         read_start,
   input         read_tag,
+  input         read_sent,
   output        reply_valid,
   output [31:0] reply_data
 );
@@ -126,8 +127,9 @@ module bhs_report_receiver (
   end
 
   // READ REPLIES
-  // Type bit 1 carries the tag. A reply tagged otherwise than the newest read
-  // belongs to an aborted read and is dropped.
+  // Type bit 1 carries the tag. A reply that comes before the newest read's
+  // READ has gone out, or tagged otherwise, belongs to a cut read and is
+  // dropped.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reply_low_seen  <= 1'b0;
@@ -136,7 +138,7 @@ module bhs_report_receiver (
       reply_data_reg  <= 32'd0;
     end else begin
       reply_valid_reg <= 1'b0;
-      if (read_start) begin
+      if (read_start || !read_sent) begin
         reply_low_seen <= 1'b0;
       end else if (beat && beat_type[2] && (beat_type[1] == read_tag)) begin
         if (!beat_type[0]) begin

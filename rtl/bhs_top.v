@@ -92,6 +92,7 @@ module bhs_top (
   wire [3:0]    window_read_start;
   wire [9:0]    window_read_word;
   wire [3:0]    read_tag;
+  wire [3:0]    read_sent;
   wire [3:0]    reply_valid;
   wire [127:0]  reply_data;
   wire [3:0]    beam_init_request;
@@ -189,6 +190,7 @@ module bhs_top (
     .read_start        (window_read_start[0]),
     .read_word         (window_read_word),
     .read_tag          (read_tag[0]),
+    .read_sent         (read_sent[0]),
     .descriptor_valid  (descriptor_valid[0]),
     .descriptor        (descriptors[29:0]),
     .descriptor_take   (descriptor_take[0]),
@@ -214,6 +216,7 @@ module bhs_top (
     .taken_epoch  (taken_epoch[1:0]),
     .read_start   (window_read_start[0]),
     .read_tag     (read_tag[0]),
+    .read_sent    (read_sent[0]),
     .reply_valid  (reply_valid[0]),
     .reply_data   (reply_data[31:0])
   );
@@ -271,6 +274,7 @@ module bhs_top (
     .read_start        (window_read_start[1]),
     .read_word         (window_read_word),
     .read_tag          (read_tag[1]),
+    .read_sent         (read_sent[1]),
     .descriptor_valid  (descriptor_valid[1]),
     .descriptor        (descriptors[59:30]),
     .descriptor_take   (descriptor_take[1]),
@@ -296,6 +300,7 @@ module bhs_top (
     .taken_epoch  (taken_epoch[3:2]),
     .read_start   (window_read_start[1]),
     .read_tag     (read_tag[1]),
+    .read_sent    (read_sent[1]),
     .reply_valid  (reply_valid[1]),
     .reply_data   (reply_data[63:32])
   );
@@ -353,6 +358,7 @@ module bhs_top (
     .read_start        (window_read_start[2]),
     .read_word         (window_read_word),
     .read_tag          (read_tag[2]),
+    .read_sent         (read_sent[2]),
     .descriptor_valid  (descriptor_valid[2]),
     .descriptor        (descriptors[89:60]),
     .descriptor_take   (descriptor_take[2]),
@@ -378,6 +384,7 @@ module bhs_top (
     .taken_epoch  (taken_epoch[5:4]),
     .read_start   (window_read_start[2]),
     .read_tag     (read_tag[2]),
+    .read_sent    (read_sent[2]),
     .reply_valid  (reply_valid[2]),
     .reply_data   (reply_data[95:64])
   );
@@ -435,6 +442,7 @@ module bhs_top (
     .read_start        (window_read_start[3]),
     .read_word         (window_read_word),
     .read_tag          (read_tag[3]),
+    .read_sent         (read_sent[3]),
     .descriptor_valid  (descriptor_valid[3]),
     .descriptor        (descriptors[119:90]),
     .descriptor_take   (descriptor_take[3]),
@@ -460,6 +468,7 @@ module bhs_top (
     .taken_epoch  (taken_epoch[7:6]),
     .read_start   (window_read_start[3]),
     .read_tag     (read_tag[3]),
+    .read_sent    (read_sent[3]),
     .reply_valid  (reply_valid[3]),
     .reply_data   (reply_data[127:96])
   );
