@@ -22,7 +22,7 @@ set_timing_derate -late 1.05 -net_delay
 # MODE
 # Shift selects the scan data input of every flop and opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode gates the stop hold off and forces the root clock gate open.
+# Test mode gates the stop hold off. The root clock gate opens on scan_en.
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS

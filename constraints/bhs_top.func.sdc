@@ -95,8 +95,11 @@ set_max_delay 7.2727 -ignore_clock_latency -through $from_channels -to [get_cloc
 # The same paths have no hold relation to fab_clk.
 set_false_path -hold -through $from_channels -to [get_clocks fab_clk]
 
-# The stop controllers' run state reaches the fabric through a two-stage
-# synchronizer, bounded to one ch_clk period as the messages are.
-set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks {ch_clk0 ch_clk1 ch_clk2 ch_clk3}] -to [get_clocks fab_clk]
-# The run state has no hold relation to fab_clk.
-set_false_path -hold -from [get_clocks {ch_clk0 ch_clk1 ch_clk2 ch_clk3}] -to [get_clocks fab_clk]
+# Each stop controller's run state register feeds the first stage of a
+# two-stage synchronizer in the fabric, bounded to one ch_clk period as the
+# messages are.
+set run_state_sources [get_cells {u_stop_control*.running_reg*}]
+set run_state_captures [get_pins {u_run_sync.stage1*/D}]
+set_max_delay 7.2727 -ignore_clock_latency -from $run_state_sources -to $run_state_captures
+# The same path has no hold relation to fab_clk.
+set_false_path -hold -from $run_state_sources -to $run_state_captures

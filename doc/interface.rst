@@ -453,8 +453,8 @@ Channel read window
 
 Reading a window takes about 40 ``fab_clk`` cycles of wait states, because the request and the reply cross to the channel and back.
 A read is answered from the word as it is when the channel serves it.
-A reply that arrives while no read of that channel is pending is discarded.
-A read cut by ``fab_rst_n`` is answered long before the replay that follows the reset ends, and the top sends no window read before its replay ends, so that reply is discarded too.
+The top takes a reply only after the ``READ`` of the channel's newest read has gone out, and only with that read's tag, so every other reply is discarded.
+The reply of a read cut by a stop or by ``fab_rst_n`` is queued in the channel before it takes the first beat of the configuration replay that follows, and the next ``READ`` goes out only after the replay's 33 beats, so that reply reaches the top first, behind at most 16 queued beats.
 
 AHB-Lite transfers
 ==================
@@ -590,7 +590,7 @@ Messages, channel to fab
 
 A report is the three beats in order.
 The top logs a report only when it has received all three in order, and drops an incomplete one.
-The reply tag echoes bit 15 of the ``READ`` payload, and the top accepts only the reply of its newest read.
+The reply tag echoes bit 15 of the ``READ`` payload, and the top accepts only the reply of its newest read (see *Channel read window*).
 
 Detection log
 =============

@@ -73,7 +73,7 @@ set scan_cells [tee -q -s result.string select -list t:sg13g2_sdfrbpq_*]
 foreach path [split [string trim $scan_cells] "\n"] {
   connect -port [lindex [split $path /] end] SCE scan_en
 }
-# Only inferred gates: the root gate of the RTL keeps test_mode.
+# Only inferred gates: the RTL connects the root gate's test enable to scan_en itself.
 set inferred_gates [tee -q -s result.string select -list t:sg13g2_slgcp_1 a:bhs_inferred_gate %i]
 foreach path [split [string trim $inferred_gates] "\n"] {
   if {$path ne ""} {
