@@ -356,12 +356,12 @@ Every reset pin is timed as a single-cycle recovery path at slow and a removal p
      - ``fab_clk``
      - 8 cycles (80 ns)
      - every ``fab_clk`` register: register file and configuration master copy, sequencer (disabled), merge, log and drop counts, the fabric ends of all crossings
-     - the channels, and the contents of the dwell table and the detection log
+     - the channels
    * - ``chN_rst_n``
      - ``ch_clkN``
      - 8 cycles (58 ns)
      - every register of channel N and of its stop controller, which resets into the stopped state
-     - the other channels, the ``fab_clk`` logic, and channel N's SRAM contents
+     - the other channels, the ``fab_clk`` logic, and channel N's SRAM contents if the channel was stopped
 
 The minimum lengths cover every pipeline and handshake that the reset must clear, including three cycles of the other clock at each crossing.
 No port accepts a transfer while the logic behind it is in reset.
@@ -379,25 +379,22 @@ Flat across the hierarchy, channel resets included, run 025 meets removal at fas
 Reset of a running domain
 -------------------------
 
-``chN_rst_n`` alone, while channel N runs, leaves its accumulator banks and beam state SRAM as they are, except that a word being written as the reset asserts is undefined.
-The reset clears the beams' initialized flags, so the channel does not use the kept contents.
-At each beam's first dwell after the reset, the channel writes zero to the beam's committed and pending words and overwrites its totals.
-Read-window reads of those words return the old contents until then.
-After ``chN_rst_n`` software must:
+``chN_rst_n`` alone, while channel N runs, may leave any word of its accumulator banks and beam state SRAM undefined.
+After it software must:
 
 - wait for the channel's run state (``STATUS`` bit N) to rise, which happens when ``chN_stop_ack`` falls;
 - leave the configuration to the top, which replays it without any software action (``STATUS`` bit 4 + N is high until it is done);
-- write ``INIT_LO``, ``INIT_HI`` and ``BEAM_INIT`` again for every beam that must start from a known frequency and rate.
+- write ``INIT_LO``, ``INIT_HI`` and ``BEAM_INIT`` again for every beam in use, which also restarts its totals.
 
 The channel starts no dwell before the next superframe mark, which aligns its timebase again.
 
 ``fab_rst_n`` alone leaves the channels running, and they finish their current dwell.
-The dwell table and the detection log keep their contents, but ``LOG_COUNT`` returns to 0, so the log reads as empty.
+Any word of the dwell table and the detection log may be undefined afterwards, and ``LOG_COUNT`` returns to 0, so the log reads as empty.
 The master copy returns to its reset values, which disable every channel, and the top replays it to every running channel.
 After ``fab_rst_n`` software must:
 
 - write every channel's configuration registers again;
-- write ``TABLE_LEN`` and set ``CTRL.SEQ_ENABLE`` again, and rewrite any dwell-table entry whose write the reset may have cut.
+- write the whole dwell table and ``TABLE_LEN`` again, and set ``CTRL.SEQ_ENABLE``.
 
 The beams' state and totals in the channels are kept, so no ``BEAM_INIT`` is needed.
 Each channel aligns its timebase again at the first superframe pulse after its ``ENABLE`` is written to 1.
@@ -490,11 +487,11 @@ Their contents follow these rules.
      - kept, because the enables stay low
      - kept
    * - ``chN_rst_n`` while channel N runs
-     - kept, except a word written as the reset asserts, but no longer used (see *Reset of a running domain*)
+     - undefined, so every beam in use needs ``BEAM_INIT`` (see *Reset of a running domain*)
      - kept
    * - ``fab_rst_n``
      - kept and still used
-     - kept, and the log reads as empty
+     - undefined, so the table must be written again, and the log reads as empty
 
 Scan
 ====
@@ -541,7 +538,7 @@ Each partition has four chains on its channel clock, and channel N's stop contro
      - 1
      - all five at 25 MHz
 
-In ``test_mode`` the root clock gates are forced open and the stop hold is gated off, so shift sees only the reset ports, which the tester holds high.
+In the shift mode ``scan_en`` forces the root clock gates open, and ``test_mode`` gates the stop hold off, so shift sees only the reset ports, which the tester holds high.
 Only the functional and shift modes are constrained.
 A 0101 pattern flushed through all 20 chains of the final netlists with no mismatch over 1,700 shift cycles at 25 MHz (run 025).
 

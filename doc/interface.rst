@@ -178,7 +178,7 @@ Samples are ignored while ``chN_rst_n`` is low.
 A reset of one domain alone has these outcomes:
 
 - ``fab_rst_n`` alone: the master copy returns to its reset values, which disable every channel, and the top replays it to every running channel as after a restart. A report in flight is delivered whole or dropped, never logged torn. Running channels finish their current dwell. Any word of the dwell table and the log may be undefined afterwards, so software must write the dwell table again and treat the log as empty.
-- ``chN_rst_n`` alone: channel N and its controller reset, ``chN_stop_ack`` rises and stays high until the controller samples ``chN_stop_req`` low, and the channel then restarts as after a stop, with configuration replay. A command in flight is delivered whole or dropped. If the channel was running, any word of its accumulator banks and state SRAM may be undefined afterwards, so software must send ``BEAM_INIT`` for every beam in use, which also restarts its totals. A channel reset while stopped keeps its SRAM contents, because their enables are low and its clock gate is closed.
+- ``chN_rst_n`` alone: channel N and its controller reset, ``chN_stop_ack`` rises and stays high until the controller samples ``chN_stop_req`` low, and the channel then restarts as after a stop, with configuration replay. A command in flight is delivered whole or dropped. If the channel was running, any word of its accumulator banks and state SRAM may be undefined afterwards, so software must send ``BEAM_INIT`` for every beam in use, which also restarts its totals. A channel reset while stopped keeps its SRAM contents, because their enables stay low and ``ch_clkN`` runs cleanly or stays stopped through the reset.
 
 The root gate is open while ``chN_rst_n`` is low and for the first ``ch_clkN`` edge after its release, with the datapath still held.
 ``ch_clkN`` must run cleanly or stay stopped over that time, although ``chN_stop_ack`` is high.

@@ -383,9 +383,9 @@ The datapath reset leaves the configuration mirror, the crossing endpoints, the 
 In ``test_mode`` the hold is gated off, so shift sees only the reset ports, which the tester holds high.
 
 SRAM contents survive a stop and restart, because the channel's SRAM enables are low before the hold asserts.
-They also survive ``chN_rst_n`` asserted while the channel is stopped, since its SRAM enables are low and its clock gate is closed.
+They also survive ``chN_rst_n`` asserted while the channel is stopped, because their enables stay low and ``ch_clkN`` runs cleanly or stays stopped through the reset.
 A reset asserted on a running domain (``chN_rst_n`` or ``fab_rst_n``) may leave any word of that domain's SRAMs undefined, not only one being written.
-Its address and enable flops clear asynchronously, possibly close to a clock edge, and the root gate's enable drops asynchronously too.
+Its address and enable flops clear asynchronously, possibly close to a clock edge.
 After ``chN_rst_n`` of a running channel, software must initialize again every beam in use with ``BEAM_INIT``, which also restarts its totals.
 After ``fab_rst_n`` it must write the dwell table again and treat the log as empty.
 
