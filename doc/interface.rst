@@ -193,7 +193,7 @@ Stop and restart
    * - Step
      - Seen at the ports
    * - ``chN_stop_req`` rises
-     - the channel finishes its segment in progress, starts no new segment or dwell, and sends every message it holds
+     - the channel finishes its segment in progress, starts no new segment or dwell, and sends every message it holds. Samples after the request that the segment in progress does not need may be dropped without derotation, so word 640 need not count them.
    * - channel idle
      - ``chN_stop_ack`` rises; ``ch_clkN`` may then stop, except while ``chN_rst_n`` is low
    * - ``chN_stop_req`` falls in the first cycle of a stable ``ch_clkN``
@@ -214,6 +214,7 @@ Register map
 ============
 
 Every register is 32 bits wide and takes only word accesses.
+Unlisted bits of every register read 0 and ignore writes.
 Registers answer with zero wait states, and windows with wait states.
 
 .. list-table::
@@ -350,15 +351,17 @@ Writes always land there, reads return it, and the top keeps each channel's mirr
      - state word for ``BEAM_INIT``, bits 31:0 and 63:32
      - at the ``BEAM_INIT`` command
 
-Unlisted bits read 0 and ignore writes.
 Any write to a channel's registers marks that register for sending, and the top sends marked registers in increasing ``i``.
 After a channel's run state rises (after ``chN_rst_n``, a stop, or ``fab_rst_n``), the top replays the channel's configuration before any other command to that channel: ``CH_CTRL`` with ``ENABLE`` 0, registers 1 to 9, then ``CH_CTRL`` with its master value.
 The first ``CH_CTRL`` keeps a channel that is still aligned and holds a descriptor (after ``fab_rst_n`` alone) from starting a dwell on a half-replayed configuration.
 ``STATUS`` bit ``4 + N`` is high while any register of channel N is still to be sent or being sent, and while its ``DROP`` is marked or in flight (see *Dwell table*).
+While the run state is low, bit ``4 + N`` shows only registers written and not yet sent, and the replay counts from the rise of the run state.
 A write while the channel is stopped also marks the register, and it is sent with the replay.
 
 The top sends each channel one command at a time, in this order of priority: a marked ``DROP``, a queued ``BEAM_INIT``, marked registers, a window read, a descriptor.
 A command group (``DATA_LO``, ``DATA_HI`` and its final beat) is never interrupted, so a ``DROP`` waits for the group in progress.
+While ``fab_rst_n`` is high and the channel runs with a valid sample on every cycle, a marked register reaches the channel within 40 us of the write, and a ``BEAM_INIT`` within 3 us of its OKAY response.
+These bounds leave out the time that a ``BEAM_INIT`` waits in the channel for a dwell of its beam (see *Commands, fab to channel*), and they hold while no other register of the channel is written twice.
 A descriptor is sent only while the master copy's ``CH_CTRL.ENABLE`` and ``SEQ_ENABLE`` are 1, the replay is done, and the channel has taken the previous descriptor.
 The channel counts as having taken it after a ``TAKEN`` message, after its run state rises, after ``SEQ_ENABLE`` rises, and after ``CH_CTRL`` with ``ENABLE`` 0 has been sent.
 Each of the last three advances the channel's 2-bit descriptor epoch, which every ``DWELL`` carries, and the top ignores a ``TAKEN`` whose epoch is not the current one.
@@ -366,6 +369,8 @@ A ``DROP`` neither returns the credit nor advances the epoch, because every desc
 A ``TAKEN`` still in flight when software toggles ``ENABLE`` or ``SEQ_ENABLE`` therefore cannot release a second descriptor while the channel holds one.
 
 The run state of channel N, seen in ``STATUS``, falls when the stop controller first sees ``chN_stop_req`` high or when ``chN_rst_n`` asserts, and rises when ``chN_stop_ack`` falls.
+``fab_rst_n`` holds every run state at 0 until two ``fab_clk`` cycles after its release.
+A window read whose address phase falls in those two cycles gets ERROR, and a ``STATUS`` read in the first of them returns 0 in bits 3:0.
 
 Sequences and threshold
 -----------------------
@@ -400,6 +405,8 @@ Dwell table
 
 While ``SEQ_ENABLE`` is 1 the sequencer keeps one cursor per channel.
 Each cursor walks entries 0 to ``TABLE_LEN - 1`` and wraps, and sends its channel the next entry that names it, as soon as the channel has taken the previous descriptor.
+A ``TABLE_LEN`` written while ``SEQ_ENABLE`` is 1 applies at each cursor's next fetch, and a length of 0 stops the fetches.
+A cursor at or past the new length reads the entry it points to and then wraps to 0, and descriptors already fetched still run.
 The table must give each channel its entries in the order of their start samples within a superframe.
 When ``SEQ_ENABLE`` rises, when a channel's run state rises, and when a channel's ``CH_CTRL.ENABLE`` is written from 0 to 1, that channel's cursor restarts at entry 0.
 When ``SEQ_ENABLE`` falls, no further descriptors are sent, and the top marks a ``DROP`` for every channel whose run state is high.
@@ -411,6 +418,7 @@ Software that needs no such dwell after disabling the plan waits for these bits 
 A new plan's descriptors follow the ``DROP`` on the same in-order crossing, so a held descriptor of the old plan never precedes them.
 
 With no configuration traffic, the next descriptor reaches a channel within 1.5 us of the channel taking the previous one, provided the table holds no more than 16 entries between two entries of one channel.
+Window reads do not count as configuration traffic here, because the bus carries only one at a time.
 A dwell followed back-to-back by another must therefore have at least 4 segments (272 samples, 1.98 us).
 A shorter dwell can find its successor late, which then waits for its start sample in the next superframe.
 
@@ -441,7 +449,7 @@ Channel read window
    * - 646
      - initialized flags, bit ``b`` for beam ``b``
    * - 647
-     - bit 20 timebase aligned, bits 19:0 timebase
+     - bit 20 timebase aligned, bits 19:0 the timebase of the last valid sample (after a skip, the skipped value), 0 while not aligned
    * - 648
      - ``LAGS``
    * - 649
@@ -588,7 +596,7 @@ Messages, channel to fab
      - ``REPLY_LO``, ``REPLY_HI``, tag 1
      - read data bits 15:0, 31:16
 
-A report is the three beats in order.
+The channel sends a report's three beats in order, and a reply's two, with no other message between them.
 The top logs a report only when it has received all three in order, and drops an incomplete one.
 The reply tag echoes bit 15 of the ``READ`` payload, and the top accepts only the reply of its newest read.
 
@@ -596,6 +604,7 @@ Detection log
 =============
 
 The merge takes complete reports from the four channels round-robin and writes each as the next log entry.
+With a valid sample on every cycle and ``fab_rst_n`` high, a report is logged, or dropped and counted when the log is full, within 600 ``ch_clkN`` cycles of its dwell's last sample.
 
 .. list-table::
    :header-rows: 1
