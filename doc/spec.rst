@@ -217,6 +217,10 @@ On a detection the detector:
 - writes the beam's pending state word, made from the working copy used in this dwell, with ``FREQ' = FREQ + (sext(TQ) << GAIN)`` when ``TI >= 0`` and ``FREQ - (sext(TQ) << GAIN)`` otherwise, the peak lag in ``LAG``, ``GEN' = GEN + 1`` modulo 16, and ``RATE`` and ``PHASE`` unchanged (``TI`` and ``TQ`` are the peak lag's totals, ``GAIN`` is ``DET_CFG[7:4]``);
 - sets the beam's ``fresh`` flag.
 
+The detector takes its own copy of a dwell (start sample, beam, threshold, gain and working copy) when the dwell's last segment starts.
+It holds two such copies, because the last segment of a one-segment dwell can start while the previous dwell's last lags are still being decided.
+The second copy is used only once the previous dwell's report has been sent and its state word written.
+
 A dwell cut short by a stop has no detection.
 
 Sequences and threshold
