@@ -344,6 +344,22 @@ check-floorplan-bad-case:
 test:
 	scripts/run_tests.sh
 
+# BENCH AT THE LOWEST LAGS
+# The short-dwell run with LAGS 8 in every partition. Icarus builds it,
+# because Verilator takes no defparam below the bench's top. The kit's cell
+# models print a 'sorry' for each ifnone path, which Icarus leaves out.
+CELL_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_MODELS := $(foreach sram,$(sort $(foreach level,$(LEVELS),$($(level)_MACROS))) RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(SRAM_VIEWS)/verilog/$(sram).v) \
+  $(CELL_VIEWS)/sg13g2_stdcell.v $(CELL_VIEWS)/sg13g2_udp.v
+
+bench-lags8: $(RTL) model/bhs_model.v tb/bhs_tb.v
+	mkdir -p build/bench_lags8
+	iverilog -g2012 -DFUNCTIONAL -DBHS_LAGS=8 -s bhs_tb -o build/bench_lags8/bench.vvp $^ $(BENCH_MODELS) > build/bench_lags8/compile.log 2>&1 \
+	  || { grep -v sorry build/bench_lags8/compile.log; exit 1; }
+	vvp -n build/bench_lags8/bench.vvp +test=short_dwell > build/bench_lags8/short_dwell.log 2>&1
+	grep -q "^BENCH PASS" build/bench_lags8/short_dwell.log || { grep "MISMATCH\|BENCH" build/bench_lags8/short_dwell.log | head -20; exit 1; }
+	grep "^BENCH PASS" build/bench_lags8/short_dwell.log
+
 # ENABLE PROOFS
 # The clock-gate enables against the RTL of release 1.0, then the same with a
 # broken enable in each module, which must fail. The prediction takes about
@@ -354,7 +370,7 @@ prove-enables:
 
 $(foreach level,$(LEVELS),$(eval clean-$(level): ; rm -rf build/$(level)/*))
 
-.PHONY: FORCE ci-flow check-floorplan check-floorplan-bad-case test prove-enables views-bhs_channel cts-bhs_channel global-route-bhs_channel route-bhs_channel eco-bhs_channel final-bhs_channel gds-bhs_channel picture-bhs_channel cts-bhs_top global-route-bhs_top route-bhs_top eco-bhs_top final-bhs_top gds-bhs_top picture-bhs_top $(foreach stage,synth floorplan global-place place check-floorplan clean,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: FORCE ci-flow check-floorplan check-floorplan-bad-case test bench-lags8 prove-enables views-bhs_channel cts-bhs_channel global-route-bhs_channel route-bhs_channel eco-bhs_channel final-bhs_channel gds-bhs_channel picture-bhs_channel cts-bhs_top global-route-bhs_top route-bhs_top eco-bhs_top final-bhs_top gds-bhs_top picture-bhs_top $(foreach stage,synth floorplan global-place place check-floorplan clean,$(addprefix $(stage)-,$(LEVELS)))
 
 include mk/checks.mk
 include mk/release.mk

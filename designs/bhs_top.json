@@ -104,9 +104,9 @@
       "+test=ahb",
       "+test=state,rules",
       "+test=cut",
-      "+test=guard_tail",
+      "+test=guard_tail,short_dwell",
       "+test=drift",
-      "+test=plan_change"
+      "+test=plan_change,late_reply"
     ]
   },
   "spec": "doc/spec.rst",

@@ -39,6 +39,7 @@ signoff_run() {
 run top_bench signoff_run signoff/bhs_top.toml "$OUT/top_bench" --only lock,design,bench
 bench_failed=$failed
 run channel_bench signoff_run signoff/bhs_channel.toml "$OUT/channel_bench" --only lock,design,bench
+run bench_lags8 make bench-lags8
 
 # Mutants are drawn only once the bench passes, since a failing bench catches everything.
 if [ "$bench_failed" -eq 0 ]; then

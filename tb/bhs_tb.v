@@ -1,7 +1,11 @@
 `timescale 1ns/1ps
 module bhs_tb;
 
+`ifdef BHS_LAGS
+  localparam LAGS = `BHS_LAGS;
+`else
   localparam LAGS = 16;
+`endif
   localparam real CH_PERIOD  = 7.2727;   // 137.5 MHz
   localparam real FAB_PERIOD = 10.0;     // 100 MHz
   localparam real DRIVE      = 1.0;      // inputs change this long after the edge
@@ -103,6 +107,15 @@ module bhs_tb;
     .scan_in          (20'd0),
     .scan_out         (scan_out)
   );
+
+`ifdef BHS_LAGS
+  // A build at another size sets it in every partition here. The product's
+  // top sets no LAGS, so signoff's builds of the bench leave this out.
+  defparam dut.u_channel0.LAGS = LAGS;
+  defparam dut.u_channel1.LAGS = LAGS;
+  defparam dut.u_channel2.LAGS = LAGS;
+  defparam dut.u_channel3.LAGS = LAGS;
+`endif
 
   bhs_model #(.LAGS(LAGS)) model ();
 
@@ -398,6 +411,30 @@ module bhs_tb;
     end
   endfunction
 
+  // SHARED BENCH STATE
+  // Declared ahead of every task that uses them, since Icarus, which builds
+  // the bench at other sizes, takes no name before its declaration.
+  integer cfg_sf_len    [0:3];
+  reg [16:0] cfg_threshold [0:3];
+  reg [2:0]  cfg_scale  [0:3];
+  reg [3:0]  cfg_gain   [0:3];
+  reg [3:0] drift_on;
+  integer held_beam     [0:3];   // the descriptor that the last DROP discarded
+  integer held_start    [0:3];
+  integer words_compared;
+  integer restart_cycles [0:3];
+  integer restart_count;
+  integer restart_max;
+  // A reset of a running channel may leave any word of its SRAMs undefined,
+  // and only a stopped channel keeps them.
+  integer running_resets;
+  integer stopped_resets;
+  reg [3:0] channel_reset_go;
+  reg       fabric_reset_go;
+  reg     full_window_check;
+  integer compared_before;
+  integer clock_pauses;
+
   // DWELL PLAN PER CHANNEL
   // The plan mirrors the dwell table. A dwell is handed to the model once the
   // samples of its last lag window have been driven.
@@ -533,8 +570,6 @@ module bhs_tb;
     end
   endtask
 
-  integer held_beam     [0:3];   // the descriptor that the last DROP discarded
-  integer held_start    [0:3];
   integer dropped_beam  [0:3];   // a discarded descriptor that no later report may name, or -1
   integer dropped_start [0:3];
 
@@ -1065,8 +1100,6 @@ module bhs_tb;
     end
   endtask
 
-  integer words_compared;
-
   // Totals of all lags and both state words of a beam
   task check_beam_body;
     input integer channel;
@@ -1281,11 +1314,6 @@ module bhs_tb;
   endtask
 
   // CONFIGURATION
-  integer cfg_sf_len    [0:3];
-  reg [16:0] cfg_threshold [0:3];
-  reg [2:0]  cfg_scale  [0:3];
-  reg [3:0]  cfg_gain   [0:3];
-
   task configure_channel;
     input integer channel;
     begin
@@ -1625,10 +1653,6 @@ module bhs_tb;
     end
   endtask
 
-  integer restart_cycles [0:3];
-  integer restart_count;
-  integer restart_max;
-
   // Replay, alignment at a pulse of its own, and the plan from entry 0
   task rejoin;
     input integer channel;
@@ -1837,6 +1861,10 @@ module bhs_tb;
         run_drift;
       end else if (name == "plan_change") begin
         run_plan_change;
+      end else if (name == "short_dwell") begin
+        run_short_dwell;
+      end else if (name == "late_reply") begin
+        run_late_reply;
       end else if (name == "sweep_commands") begin
         run_sweep_commands(seed % 4);
       end else if (name == "sweep_reports") begin
@@ -2000,11 +2028,6 @@ module bhs_tb;
   endtask
 
   // CUTS BY RESETS
-  // A reset of a running channel may leave any word of its SRAMs undefined,
-  // and only a stopped channel keeps them.
-  integer running_resets;
-  integer stopped_resets;
-
   // A reset of channel N ends its epoch. The dwell in progress and a dwell
   // whose last writes may still be in flight leave their beam undefined, and a
   // report sent shortly before may be dropped.
@@ -2076,10 +2099,8 @@ module bhs_tb;
   // channel reset is released just after an edge with stop_req set to the
   // requested value in the first cycle after it. fab_rst_n is released
   // together with the address phase of a read of ID.
-  reg [3:0] channel_reset_go;
   reg [3:0] channel_reset_stop;
   integer   channel_reset_cycles [0:3];
-  reg       fabric_reset_go;
   integer   fabric_reset_cycles;
   event     reset_start_event;
   event     reset_done_event;
@@ -2428,9 +2449,6 @@ module bhs_tb;
     end
   endtask
 
-  reg     full_window_check;
-  integer compared_before;
-
   // Every beam of every channel dwells once from its zero word, so that the
   // model knows every SRAM word before the stops.
   task prime_all_beams;
@@ -2564,8 +2582,6 @@ module bhs_tb;
       end
     end
   endtask
-
-  integer clock_pauses;
 
   // RESET SWEEPS ACROSS CROSSINGS
   // A reset of one end is asserted in each cycle of its own clock across a
@@ -4162,6 +4178,162 @@ module bhs_tb;
     end
   endtask
 
+  // SHORT DWELL RUN
+  // Each 4-segment dwell is followed by a 1-segment dwell of another beam
+  // that starts 0 to 6 samples after its last sample. The short dwell's last
+  // segment then starts while the lags of the first are still in the detector.
+  task run_short_dwell;
+    integer channel;
+    integer pair;
+    integer gap;
+    integer start_a;
+    integer start_b;
+    integer beam_a;
+    integer beam_b;
+    integer lag_a;
+    integer lag_b;
+    integer superframe_index;
+    begin
+      clear_plans;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        cfg_sf_len[channel]    = 2000;
+        sf_len[channel]        = 2000;
+        cfg_threshold[channel] = 17'd0;
+        cfg_scale[channel]     = 3'd2;
+        cfg_gain[channel]      = 4'd2;
+        noise_amp[channel]     = 20;
+        next_random(ref_sof[channel][31:0]);
+        next_random(ref_sof[channel][63:32]);
+        next_random(ref_hdr[channel][31:0]);
+        next_random(ref_hdr[channel][63:32]);
+        for (pair = 0; pair < 3; pair = pair + 1) begin
+          gap     = (3*channel + pair) % 7;
+          start_a = 40 + 640*pair;
+          start_b = start_a + 16 + 64*4 + gap;
+          beam_a  = 10*pair + channel;
+          beam_b  = beam_a + 5;
+          lag_a   = (channel + 3*pair) % LAGS;
+          lag_b   = (lag_a + LAGS/2) % LAGS;
+          set_plan(channel, 2*pair, start_a, beam_a, 4);
+          set_plan(channel, 2*pair + 1, start_b, beam_b, 1);
+          make_beam(channel, beam_a, start_a, 4, lag_a, 24, 0, 1000);
+          make_beam(channel, beam_b, start_b, 1, lag_b, 60, 0, 1000);
+          expected_lag[channel*32 + beam_a] = lag_a;
+          expected_lag[channel*32 + beam_b] = lag_b;
+          $display("[%0t] channel %0d: beam %0d at lag %0d from sample %0d, then beam %0d at lag %0d from sample %0d, %0d after its end",
+                   $time, channel, beam_a, lag_a, start_a, beam_b, lag_b, start_b, gap);
+        end
+      end
+      start_traffic(4'b1111);
+      for (superframe_index = 1; superframe_index <= 3; superframe_index = superframe_index + 1) begin
+        wait_sample(0, superframe_index*sf_len[0] - 60);
+        check_log;
+      end
+      quiesce_all;
+      check_reports_done;
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        check_counters(channel);
+        for (pair = 0; pair < 6; pair = pair + 1) begin
+          check_beam(channel, plan_beam[channel*MAX_PLAN + pair]);
+        end
+      end
+    end
+  endtask
+
+  // LATE REPLY RUN
+  // A window read of channel 1 is cut by a stop or by fab_rst_n, and the
+  // channel may still answer it once it runs again. The next read must get
+  // its own word, never the cut read's.
+  integer stale_replies;
+
+  task check_own_word;
+    input integer    channel;
+    input integer    word;
+    input [31:0]     data;
+    input            error;
+    input [8*16-1:0] cut_by;
+    input integer    offset;
+    reg [32:0] expected;
+    begin
+      expected = model.window_word(channel, word);
+      if (error || data !== expected[31:0]) begin
+        $display("[%0t] channel %0d word %0d read 0x%08h with %0s, model 0x%08h, after a read cut by %0s at offset %0d",
+                 $time, channel, word, data, error ? "ERROR" : "OKAY", expected[31:0], cut_by, offset);
+        if (!error && data === LAGS) begin
+          stale_replies = stale_replies + 1;
+          fail("window read returned the reply of a cut read");
+        end else begin
+          fail("window read after a cut read differs from the model");
+        end
+      end
+    end
+  endtask
+
+  task run_late_reply;
+    integer    offset;
+    integer    pause;
+    integer    step;
+    integer    number;
+    integer    attempts;
+    integer    channel;
+    reg [31:0] data;
+    reg        error;
+    begin
+      stale_replies = 0;
+
+      // Read cut by a stop, new read 8 cycles after the restart. The second
+      // pass pauses ch_clk1 while the channel is stopped, which moves its
+      // edges against fab_clk for the rest of the sweep.
+      for (step = 0; step < 60; step = step + 1) begin
+        offset = 1 + step % 30;
+        pause  = (step < 30) ? 0 : 1 + step % 7;
+        @(posedge fab_clk);
+        #(DRIVE);
+        ahb_start(1'b0, window_address(1, 648), 32'd0, 3'd2, 1'b1);
+        number = ahb_request_count;
+        repeat (offset) @(posedge fab_clk);
+        stop_request(1, 1'b0);
+        ahb_finish(number, data, error);
+        if (!error && data !== LAGS) begin
+          fail("window read cut by a stop returned a wrong word");
+        end
+        restart_channel(1, pause);
+        repeat (8) @(posedge fab_clk);
+        #(DRIVE);
+        ahb_request(1'b0, window_address(1, 641), 32'd0, 3'd2, 1'b1, data, error);
+        check_own_word(1, 641, data, error, "a stop", offset);
+        wait_config_sent(1);
+      end
+
+      // first window read after fab_rst_n, cut by the next fab_rst_n
+      for (step = 0; step < 30; step = step + 1) begin
+        offset = 3 + step % 6;
+        pulse_fabric_reset(8);
+        for (channel = 0; channel < 4; channel = channel + 1) begin
+          wait_running(channel);
+        end
+        wait_drops;
+        @(posedge fab_clk);
+        #(DRIVE);
+        ahb_start(1'b0, window_address(1, 648), 32'd0, 3'd2, 1'b1);
+        number = ahb_request_count;
+        repeat (offset) @(posedge fab_clk);
+        #(DRIVE);
+        start_fabric_reset(8);
+        ahb_finish(number, data, error);
+        wait_resets;
+        error    = 1'b1;
+        attempts = 0;
+        while (error && attempts < 100) begin
+          window_read(1, 641, data, error);
+          attempts = attempts + 1;
+        end
+        check_own_word(1, 641, data, error, "fab_rst_n", offset);
+      end
+      $display("[%0t] late reply: %0d of 90 reads after a cut read returned the cut read's word", $time, stale_replies);
+    end
+  endtask
+
   // PLAN CHANGE RUN
   // Every dwell detects, so the log lists every dwell start. Beams of a plan
   // that was replaced are forbidden in the log once its last dwell is logged.
@@ -4334,7 +4506,6 @@ module bhs_tb;
 
   localparam WORD_TRACKING    = 650;   // error 7:0, correction steps 15:8, marks out of range 23:16
 
-  reg [3:0] drift_on;
   real      drift_pulse [0:DRIFT_SUPERFRAMES+1];   // drive times of the pulses
   real      drift_latency;
   integer   drift_lag     [0:3];
