@@ -217,6 +217,10 @@ On a detection the detector:
 - writes the beam's pending state word, made from the working copy used in this dwell, with ``FREQ' = FREQ + (sext(TQ) << GAIN)`` when ``TI >= 0`` and ``FREQ - (sext(TQ) << GAIN)`` otherwise, the peak lag in ``LAG``, ``GEN' = GEN + 1`` modulo 16, and ``RATE`` and ``PHASE`` unchanged (``TI`` and ``TQ`` are the peak lag's totals, ``GAIN`` is ``DET_CFG[7:4]``);
 - sets the beam's ``fresh`` flag.
 
+The detector takes its own copy of a dwell (start sample, beam, threshold, gain and working copy) when the dwell's last segment starts.
+It holds two such copies, because the last segment of a one-segment dwell can start while the previous dwell's last lags are still being decided.
+The second copy is used only once the previous dwell's report has been sent and its state word written.
+
 A dwell cut short by a stop has no detection.
 
 Sequences and threshold
@@ -383,9 +387,9 @@ The datapath reset leaves the configuration mirror, the crossing endpoints, the 
 In ``test_mode`` the hold is gated off, so shift sees only the reset ports, which the tester holds high.
 
 SRAM contents survive a stop and restart, because the channel's SRAM enables are low before the hold asserts.
-They also survive ``chN_rst_n`` asserted while the channel is stopped, since its SRAM enables are low and its clock gate is closed.
+They also survive ``chN_rst_n`` asserted while the channel is stopped, because their enables stay low and ``ch_clkN`` runs cleanly or stays stopped through the reset.
 A reset asserted on a running domain (``chN_rst_n`` or ``fab_rst_n``) may leave any word of that domain's SRAMs undefined, not only one being written.
-Its address and enable flops clear asynchronously, possibly close to a clock edge, and the root gate's enable drops asynchronously too.
+Its address and enable flops clear asynchronously, possibly close to a clock edge.
 After ``chN_rst_n`` of a running channel, software must initialize again every beam in use with ``BEAM_INIT``, which also restarts its totals.
 After ``fab_rst_n`` it must write the dwell table again and treat the log as empty.
 
