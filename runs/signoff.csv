@@ -2,20 +2,20 @@ name,figure,value
 bhs_channel,bench_accumulator_updates_pct,100
 bhs_channel,bench_restart_cycles,12
 bhs_channel,bench_samples_per_kcycle,1000
-bhs_channel,cell_area_um2,404323
-bhs_channel,core_area_um2,1.01514e+06
-bhs_channel,die_area_um2,1.03149e+06
+bhs_channel,cell_area_um2,413184
+bhs_channel,core_area_um2,1.03448e+06
+bhs_channel,die_area_um2,1.05099e+06
 bhs_channel,excepted_endpoints,172
 bhs_channel,exceptions,12
-bhs_channel,hold_slack_ns,0.049598
-bhs_channel,logic_utilisation_pct,52.3658
+bhs_channel,hold_slack_ns,0.059049
+bhs_channel,logic_utilisation_pct,52.2052
 bhs_channel,max_delays_ns,7.2727
 bhs_channel,period_ns,7.2727
-bhs_channel,power_mw,17.1338
-bhs_channel,setup_slack_ns,0.32882
-bhs_channel,synth_cells,19002
-bhs_channel,timed_endpoints,18849
-bhs_channel,wire_length_um,1.31003e+06
+bhs_channel,power_mw,17.0727
+bhs_channel,setup_slack_ns,0.439639
+bhs_channel,synth_cells,19243
+bhs_channel,timed_endpoints,19487
+bhs_channel,wire_length_um,1.34547e+06
 bhs_top,bench_accumulator_updates_pct,100
 bhs_top,bench_restart_cycles,12
 bhs_top,bench_samples_per_kcycle,1000
