@@ -4182,6 +4182,13 @@ module bhs_tb;
   // Each 4-segment dwell is followed by a 1-segment dwell of another beam
   // that starts 0 to 6 samples after its last sample. The short dwell's last
   // segment then starts while the lags of the first are still in the detector.
+  // Channel 3 sets THRESHOLD between the two dwells' peaks, so its short
+  // dwells must never report and their own threshold decides the outcome.
+  // The long dwell peaks near 2,400 and the short one near 250 a dwell,
+  // which stays below 1,600 even when four undetected dwells add up.
+  // Channels 0 to 2 keep THRESHOLD 0 and between them cover every gap.
+  localparam [16:0] SHORT_DWELL_THRESHOLD = 17'd1600;
+
   task run_short_dwell;
     integer channel;
     integer pair;
@@ -4192,13 +4199,17 @@ module bhs_tb;
     integer beam_b;
     integer lag_a;
     integer lag_b;
+    integer amp_a;
+    integer amp_b;
     integer superframe_index;
     begin
       clear_plans;
       for (channel = 0; channel < 4; channel = channel + 1) begin
         cfg_sf_len[channel]    = 2000;
         sf_len[channel]        = 2000;
-        cfg_threshold[channel] = 17'd0;
+        cfg_threshold[channel] = (channel == 3) ? SHORT_DWELL_THRESHOLD : 17'd0;
+        amp_a                  = (channel == 3) ? 40 : 24;
+        amp_b                  = (channel == 3) ? 12 : 60;
         cfg_scale[channel]     = 3'd2;
         cfg_gain[channel]      = 4'd2;
         noise_amp[channel]     = 20;
@@ -4216,8 +4227,8 @@ module bhs_tb;
           lag_b   = (lag_a + LAGS/2) % LAGS;
           set_plan(channel, 2*pair, start_a, beam_a, 4);
           set_plan(channel, 2*pair + 1, start_b, beam_b, 1);
-          make_beam(channel, beam_a, start_a, 4, lag_a, 24, 0, 1000);
-          make_beam(channel, beam_b, start_b, 1, lag_b, 60, 0, 1000);
+          make_beam(channel, beam_a, start_a, 4, lag_a, amp_a, 0, 1000);
+          make_beam(channel, beam_b, start_b, 1, lag_b, amp_b, 0, 1000);
           expected_lag[channel*32 + beam_a] = lag_a;
           expected_lag[channel*32 + beam_b] = lag_b;
           $display("[%0t] channel %0d: beam %0d at lag %0d from sample %0d, then beam %0d at lag %0d from sample %0d, %0d after its end",
@@ -4235,6 +4246,25 @@ module bhs_tb;
         check_counters(channel);
         for (pair = 0; pair < 6; pair = pair + 1) begin
           check_beam(channel, plan_beam[channel*MAX_PLAN + pair]);
+        end
+      end
+
+      // Reports per beam
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        for (pair = 0; pair < 3; pair = pair + 1) begin
+          beam_a = plan_beam[channel*MAX_PLAN + 2*pair];
+          beam_b = plan_beam[channel*MAX_PLAN + 2*pair + 1];
+          $display("[%0t] channel %0d: %0d reports of beam %0d, %0d reports of beam %0d",
+                   $time, channel, lag_reports[channel*32 + beam_a], beam_a, lag_reports[channel*32 + beam_b], beam_b);
+          if (lag_reports[channel*32 + beam_a] < 3) begin
+            fail("short dwell: a 4-segment dwell went unreported");
+          end
+          if (cfg_threshold[channel] == 17'd0 && lag_reports[channel*32 + beam_b] < 3) begin
+            fail("short dwell: a 1-segment dwell at THRESHOLD 0 went unreported");
+          end
+          if (cfg_threshold[channel] != 17'd0 && lag_reports[channel*32 + beam_b] != 0) begin
+            fail("short dwell: a 1-segment dwell below THRESHOLD was reported");
+          end
         end
       end
     end
