@@ -7,7 +7,7 @@ It contains four copies of the channel partition (``bhs_channel``) in a row, wit
 Samples and clocks enter on the north edge, and every other port is on the south edge, facing the payload controller.
 The block has one supply pair, ``VDD`` and ``VSS``, brought out as TopMetal2 straps across the whole die.
 
-The figures here come from the layout of run 025, the candidate for release 1.1 (commit 1658071): the partition is signed off; the top passes sign-off's checks, and two items of the project's own flat timing check fail (recovery into channel 3's reset and hold at channel 1's stop controller, see the README), so release 1.1 is not declared and release 1.0 (run 023) stands.
+The figures here come from the layout of run 026, release 1.1 (commit 80ede3e), which both levels' sign-off and the project's own checks pass.
 What is seen at the ports and registers is specified in the interface document (*Plumbago-BHS interface*), and the structure behind it in the specification (*Plumbago-BHS specification*).
 
 Outline
@@ -40,7 +40,7 @@ The outline gives 4.97:1 and 5,336,361 um2, within the 5,336,400 um2 fixed at RT
      - 5,148.00, 1,031.94
      - sample and clock routes from the pins down to the partitions
 
-The partitions are placed in one row, each 1,091.52 x 945.00 um.
+The partitions are placed in one row, each 1,112.16 x 945.00 um.
 Channels 2 and 3 are mirrored so that every partition's south pins face the top region.
 
 .. list-table::
@@ -53,25 +53,25 @@ Channels 2 and 3 are mirrored so that every partition's south pins face the top 
    * - ``u_channel0``
      - 4.32, 64.26
      - R0
-     - 4.32 to 1,095.84
+     - 4.32 to 1,116.48
    * - ``u_channel1``
-     - 1,116.00, 64.26
+     - 1,136.64, 64.26
      - R0
-     - 1,116.00 to 2,207.52
+     - 1,136.64 to 2,248.80
    * - top region
      -
      -
-     - 2,207.52 to 2,944.80
+     - 2,248.80 to 2,903.52
    * - ``u_channel2``
-     - 2,944.80, 64.26
+     - 2,903.52, 64.26
      - MY
-     - 2,944.80 to 4,036.32
+     - 2,903.52 to 4,015.68
    * - ``u_channel3``
-     - 4,056.00, 64.26
+     - 4,035.36, 64.26
      - MY
-     - 4,056.00 to 5,147.52
+     - 4,035.36 to 5,147.52
 
-The gaps between channels 0 and 1 and between channels 2 and 3 are 20.16 and 19.68 um, against 25 um (run 025).
+The gaps between channels 0 and 1 and between channels 2 and 3 are 20.16 and 19.68 um, against 25 um (run 026).
 The top region holds the dwell table (R90, at its west side) and the detection log (R270, at its east side), both hanging from the top of the core.
 
 The block's abstract is written with every layer it occupies turned into an obstruction over the outline.
@@ -82,7 +82,7 @@ Signal pins
 
 All 219 signal pins are on Metal4, 0.20 um wide and 0.72 um deep from the die edge, on the 0.48 um Metal4 track grid and at least 0.96 um apart.
 Each channel's pins sit above or below the partition they serve.
-The positions are those of the run 025 layout, whose floorplan is run 024's.
+The positions are those of the run 026 layout.
 
 .. list-table::
    :header-rows: 1
@@ -94,11 +94,11 @@ The positions are those of the run 025 layout, whose floorplan is run 024's.
    * - channel 0 clock and samples
      - ``ch_clk0``, ``ch0_axis_tdata[15:0]``, ``ch0_axis_tvalid``
      - north
-     - 389.76 to 415.68
+     - 396.48 to 422.40
    * - channel 1 clock and samples
      - ``ch_clk1``, ``ch1_axis_*``
      - north
-     - 1,501.44 to 1,527.36
+     - 1,528.32 to 1,554.24
    * - fabric clock
      - ``fab_clk``
      - north
@@ -106,31 +106,31 @@ The positions are those of the run 025 layout, whose floorplan is run 024's.
    * - channel 2 clock and samples
      - ``ch_clk2``, ``ch2_axis_*``
      - north
-     - 3,634.56 to 3,651.84
+     - 3,607.68 to 3,624.00
    * - channel 3 clock and samples
      - ``ch_clk3``, ``ch3_axis_*``
      - north
-     - 4,746.24 to 4,762.56
+     - 4,739.52 to 4,755.84
    * - channel 0 reset, stop handshake, scan chains 0 to 3
      - ``ch0_rst_n``, ``ch0_stop_req``, ``ch0_stop_ack``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - south
-     - 965.76 to 1,033.92
+     - 979.20 to 1,047.36
    * - channel 1, chains 4 to 7
      - ``ch1_rst_n``, ``ch1_stop_*``, ``scan_in[7:4]``, ``scan_out[7:4]``
      - south
-     - 2,077.44 to 2,145.60
+     - 2,112.00 to 2,179.20
    * - AHB-Lite, superframe pulse, fabric reset, scan control, chains 16 to 19
      - ``ahb_*``, ``superframe_pulse``, ``fab_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[19:16]``, ``scan_out[19:16]``
      - south
-     - 2,228.16 to 2,605.44
+     - 2,269.44 to 2,605.44
    * - channel 2, chains 8 to 11
      - ``ch2_rst_n``, ``ch2_stop_*``, ``scan_in[11:8]``, ``scan_out[11:8]``
      - south
-     - 3,006.72 to 3,073.92
+     - 2,973.12 to 3,040.32
    * - channel 3, chains 12 to 15
      - ``ch3_rst_n``, ``ch3_stop_*``, ``scan_in[15:12]``, ``scan_out[15:12]``
      - south
-     - 4,118.40 to 4,185.60
+     - 4,104.96 to 4,172.16
 
 Supplies and power grid
 =======================
@@ -165,14 +165,14 @@ TopMetal2 is the kit's top metal, so the chip cannot cross the block on a higher
 It connects at the west and east ends of the straps, 4.32 um inside the die edges, for example from a ring or from collinear straps beside the block.
 
 The straps are 4.0 um wide, under the 5 um at which the kit's TM2.bR spacing rule applies.
-The project's TopMetal2 check found 69 TopMetal2 shapes in the block's GDS and none wider than 5 um (run 025).
+The project's TopMetal2 check found 69 TopMetal2 shapes in the block's GDS and none wider than 5 um (run 026).
 A chip TopMetal2 line wider than 5 um that runs beside a strap for over 50 um must keep 5 um from it.
 The north ``VDD`` strap ends 2.44 um below the north die edge, so such a line along the north edge must stay at least 2.56 um outside the outline.
 The south strap is 9.28 um above the south edge.
 
 The 3% static IR-drop budget per rail is shared between the levels, because their drops add.
 A partition has 2.0% of it and the top 1.0%.
-Sign-off measured the static drop with ideal supplies over the whole of each level's supply pins (run 025).
+Sign-off measured the static drop with ideal supplies over the whole of each level's supply pins (run 026).
 The top's analysis loads each partition with the power of its own run.
 
 .. list-table::
@@ -184,20 +184,20 @@ The top's analysis loads each partition with the power of its own run.
      - ``VSS``
    * - partition, below its TopMetal1 pins
      - 2.0%
-     - 0.037% (0.448 mV)
-     - 0.077% (0.922 mV)
+     - 0.045% (0.539 mV)
+     - 0.052% (0.626 mV)
    * - top, below its TopMetal2 pins
      - 1.0%
-     - 0.046% (0.552 mV)
-     - 0.051% (0.606 mV)
+     - 0.039% (0.471 mV)
+     - 0.043% (0.521 mV)
 
 The drop along the straps from where the chip feeds them is not in these figures, because sign-off treats every strap as a source along its whole length.
 We have not measured it.
 As an estimate, a strap of 5,143.68 um at 4.0 um and the 0.0145 ohm per square that sign-off uses for TopMetal2 is about 18.6 ohm end to end.
-With the block's 76.6 mW on the bench's workload spread evenly over 35 straps (about 1.8 mA each), a strap fed at both ends drops about 4.3 mV (0.4%) at its middle, which fits the top's 1.0% share.
+With the block's 76.4 mW on the bench's workload spread evenly over 35 straps (about 1.8 mA each), a strap fed at both ends drops about 4.3 mV (0.4%) at its middle, which fits the top's 1.0% share.
 Fed from one end only, it drops about 17 mV (1.4%), which does not, so the chip should feed both ends.
 
-Power on the bench's sustained workload at typical is 76.6 mW for the block, of which 17.1 mW is each partition (sign-off, run 025).
+Power on the bench's sustained workload at typical is 76.4 mW for the block, of which 17.1 mW is each partition (sign-off, run 026).
 The activity comes from a simulation without cell delays, so glitch power is not included.
 
 Clocks
@@ -227,9 +227,9 @@ Five clocks enter on the north edge, all mutually asynchronous.
 Timing is signed off at slow (1.08 V, 125 C) with 5% OCV, and hold at fast as well.
 The limits are an insertion delay of at most 4.6 ns from the port to any flop or SRAM, and a skew of at most 0.6 ns per domain, both measured flat across the hierarchy.
 
-The measured figures below come from the project's flat clock check of run 025, on sign-off's final netlists and parasitics.
+The measured figures below come from the project's flat clock check of run 026, on sign-off's final netlists and parasitics.
 They are the same in both modes, and every domain meets both limits.
-The last column is the mean clock arrival at the block's port registers from sign-off (run 025), which the port budgets count from.
+The last column is the mean clock arrival at the block's port registers from sign-off (run 026), which the port budgets count from.
 
 .. list-table::
    :header-rows: 1
@@ -241,35 +241,35 @@ The last column is the mean clock arrival at the block's port registers from sig
      - Skew, fast
      - Arrival at port registers, slow
    * - ``ch_clk0``
-     - 3.034 ns
-     - 0.575 ns
-     - 1.196 ns
-     - 0.227 ns
-     - 2.554 ns
+     - 2.911 ns
+     - 0.492 ns
+     - 1.190 ns
+     - 0.233 ns
+     - 2.584 ns
    * - ``ch_clk1``
-     - 3.002 ns
-     - 0.575 ns
-     - 1.224 ns
-     - 0.264 ns
-     - 2.543 ns
+     - 2.875 ns
+     - 0.492 ns
+     - 1.171 ns
+     - 0.220 ns
+     - 2.417 ns
    * - ``ch_clk2``
-     - 3.007 ns
-     - 0.576 ns
-     - 1.216 ns
-     - 0.254 ns
-     - 2.544 ns
+     - 2.871 ns
+     - 0.492 ns
+     - 1.203 ns
+     - 0.257 ns
+     - 2.410 ns
    * - ``ch_clk3``
-     - 3.034 ns
-     - 0.576 ns
-     - 1.187 ns
-     - 0.218 ns
-     - 2.581 ns
+     - 2.914 ns
+     - 0.492 ns
+     - 1.138 ns
+     - 0.180 ns
+     - 2.452 ns
    * - ``fab_clk``
-     - 2.299 ns
-     - 0.440 ns
-     - 0.959 ns
-     - 0.184 ns
-     - 1.881 ns
+     - 2.212 ns
+     - 0.417 ns
+     - 0.898 ns
+     - 0.152 ns
+     - 1.880 ns
 
 ``ch_clkN`` may stop only as the stop handshake allows (see *Stop and restart*).
 The stop controller is clocked by ``ch_clkN`` ahead of the partition's root gate, so the clock must stop and start again without runt pulses.
@@ -331,10 +331,10 @@ A weaker driver or a larger load must be timed on the block's Liberty models or 
 
 Rising edges of ``superframe_pulse`` must be at least 16 ``fab_clk`` cycles apart.
 
-At slow, sign-off of run 025 meets every one of these budgets: no path of the top, inputs and outputs included, has less than +0.316 ns.
-Hold at the ports is met at fast (+0.053 ns for the whole top).
-Flat, with the partitions' netlists in place of their models, ``ch1_stop_req`` misses hold at fast by 0.065 ns at channel 1's stop controller (see the README); this budget is not yet met there.
+At slow, sign-off of run 026 meets every one of these budgets: no path of the top, inputs and outputs included, has less than +0.325 ns.
+Hold at the ports is met at fast (+0.055 ns for the whole top).
 These figures time each partition by its Liberty model.
+Flat, with the partitions' netlists in place of their models, every path of the block meets setup at slow (+0.159 ns) and hold at fast (+0.030 ns).
 
 Resets
 ======
@@ -374,7 +374,7 @@ After the reset ``chN_stop_ack`` stays high until the stop controller samples ``
 A payload controller that keeps ``chN_stop_req`` low through the reset therefore sees the channel start right after it.
 
 Top-level sign-off meets recovery at slow (+1.194 ns) and removal at fast (+0.115 ns) on the reset ports (run 023).
-Flat across the hierarchy, channel resets included, run 025 meets removal at fast (+0.124 ns), and misses recovery at slow by 0.084 ns on 62 registers of channel 3, behind a hold delay cell that the top's ECO put on ``ch3_rst_n`` (see the README); run 024 met both (+0.074 ns).
+Flat across the hierarchy, channel resets included, run 026 meets recovery at slow (+0.105 ns) and removal at fast (+0.113 ns).
 
 Reset of a running domain
 -------------------------
@@ -394,7 +394,8 @@ The master copy returns to its reset values, which disable every channel, and th
 After ``fab_rst_n`` software must:
 
 - write every channel's configuration registers again;
-- write the whole dwell table and ``TABLE_LEN`` again, and set ``CTRL.SEQ_ENABLE``.
+- write the whole dwell table and ``TABLE_LEN`` again, and set ``CTRL.SEQ_ENABLE``;
+- send no ``BEAM_INIT`` before ``STATUS`` shows the channel's run state high and its bit ``4 + N`` low, because one that meets the cycle in which the run state rises can reach the channel ahead of the configuration replay.
 
 The beams' state and totals in the channels are kept, so no ``BEAM_INIT`` is needed.
 Each channel aligns its timebase again at the first superframe pulse after its ``ENABLE`` is written to 1.
@@ -505,22 +506,19 @@ Each partition has four chains on its channel clock, and channel N's stop contro
 
    * - Chains
      - Clock
-     - Flops per chain (run 025)
+     - Flops per chain (run 026)
    * - 4N
      - ``ch_clkN``
-     - 802 (790 in the partition, 12 in the stop controller)
-   * - 4N + 1 and 4N + 2
+     - 828 (816 in the partition, 12 in the stop controller)
+   * - 4N + 1 to 4N + 3
      - ``ch_clkN``
-     - 790
-   * - 4N + 3
-     - ``ch_clkN``
-     - 791
-   * - 16 to 18
-     - ``fab_clk``
-     - 633
-   * - 19
+     - 817
+   * - 16 and 18
      - ``fab_clk``
      - 634
+   * - 17 and 19
+     - ``fab_clk``
+     - 635
 
 .. list-table::
    :header-rows: 1
@@ -540,14 +538,14 @@ Each partition has four chains on its channel clock, and channel N's stop contro
 
 In the shift mode ``scan_en`` forces the root clock gates open, and ``test_mode`` gates the stop hold off, so shift sees only the reset ports, which the tester holds high.
 Only the functional and shift modes are constrained.
-A 0101 pattern flushed through all 20 chains of the final netlists with no mismatch over 1,700 shift cycles at 25 MHz (run 025).
+A 0101 pattern flushed through all 20 chains of the final netlists with no mismatch over 1,752 shift cycles at 25 MHz (run 026).
 
 Views
 =====
 
 The hand-off views are built under ``build/handoff`` by ``make handoff`` after ``make signoff``, or by ``make handoff-views`` from the databases as they stand.
 The README (section *Hand-off views*) lists every file, the corners and how each view is read back.
-``make handoff-views`` built and read back every view from the databases of run 025.
+``make handoff-views`` built and read back every view from the databases of run 026.
 
 .. list-table::
    :header-rows: 1
@@ -574,9 +572,8 @@ The partition's own views are for analysis of the block, since the chip places `
 Open items
 ==========
 
-In run 025 ``signoff run`` passes at the partition, with and without ``--release``, and at the top with ``--release``, after its record was renewed (in ``make signoff`` it failed the record check alone, on its own power, which moved by 2.6%); no item is open at sign-off.
-The project's own flat timing check misses recovery into channel 3's reset by 0.084 ns at slow and hold at channel 1's stop controller by 0.065 ns at fast, so release 1.1 is not declared yet (README, *Status*); run 024's flat setup miss is mended.
-The README lists the weaknesses found besides: the mutants that the bench cannot see from the ports, a stricter antenna deck's reading of up to 214.55 at a gate inside the partition's bank 1 and 205.00 in the top's logic, and the top's clock trees, which keep release 1.0's settings.
+In run 026 ``signoff run`` passes at both levels in ``make signoff``, and the project's flat timing check passes; no item is open at sign-off.
+The README lists the weaknesses found besides: the mutants that the bench cannot see from the ports, a stricter antenna deck's readings just over 200, a ``BEAM_INIT`` that can overtake the configuration replay in the cycle that the run state rises after ``fab_rst_n``, and the top's clock trees, which keep release 1.0's settings.
 
 The flow places the signal pins within their edge regions again on every rebuild, so the positions in *Signal pins* can change, and the abstract of the release is the one to place from.
 Timing figures and the views will change with every rebuild.

@@ -321,3 +321,21 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - 0
      - 0 router markers; sign-off DRC, LVS, antennas clean
      - 285,879
+   * - 026
+     - bhs_channel
+     - detector with a second dwell copy, run 025's flow; first sign-off failed record and mutants (control 13 of 20), then with the bench's threshold case sign-off PASS in make signoff; 17.07 mW
+     - +0.440
+     - 0.000
+     - +0.059 (fast)
+     - 31 (CUGR)
+     - 0 router markers; sign-off DRC, LVS, antennas clean
+     - 413,184
+   * - 026
+     - bhs_top
+     - newest-read flag for window replies, run-state exception from register to synchronizer; sign-off PASS in make signoff; block 76.38 mW; own flat check met (recovery +0.105 ns at slow, hold +0.030 ns at fast)
+     - +0.325
+     - 0.000
+     - +0.055 (fast)
+     - 0
+     - 0 router markers; sign-off DRC, LVS, antennas clean
+     - 290,084
