@@ -120,8 +120,10 @@ module bhs_command_sender (
                          && descriptor_valid && credit && seq_enable && config_words[0];
 
   // A BEAM_INIT is queued only when no register is marked. It then carries the
-  // INIT words written before it and goes ahead of later marks.
-  assign beam_init_accept = beam_init_request && run_state && !beam_valid && (marks == 10'd0);
+  // INIT words written before it and goes ahead of later marks. In the cycle
+  // the run state rises the replay's marks are not yet set, so it waits there
+  // too and goes behind the replay.
+  assign beam_init_accept = beam_init_request && run_state && !run_rise && !beam_valid && (marks == 10'd0);
 
   // SLOTS AND MARKS
   always @(posedge clk or negedge rst_n) begin
