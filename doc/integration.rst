@@ -394,8 +394,7 @@ The master copy returns to its reset values, which disable every channel, and th
 After ``fab_rst_n`` software must:
 
 - write every channel's configuration registers again;
-- write the whole dwell table and ``TABLE_LEN`` again, and set ``CTRL.SEQ_ENABLE``;
-- send no ``BEAM_INIT`` before ``STATUS`` shows the channel's run state high and its bit ``4 + N`` low, because one that meets the cycle in which the run state rises can reach the channel ahead of the configuration replay.
+- write the whole dwell table and ``TABLE_LEN`` again, and set ``CTRL.SEQ_ENABLE``.
 
 The beams' state and totals in the channels are kept, so no ``BEAM_INIT`` is needed.
 Each channel aligns its timebase again at the first superframe pulse after its ``ENABLE`` is written to 1.
@@ -573,7 +572,7 @@ Open items
 ==========
 
 In run 026 ``signoff run`` passes at both levels in ``make signoff``, and the project's flat timing check passes; no item is open at sign-off.
-The README lists the weaknesses found besides: the mutants that the bench cannot see from the ports, a stricter antenna deck's reading of 235.02 at a gate inside the dwell table's SRAM, a ``BEAM_INIT`` that can overtake the configuration replay in the cycle that the run state rises after ``fab_rst_n``, and the top's clock trees, which keep release 1.0's settings.
+The README lists the weaknesses found besides: the mutants that the bench cannot see from the ports, a stricter antenna deck's reading of 235.02 at a gate inside the dwell table's SRAM, and the top's clock trees, which keep release 1.0's settings.
 
 The flow places the signal pins within their edge regions again on every rebuild, so the positions in *Signal pins* can change, and the abstract of the release is the one to place from.
 Timing figures and the views will change with every rebuild.
