@@ -61,7 +61,7 @@
       "+test=reset_min,sweep_reports +seed=2",
       "+test=superframe_phase",
       "+test=ahb",
-      "+test=state,rules",
+      "+test=state,rules,init_at_rise",
       "+test=cut",
       "+test=guard_tail,short_dwell",
       "+test=drift",

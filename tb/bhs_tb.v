@@ -431,6 +431,7 @@ module bhs_tb;
   integer stopped_resets;
   reg [3:0] channel_reset_go;
   reg       fabric_reset_go;
+  reg       fabric_reset_probe;   // ID read in the first cycle after fab_rst_n
   reg     full_window_check;
   integer compared_before;
   integer clock_pauses;
@@ -1865,6 +1866,8 @@ module bhs_tb;
         run_short_dwell;
       end else if (name == "late_reply") begin
         run_late_reply;
+      end else if (name == "init_at_rise") begin
+        run_init_at_rise;
       end else if (name == "sweep_commands") begin
         run_sweep_commands(seed % 4);
       end else if (name == "sweep_reports") begin
@@ -1902,6 +1905,7 @@ module bhs_tb;
   initial begin
     channel_reset_go = 4'b0000;
     fabric_reset_go  = 1'b0;
+    fabric_reset_probe = 1'b1;
     for (channel_loop = 0; channel_loop < 4; channel_loop = channel_loop + 1) begin
       rise_count[channel_loop]   = 0;
       fall_count[channel_loop]   = 0;
@@ -2098,7 +2102,8 @@ module bhs_tb;
   // Each domain's reset has its own process, so resets can overlap. A
   // channel reset is released just after an edge with stop_req set to the
   // requested value in the first cycle after it. fab_rst_n is released
-  // together with the address phase of a read of ID.
+  // together with the address phase of a read of ID, unless the test makes
+  // that first access itself.
   reg [3:0] channel_reset_stop;
   integer   channel_reset_cycles [0:3];
   integer   fabric_reset_cycles;
@@ -2140,10 +2145,12 @@ module bhs_tb;
     end
     #(DRIVE);
     fab_rst_n = 1'b1;
-    ahb_request(1'b0, ADDR_ID, 32'd0, 3'd2, 1'b1, data, error);
-    if (error || data !== 32'h4248_5301) begin
-      $display("[%0t] ID = 0x%08h, error %0d", $time, data, error);
-      fail("first access after fab_rst_n not served");
+    if (fabric_reset_probe) begin
+      ahb_request(1'b0, ADDR_ID, 32'd0, 3'd2, 1'b1, data, error);
+      if (error || data !== 32'h4248_5301) begin
+        $display("[%0t] ID = 0x%08h, error %0d", $time, data, error);
+        fail("first access after fab_rst_n not served");
+      end
     end
     fabric_reset_go = 1'b0;
     -> reset_done_event;
@@ -4361,6 +4368,297 @@ module bhs_tb;
         check_own_word(1, 641, data, error, "fab_rst_n", offset);
       end
       $display("[%0t] late reply: %0d of 90 reads after a cut read returned the cut read's word", $time, stale_replies);
+    end
+  endtask
+
+  // INIT AT RISE RUN
+  // A BEAM_INIT refused with ERROR while a channel's run state is low is
+  // written again until it ends OKAY. A try whose run-state check falls in
+  // the cycle in which the run state rises comes before the replay is marked,
+  // and the beam must still get the INIT words that the replay carries. The
+  // run state rises at the second fab_clk edge after chN_stop_ack falls, so a
+  // try meets that cycle when the fall lies in its address phase. The tries
+  // are placed from the fall measured in the round before, so that most
+  // rounds meet it whatever the clock phases.
+  localparam INIT_TRY_LIMIT = 40;
+
+  real    fab_edge;              // last rising edge of fab_clk
+  real    rise_from     [0:3];   // the run state rises at the second fab_clk edge after this
+  real    restart_delay [0:1];   // from the release of ch_rst_n or stop_req to the fall of stop_ack
+  integer init_rounds   [0:4];
+  integer init_met      [0:4];
+
+  always @(posedge fab_clk) begin
+    fab_edge = $realtime;
+  end
+
+  genvar ga;
+  generate
+    for (ga = 0; ga < 4; ga = ga + 1) begin : ack_watch
+      always @(negedge stop_ack[ga]) begin
+        rise_from[ga] = $realtime;
+      end
+    end
+  endgenerate
+
+  function [8*48-1:0] init_case;
+    input integer kind;
+    begin
+      case (kind)
+        0:       init_case = "ch_rst_n";
+        1:       init_case = "a stop";
+        2:       init_case = "fab_rst_n";
+        3:       init_case = "fab_rst_n while stopped";
+        default: init_case = "fab_rst_n while stopped, INIT written again";
+      endcase
+    end
+  endfunction
+
+  // Edges to wait before the first try, so that a later try has its address
+  // phase shift cycles after the cycle in which stop_ack is due to fall. A
+  // refused try takes five cycles, so tries are gap + 5 cycles apart. With no
+  // delay measured yet the first try starts at the next edge.
+  function integer aimed_wait;
+    input real    origin;
+    input real    delay;
+    input integer gap;
+    input integer shift;
+    integer cycles;
+    begin
+      cycles = 1;
+      if (delay > 0.0) begin
+        cycles = $rtoi((origin + delay - fab_edge) / FAB_PERIOD) + shift;
+      end
+      if (cycles < 1) begin
+        cycles = 1;
+      end
+      aimed_wait = (cycles - 1) % (gap + 5) + 1;
+    end
+  endfunction
+
+  // BEAM_INIT after first_wait edges, or in this cycle at 0, and again gap
+  // idle cycles after every ERROR
+  task init_tries;
+    input  integer channel;
+    input  integer beam;
+    input  integer first_wait;
+    input  integer gap;
+    output integer tries;
+    output integer met;
+    output         refused;
+    reg [31:0] data;
+    real       address_edge;
+    begin
+      tries   = 0;
+      met     = 0;
+      refused = 1'b1;
+      if (first_wait > 0) begin
+        repeat (first_wait) @(posedge fab_clk);
+        #(DRIVE);
+      end
+      while (refused && tries < INIT_TRY_LIMIT) begin
+        if (tries > 0) begin
+          repeat (gap + 1) @(posedge fab_clk);
+          #(DRIVE);
+        end
+        address_edge = fab_edge;
+        ahb_request(1'b1, ADDR_BEAM_INIT, {22'd0, channel[1:0], 3'd0, beam[4:0]}, 3'd2, 1'b1, data, refused);
+        tries = tries + 1;
+        if (rise_from[channel] >= address_edge && rise_from[channel] < address_edge + FAB_PERIOD) begin
+          met = met + 1;
+        end
+      end
+    end
+  endtask
+
+  // Random INIT words with both halves nonzero, written and sent
+  task write_init_words;
+    input  integer channel;
+    output [63:0]  word;
+    begin
+      next_random(word[31:0]);
+      next_random(word[63:32]);
+      word = word | 64'h0000_0001_0000_0001;
+      write_config(channel, REG_INIT_LO, word[31:0]);
+      write_config(channel, REG_INIT_HI, word[63:32]);
+      wait_config_sent(channel);
+    end
+  endtask
+
+  task release_stop;
+    input  integer channel;
+    output real    origin;
+    begin
+      wait_rise(channel);
+      origin = rise_time[channel];
+      #(DRIVE);
+      stop_req[channel] = 1'b0;
+    end
+  endtask
+
+  // Both state words of the beam against {INIT_HI, INIT_LO} and the model
+  task check_init_round;
+    input integer kind;
+    input integer channel;
+    input integer beam;
+    input [63:0]  word;
+    input integer gap;
+    input integer tries;
+    input integer met;
+    input         refused;
+    integer    index;
+    reg [31:0] data;
+    reg [31:0] half;
+    reg        error;
+    reg [32:0] expected;
+    begin
+      init_rounds[kind] = init_rounds[kind] + 1;
+      init_met[kind]    = init_met[kind] + met;
+      $display("[%0t] after %0s: channel %0d beam %0d, tries %0d cycles apart, %0s after %0d, %0d at the rise",
+               $time, init_case(kind), channel, beam, gap, refused ? "refused" : "OKAY", tries, met);
+      if (refused) begin
+        fail("BEAM_INIT refused after the run state rose");
+      end else begin
+        model.beam_init(channel, beam, word);
+        for (index = 0; index < 4; index = index + 1) begin
+          window_read(channel, 512 + 4*beam + index, data, error);
+          expected = model.window_word(channel, 512 + 4*beam + index);
+          half     = index[0] ? word[63:32] : word[31:0];
+          words_compared = words_compared + 1;
+          if (error || data !== half || !expected[32] || data !== expected[31:0]) begin
+            $display("[%0t] channel %0d window word %0d read 0x%08h with %0s, INIT 0x%08h, model 0x%08h", $time,
+                     channel, 512 + 4*beam + index, data, error ? "ERROR" : "OKAY", half, expected[31:0]);
+            fail("beam state after a BEAM_INIT retried across the run state's rise");
+          end
+        end
+        check_window(channel, 645);
+        check_window(channel, 646);
+      end
+    end
+  endtask
+
+  task run_init_at_rise;
+    integer    kind;
+    integer    round;
+    integer    channel;
+    integer    beam;
+    integer    gap;
+    integer    shift;
+    integer    first_wait;
+    integer    tries;
+    integer    met;
+    integer    total;
+    reg        refused;
+    real       origin;
+    reg [63:0] word;
+    reg [63:0] old_word;
+    reg [63:0] draw;
+    begin
+      for (kind = 0; kind < 5; kind = kind + 1) begin
+        init_rounds[kind] = 0;
+        init_met[kind]    = 0;
+      end
+      restart_delay[0] = 0.0;
+      restart_delay[1] = 0.0;
+
+      // ch_rst_n of a running channel, whose copy of the INIT words is then 0
+      for (round = 0; round < 16; round = round + 1) begin
+        channel = round % 4;
+        beam    = (7*round + 3) % 32;
+        gap     = round % 4;
+        shift   = (round < 8) ? 0 : (round < 12) ? -1 : 1;
+        write_init_words(channel, word);
+        pulse_channel_reset(channel, 8, 1'b0);
+        origin     = rise_time[channel];
+        first_wait = aimed_wait(origin, restart_delay[0], gap, shift);
+        init_tries(channel, beam, first_wait, gap, tries, met, refused);
+        restart_delay[0] = rise_from[channel] - origin;
+        check_init_round(0, channel, beam, word, gap, tries, met, refused);
+      end
+
+      // A stop 1 to 6 cycles after a write of INIT_HI cuts the group that
+      // carries it, so the channel keeps the old INIT_HI until the replay.
+      for (round = 0; round < 16; round = round + 1) begin
+        channel = (round + 1) % 4;
+        beam    = (5*round + 11) % 32;
+        gap     = round % 4;
+        shift   = (round < 8) ? 0 : (round < 12) ? -1 : 1;
+        write_init_words(channel, old_word);
+        next_random(draw[31:0]);
+        word = {old_word[63:32] ^ (draw[31:0] | 32'd1), old_word[31:0]};
+        write_config(channel, REG_INIT_HI, word[63:32]);
+        repeat (1 + round % 6) @(posedge fab_clk);
+        stop_request(channel, 1'b0);
+        repeat (10 + (37*round) % 91) wait_rise(channel);
+        release_stop(channel, origin);
+        first_wait = aimed_wait(origin, restart_delay[1], gap, shift);
+        init_tries(channel, beam, first_wait, gap, tries, met, refused);
+        restart_delay[1] = rise_from[channel] - origin;
+        check_init_round(1, channel, beam, word, gap, tries, met, refused);
+      end
+
+      // A BEAM_INIT in the first cycle after fab_rst_n has its check in the
+      // cycle in which every run state rises. The master copy is back at its
+      // reset values, so the beam must read 0, while the channel still holds
+      // the INIT words sent before the reset. STATUS shows them sent once
+      // the last beat has left, and a reset can still cut its handshake, so a
+      // window read behind them makes sure that they have arrived.
+      for (round = 0; round < 8; round = round + 1) begin
+        channel = round % 4;
+        beam    = (3*round + 20) % 32;
+        shift   = (round < 4) ? 0 : 1 + round % 2;
+        write_init_words(channel, old_word);
+        check_window(channel, 648);
+        fabric_reset_probe = 1'b0;
+        pulse_fabric_reset(8);
+        fabric_reset_probe = 1'b1;
+        rise_from[channel] = $realtime;
+        init_tries(channel, beam, shift, 0, tries, met, refused);
+        check_init_round(2, channel, beam, 64'd0, 0, tries, met, refused);
+        expect_read(config_address(channel, REG_INIT_LO), 32'd0);
+        expect_read(config_address(channel, REG_INIT_HI), 32'd0);
+      end
+
+      // A channel stopped across fab_rst_n restarts with the master copy at
+      // its reset values, or with new INIT words written while it was stopped.
+      // Those writes mark the registers, which holds back a BEAM_INIT at the
+      // rise in any case.
+      for (round = 0; round < 8; round = round + 1) begin
+        kind    = (round < 4) ? 3 : 4;
+        channel = (round + 2) % 4;
+        beam    = (9*round + 6) % 32;
+        gap     = round % 4;
+        write_init_words(channel, old_word);
+        check_window(channel, 648);
+        stop_request(channel, 1'b0);
+        pulse_fabric_reset(8);
+        word = 64'd0;
+        if (kind == 4) begin
+          next_random(draw[31:0]);
+          next_random(draw[63:32]);
+          word = old_word ^ (draw | 64'h0000_0001_0000_0001);
+          write_config(channel, REG_INIT_LO, word[31:0]);
+          write_config(channel, REG_INIT_HI, word[63:32]);
+        end
+        repeat (10 + (23*round) % 91) wait_rise(channel);
+        release_stop(channel, origin);
+        first_wait = aimed_wait(origin, restart_delay[1], gap, 0);
+        init_tries(channel, beam, first_wait, gap, tries, met, refused);
+        restart_delay[1] = rise_from[channel] - origin;
+        check_init_round(kind, channel, beam, word, gap, tries, met, refused);
+      end
+
+      total = 0;
+      for (kind = 0; kind < 5; kind = kind + 1) begin
+        $display("[%0t] after %0s: %0d of %0d rounds had a try whose run-state check met the rise",
+                 $time, init_case(kind), init_met[kind], init_rounds[kind]);
+        if (init_met[kind] == 0) begin
+          fail("bench: no BEAM_INIT try met the run state's rise");
+        end
+        total = total + init_met[kind];
+      end
+      $display("[%0t] init at rise: %0d BEAM_INIT tries met the cycle in which the run state rose, %0d of them with no register marked",
+               $time, total, total - init_met[4]);
     end
   endtask
 
