@@ -6,10 +6,11 @@
 set sram_output_limit 0.0576
 rename buffer_overloaded_nets buffer_overloaded_nets_all
 proc buffer_overloaded_nets {args} {
-  # Clock leaves first, once a round
-  if {![info exists ::clock_leaves_buffered]} {
+  # Clock leaves and stop request budgets first, once a round
+  if {![info exists ::top_repair_prepared]} {
     buffer_slow_clock_leaves $::clock_leaf_slew_limit
-    set ::clock_leaves_buffered 1
+    widen_stop_request_hold $::stop_request_hold_budget
+    set ::top_repair_prepared 1
   }
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
@@ -66,4 +67,23 @@ proc buffer_slow_clock_leaves {limit} {
     incr made
   }
   puts "Clock leaves buffered: $made"
+}
+
+# STOP REQUEST HOLD
+# Each chN_stop_req budget counts from the register nearest ch_clkN's mean
+# arrival. At the top that is a stop controller register, but in the flat
+# netlist, with the partition's own registers counted, it is one inside the
+# partition that fast clocks about 0.23 ns earlier. Run 027's first layout
+# met hold at the top and missed it flat by 0.027 ns at
+# u_stop_control1.state[5] (run 025 by 0.065 ns at the same controller).
+# The ECO repairs hold on these inputs as if they were launched
+# stop_request_hold_budget earlier; sign-off and the later stages read the
+# constraints unchanged.
+set stop_request_hold_budget 0.25
+proc widen_stop_request_hold {budget} {
+  foreach index {0 1 2 3} {
+    set port [get_ports ch${index}_stop_req]
+    set_input_delay {*}[at_mean_arrival ch_clk$index] -min [expr {-$budget}] $port
+    report_checks -from $port -path_delay min_max -format end
+  }
 }
