@@ -7,7 +7,7 @@ It contains four copies of the channel partition (``bhs_channel``) in a row, wit
 Samples and clocks enter on the north edge, and every other port is on the south edge, facing the payload controller.
 The block has one supply pair, ``VDD`` and ``VSS``, brought out as TopMetal2 straps across the whole die.
 
-The figures here come from the layout of run 026, release 1.1 (commit 80ede3e), which both levels' sign-off and the project's own checks pass.
+The figures here come from the layout of run 027, release 1.2 (commit 6242169), which both levels' sign-off and the project's own checks pass.
 What is seen at the ports and registers is specified in the interface document (*Plumbago-BHS interface*), and the structure behind it in the specification (*Plumbago-BHS specification*).
 
 Outline
@@ -71,7 +71,7 @@ Channels 2 and 3 are mirrored so that every partition's south pins face the top 
      - MY
      - 4,035.36 to 5,147.52
 
-The gaps between channels 0 and 1 and between channels 2 and 3 are 20.16 and 19.68 um, against 25 um (run 026).
+The gaps between channels 0 and 1 and between channels 2 and 3 are 20.16 and 19.68 um, against 25 um (run 027).
 The top region holds the dwell table (R90, at its west side) and the detection log (R270, at its east side), both hanging from the top of the core.
 
 The block's abstract is written with every layer it occupies turned into an obstruction over the outline.
@@ -82,7 +82,7 @@ Signal pins
 
 All 219 signal pins are on Metal4, 0.20 um wide and 0.72 um deep from the die edge, on the 0.48 um Metal4 track grid and at least 0.96 um apart.
 Each channel's pins sit above or below the partition they serve.
-The positions are those of the run 026 layout.
+The positions are those of the run 027 layout, which are run 026's.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,7 @@ The south strap is 9.28 um above the south edge.
 
 The 3% static IR-drop budget per rail is shared between the levels, because their drops add.
 A partition has 2.0% of it and the top 1.0%.
-Sign-off measured the static drop with ideal supplies over the whole of each level's supply pins (run 026).
+Sign-off measured the static drop with ideal supplies over the whole of each level's supply pins (run 027).
 The top's analysis loads each partition with the power of its own run.
 
 .. list-table::
@@ -188,16 +188,16 @@ The top's analysis loads each partition with the power of its own run.
      - 0.052% (0.626 mV)
    * - top, below its TopMetal2 pins
      - 1.0%
-     - 0.039% (0.471 mV)
-     - 0.043% (0.521 mV)
+     - 0.045% (0.545 mV)
+     - 0.050% (0.603 mV)
 
 The drop along the straps from where the chip feeds them is not in these figures, because sign-off treats every strap as a source along its whole length.
 We have not measured it.
 As an estimate, a strap of 5,143.68 um at 4.0 um and the 0.0145 ohm per square that sign-off uses for TopMetal2 is about 18.6 ohm end to end.
-With the block's 76.4 mW on the bench's workload spread evenly over 35 straps (about 1.8 mA each), a strap fed at both ends drops about 4.3 mV (0.4%) at its middle, which fits the top's 1.0% share.
+With the block's 76.3 mW on the bench's workload spread evenly over 35 straps (about 1.8 mA each), a strap fed at both ends drops about 4.3 mV (0.4%) at its middle, which fits the top's 1.0% share.
 Fed from one end only, it drops about 17 mV (1.4%), which does not, so the chip should feed both ends.
 
-Power on the bench's sustained workload at typical is 76.4 mW for the block, of which 17.1 mW is each partition (sign-off, run 026).
+Power on the bench's sustained workload at typical is 76.3 mW for the block, of which 17.1 mW is each partition (sign-off, run 027).
 The activity comes from a simulation without cell delays, so glitch power is not included.
 
 Clocks
@@ -227,9 +227,9 @@ Five clocks enter on the north edge, all mutually asynchronous.
 Timing is signed off at slow (1.08 V, 125 C) with 5% OCV, and hold at fast as well.
 The limits are an insertion delay of at most 4.6 ns from the port to any flop or SRAM, and a skew of at most 0.6 ns per domain, both measured flat across the hierarchy.
 
-The measured figures below come from the project's flat clock check of run 026, on sign-off's final netlists and parasitics.
+The measured figures below come from the project's flat clock check of run 027, on sign-off's final netlists and parasitics.
 They are the same in both modes, and every domain meets both limits.
-The last column is the mean clock arrival at the block's port registers from sign-off (run 026), which the port budgets count from.
+The last column is the mean clock arrival at the block's port registers from sign-off (run 027), which the port budgets count from.
 
 .. list-table::
    :header-rows: 1
@@ -241,35 +241,35 @@ The last column is the mean clock arrival at the block's port registers from sig
      - Skew, fast
      - Arrival at port registers, slow
    * - ``ch_clk0``
-     - 2.911 ns
+     - 2.912 ns
      - 0.492 ns
-     - 1.190 ns
-     - 0.233 ns
-     - 2.584 ns
+     - 1.137 ns
+     - 0.180 ns
+     - 2.431 ns
    * - ``ch_clk1``
      - 2.875 ns
      - 0.492 ns
-     - 1.171 ns
-     - 0.220 ns
-     - 2.417 ns
+     - 1.157 ns
+     - 0.206 ns
+     - 2.420 ns
    * - ``ch_clk2``
      - 2.871 ns
      - 0.492 ns
-     - 1.203 ns
-     - 0.257 ns
+     - 1.167 ns
+     - 0.221 ns
      - 2.410 ns
    * - ``ch_clk3``
-     - 2.914 ns
+     - 2.915 ns
      - 0.492 ns
      - 1.138 ns
      - 0.180 ns
-     - 2.452 ns
+     - 2.409 ns
    * - ``fab_clk``
-     - 2.212 ns
-     - 0.417 ns
-     - 0.898 ns
-     - 0.152 ns
-     - 1.880 ns
+     - 2.275 ns
+     - 0.456 ns
+     - 0.970 ns
+     - 0.218 ns
+     - 1.840 ns
 
 ``ch_clkN`` may stop only as the stop handshake allows (see *Stop and restart*).
 The stop controller is clocked by ``ch_clkN`` ahead of the partition's root gate, so the clock must stop and start again without runt pulses.
@@ -331,8 +331,8 @@ A weaker driver or a larger load must be timed on the block's Liberty models or 
 
 Rising edges of ``superframe_pulse`` must be at least 16 ``fab_clk`` cycles apart.
 
-At slow, sign-off of run 026 meets every one of these budgets: no path of the top, inputs and outputs included, has less than +0.325 ns.
-Hold at the ports is met at fast (+0.055 ns for the whole top).
+At slow, sign-off of run 027 meets every one of these budgets: no path of the top, inputs and outputs included, has less than +0.208 ns.
+Hold at the ports is met at fast (+0.051 ns for the whole top).
 These figures time each partition by its Liberty model.
 Flat, with the partitions' netlists in place of their models, every path of the block meets setup at slow (+0.159 ns) and hold at fast (+0.030 ns).
 
@@ -374,7 +374,7 @@ After the reset ``chN_stop_ack`` stays high until the stop controller samples ``
 A payload controller that keeps ``chN_stop_req`` low through the reset therefore sees the channel start right after it.
 
 Top-level sign-off meets recovery at slow (+1.194 ns) and removal at fast (+0.115 ns) on the reset ports (run 023).
-Flat across the hierarchy, channel resets included, run 026 meets recovery at slow (+0.105 ns) and removal at fast (+0.113 ns).
+Flat across the hierarchy, channel resets included, run 027 meets recovery at slow (+0.108 ns) and removal at fast (+0.130 ns).
 
 Reset of a running domain
 -------------------------
@@ -505,7 +505,7 @@ Each partition has four chains on its channel clock, and channel N's stop contro
 
    * - Chains
      - Clock
-     - Flops per chain (run 026)
+     - Flops per chain (run 027)
    * - 4N
      - ``ch_clkN``
      - 828 (816 in the partition, 12 in the stop controller)
@@ -537,14 +537,14 @@ Each partition has four chains on its channel clock, and channel N's stop contro
 
 In the shift mode ``scan_en`` forces the root clock gates open, and ``test_mode`` gates the stop hold off, so shift sees only the reset ports, which the tester holds high.
 Only the functional and shift modes are constrained.
-A 0101 pattern flushed through all 20 chains of the final netlists with no mismatch over 1,752 shift cycles at 25 MHz (run 026).
+A 0101 pattern flushed through all 20 chains of the final netlists with no mismatch over 1,752 shift cycles at 25 MHz (run 027).
 
 Views
 =====
 
 The hand-off views are built under ``build/handoff`` by ``make handoff`` after ``make signoff``, or by ``make handoff-views`` from the databases as they stand.
 The README (section *Hand-off views*) lists every file, the corners and how each view is read back.
-``make handoff-views`` built and read back every view from the databases of run 026.
+``make handoff-views`` built and read back every view from the databases of run 027.
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +571,7 @@ The partition's own views are for analysis of the block, since the chip places `
 Open items
 ==========
 
-In run 026 ``signoff run`` passes at both levels in ``make signoff``, and the project's flat timing check passes; no item is open at sign-off.
+In run 027 ``signoff run`` passes at both levels in ``make signoff``, and the project's flat timing check passes; no item is open at sign-off.
 The README lists the weaknesses found besides: the mutants that the bench cannot see from the ports, a stricter antenna deck's reading of 235.02 at a gate inside the dwell table's SRAM, and the top's clock trees, which keep release 1.0's settings.
 
 The flow places the signal pins within their edge regions again on every rebuild, so the positions in *Signal pins* can change, and the abstract of the release is the one to place from.

@@ -339,3 +339,21 @@ Setup is the worst slack at slow with OCV and the functional constraints, hold t
      - 0
      - 0 router markers; sign-off DRC, LVS, antennas clean
      - 290,084
+   * - 027
+     - bhs_channel
+     - same RTL, flow and constraints as run 026, laid out again from a clean clone with the same result; sign-off PASS in make signoff with the bench's init_at_rise, --release PASS; 17.07 mW
+     - +0.440
+     - 0.000
+     - +0.059 (fast)
+     - 31 (CUGR)
+     - 0 router markers; sign-off DRC, LVS, antennas clean
+     - 413,184
+   * - 027
+     - bhs_top
+     - command sender holds a BEAM_INIT at the run state's rise; first layout failed clock slew (151.48 ps) and the flat hold check (-0.027 ns); ECO buffers the far clock leaf and repairs stop-request hold against the flat reference; sign-off PASS in make signoff, --release PASS; block 76.31 mW; own flat check met (hold +0.019 ns at fast)
+     - +0.208
+     - 0.000
+     - +0.051 (fast)
+     - 0
+     - 0 router markers; sign-off DRC, LVS, antennas clean
+     - 290,273

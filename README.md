@@ -8,19 +8,20 @@ The channels run at 137.5 MHz on their own clocks, and the block holds 14 SRAMs.
 
 ![bhs_top routed: channels 0 to 3, the top's own logic between channels 1 and 2 with the dwell table and the detection log at its sides](runs/bhs_top.png)
 
-The picture is the top's GDS with the four routed partitions merged in (run 026, the layouts of release 1.1); `runs/bhs_channel.png` is the partition alone, from the same run.
+The picture is the top's GDS with the four routed partitions merged in (run 027, the layouts of release 1.2); `runs/bhs_channel.png` is the partition alone, from the same run.
 
 The specification is in `doc/spec.rst` and `doc/interface.rst`, the review of the plan and the findings of the layout in `doc/design_review.rst`, and the run records in `runs/`.
 
 ## Status
 
-Release 1.1 is commit 80ede3e with the layouts of run 026, and release 1.0 (commit 6444ebc, layouts of run 023) is the one before it.
-Run 026 lays out both levels again after three mends: a one-segment dwell that starts within a few samples of another dwell's end no longer takes over that dwell's report, a window read cut by a stop or by `fab_rst_n` no longer hands its late reply to the next read, and the top's run-state exception now names its path instead of every `ch_clkN`-to-`fab_clk` path (`runs/026-release-1.1-rtl-mends.rst`).
-The flow is run 025's, and the flat recovery and hold misses of run 025 do not come back on the new layout.
+Release 1.2 is commit 6242169 with the layouts of run 027; release 1.1 (commit 80ede3e, layouts of run 026) and release 1.0 (commit 6444ebc, layouts of run 023) are the ones before it.
+Run 027 lays out both levels again after one mend: a `BEAM_INIT` whose run-state check falls in the cycle in which a channel's run state rises now waits behind the configuration replay, after `chN_rst_n`, a stop or `fab_rst_n` alike, so the beam gets the `INIT` words that the replay carries (`runs/027-beam-init-at-run-state-rise.rst`).
+The partition's RTL, flow and constraints are run 026's, and its layout came out the same.
+The top's ECO gained two steps that the top's first layout in this run needed: a clock net whose register pins read over 0.19 ns of slew at slow gets a buffer halfway between its driver and its sinks, and hold on the four stop requests is repaired as if they were launched 0.25 ns earlier, which covers the earlier reference that flat timing gives their budget.
 
-Run 026 built both levels with `make -j3 signoff` in a clean clone of commit 1b10131, with `build/` linked to an empty folder.
-That first pass routed both levels and stopped at the partition's sign-off, which failed its record check, as the new RTL moved the recorded figures, and its mutation check, whose draw moved with the detector's new lines and found a survivor that the bench could not see.
-The bench got a run that sees it, both levels were recorded again (`signoff run --record --only`, own `--out`), and at commit 80ede3e, which changes no input of the flow, `make -j3 signoff` in the same clone found every stage current and ran sign-off at both levels and the own checks:
+Run 027 built both levels with `make -j3 signoff` in a clean clone of commit 87f62c1, with `build/` linked to an empty folder.
+The top's first layout failed sign-off's clock slew check (151.48 ps against 150 ps at one leaf) and then, with the leaf buffered, the record check (wire length 3.0% over run 026's record), and the project's flat check missed hold at fast by 0.027 ns at `u_stop_control1.state[5]`.
+The two ECO steps, the bench's new run and the top's new record (`signoff run --record --only`, own `--out`) were pulled into the same clone, and at commit 6242169 `make -j3 signoff` ran the top's ECO again and signed off both levels:
 
 ```
 SIGNOFF PASS bhs_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults   (make signoff)
@@ -31,35 +32,39 @@ SIGNOFF PASS bhs_top: 31 passed; not applicable: frozen, rebuilt, faults        
 HAND-OFF READ-BACK PASSED                                                             (make handoff-views)
 ```
 
+No ECO or metal-change script was written outside the flow for this layout, so none is left outside the build.
+
 `signoff/pending` is empty.
 
 | Release | Commit | Layouts | Sign-off | What changed |
 |---|---|---|---|---|
 | 1.0 | 6444ebc | run 023, clean checkout of 1e34b02 | SIGNOFF PASS at both levels, with `--release`; own checks passed | the first release |
 | 1.1 | 80ede3e | run 026, clean checkout of 1b10131, signed off at 80ede3e | SIGNOFF PASS at both levels in `make signoff` and with `--release`; own checks passed | power and area recovery (clock trees, clock gating, buffering), the release review's findings (supply pins in the hand-off Liberty, the rule for sequences and `THRESHOLD`, SRAM tie cells against antenna exposure, one buffer tree per overloaded net), flat setup with the kit's Liberty, and three mends: the detector's copy of a back-to-back dwell, late replies of cut window reads, the run-state exception |
+| 1.2 | 6242169 | run 027, clean checkout of 87f62c1, signed off at 6242169 | SIGNOFF PASS at both levels in `make signoff` and with `--release`; own checks passed | a `BEAM_INIT` at the rise of the run state waits behind the configuration replay; the top's ECO buffers a clock leaf over the slew limit and repairs hold on the stop requests against flat timing's reference |
 
-Against release 1.0 the partition draws 17.07 mW instead of 22.60 mW and the block 76.38 mW instead of 98.75 mW, on the same workload at typical, and the partition has 413,184 um2 of cells against 413,781 um2 at 52.2% utilization (run 026).
+Against release 1.0 the partition draws 17.07 mW instead of 22.60 mW and the block 76.31 mW instead of 98.75 mW, on the same workload at typical, and the partition has 413,184 um2 of cells against 413,781 um2 at 52.2% utilization (run 027, the partition as in run 026).
 The recovery itself is run 024's (`runs/024-power-and-area-recovery.rst`).
 With the detector's second dwell copy the partition has 241 more cells at synthesis and 8,861 um2 more cell area after layout than in run 025, and it is 20.64 um wider (1,112.16 um), since its floorplan derives the width from the synthesized area, so the release's area goal is met by 597 um2.
 Run 025 (`runs/025-release-1.1-build.rst`) gave the flow its present form: the partition's ECO also times the slow corner with the kit's own standard-cell Liberty, which the flat check reads; the ECO makes the buffers that its design repair adds `sg13g2_buf_8`; a register that the tree builder hangs on a trunk of the clock tree gets a leaf buffer of its own; and an SRAM pin whose LEF declares an antenna area ratio of 40 or more gets a tie cell of its own.
+Run 027 added two steps to the top's ECO: a clock net whose register pins read over 0.19 ns of slew at slow gets a buffer of its driver's cell halfway to its sinks, and hold on the stop requests is repaired as if they were launched 0.25 ns earlier.
 
 RTL freeze was declared at commit e8f99ac.
-The changes since are the answers to the second plan review (cases 3 and 4 in the RTL, cases 2 and 5 in the specification), which the review table lists as S2 to S5 and which a review of the changed plan checked before they were written, the shorter timebase tracking paths of run 022 (with run 021's setup report as their reason), the clock-gate enables of run 024, and the detector's second dwell copy and the newest-read flag of the window reads in run 026.
+The changes since are the answers to the second plan review (cases 3 and 4 in the RTL, cases 2 and 5 in the specification), which the review table lists as S2 to S5 and which a review of the changed plan checked before they were written, the shorter timebase tracking paths of run 022 (with run 021's setup report as their reason), the clock-gate enables of run 024, the detector's second dwell copy and the newest-read flag of the window reads in run 026, and the command sender's hold on a `BEAM_INIT` in the cycle the run state rises in run 027.
 The bench, equivalence and sign-off of both levels cover them all; the enables are also proven output-equivalent to release 1.0 module by module (`make prove-enables`), with the detector taken as it stood at cee0685, before its second dwell copy changed which dwell a late last segment belongs to.
 The die outline stays 5,152.32 x 1,035.72 um (4.97:1).
 
 Closed:
 
 - the specification, the interface document and the review table, with a test or run named for every finding, the layout findings L1 to L4, the second review's cases S1 to S5 and the bench finding B1 (the rule for the sequences and `THRESHOLD`); the interface document also gives the latency bounds of reports, marked registers and `BEAM_INIT`, the run state after `fab_rst_n`, and the rules for samples during a stop, word 647, unlisted bits, a report's beats and `TABLE_LEN` written while the sequencer runs, and the integration notes say what a reset of a running domain leaves in the SRAMs;
-- the RTL of both levels (`LAGS` = 16), a bit-exact reference model and a self-checking testbench whose twelve entries hold seventeen runs, which pass under `signoff` at both levels: among them the clock offset of +/-300 ppm with tracking, the hop plan changed under a held descriptor, a next beam in a dwell's tail, reset sweeps over every cycle of a transfer in both directions, stop and restart with the SRAMs compared word by word, one-segment dwells 0 to 6 samples after a 4-segment dwell (`short_dwell`, also at `LAGS` 8 with Icarus in `make test`), and window reads after a read cut by a stop or by `fab_rst_n` (`late_reply`); both new runs fail on commit cee0685;
+- the RTL of both levels (`LAGS` = 16), a bit-exact reference model and a self-checking testbench whose twelve entries hold eighteen runs, which pass under `signoff` at both levels: among them the clock offset of +/-300 ppm with tracking, the hop plan changed under a held descriptor, a next beam in a dwell's tail, reset sweeps over every cycle of a transfer in both directions, stop and restart with the SRAMs compared word by word, one-segment dwells 0 to 6 samples after a 4-segment dwell (`short_dwell`, also at `LAGS` 8 with Icarus in `make test`), window reads after a read cut by a stop or by `fab_rst_n` (`late_reply`), and `BEAM_INIT` retried after each ERROR across the rise of the run state after `chN_rst_n`, after a stop that cuts an `INIT_HI` write and after `fab_rst_n` (`init_at_rise`); `short_dwell` and `late_reply` fail on commit cee0685, and `init_at_rise` on commit 4a32809;
 - the clock-gate enables of run 024, proven output-equivalent to release 1.0 in every cycle for each changed module, with a broken enable in each seen to fail (`make prove-enables`);
-- sign-off of both levels on run 026 in one `make signoff` (SIGNOFF PASS, 30 and 31 checks) and with `--release` on the same files, with `runs/signoff.csv` recorded from it and release 1.1's goals reported by `signoff run` at each level;
-- the project's own checks on run 026 (`make signoff`): OWN CHECKS PASSED, with scan flush of every chain at both levels, the four-state reset check on RTL, synthesized and final netlists, flat timing in both modes at slow and fast (setup +0.159 ns and recovery +0.105 ns at slow, hold +0.030 ns and removal +0.113 ns at fast), flat clock insertion and skew, utilization, keep-outs, pins, gaps, TopMetal2 spacing, and the clock gate glitch check at slow and fast;
-- the hand-off views, built from run 026's signed-off databases and read back (`make handoff-views`): HAND-OFF READ-BACK PASSED, with supply pins in every timing model and the run-state exception from the four run-state registers to the synchronizer's first stage in the constraints of both modes.
+- sign-off of both levels on run 027 in one `make signoff` (SIGNOFF PASS, 30 and 31 checks) and with `--release` on the same files, with `runs/signoff.csv` recorded from run 026's partition and run 027's first top layout, and release 1.1's goals reported by `signoff run` at each level;
+- the project's own checks on run 027 (`make signoff`): OWN CHECKS PASSED, with scan flush of every chain at both levels, the four-state reset check on RTL, synthesized and final netlists, flat timing in both modes at slow and fast (setup +0.066 ns and recovery +0.108 ns at slow, hold +0.019 ns and removal +0.130 ns at fast), flat clock insertion and skew, utilization, keep-outs, pins, gaps, TopMetal2 spacing, and the clock gate glitch check at slow and fast;
+- the hand-off views, built from run 027's signed-off databases and read back (`make handoff-views`): HAND-OFF READ-BACK PASSED, with supply pins in every timing model and the run-state exception from the four run-state registers to the synchronizer's first stage in the constraints of both modes.
 
 Open, and weaknesses found (none of them is a sign-off item):
 
-- sign-off's mutants leave survivors that the bench cannot see from the block's ports (listed below); at the partition the draw is caught exactly at both bars (26 of 30 and 14 of 20);
+- sign-off's mutants leave survivors that the bench cannot see from the block's ports (listed below); at the partition the draw is caught one over each bar (27 of 30 and 15 of 20);
 - a window read cut by a stop or by `fab_rst_n` has its reply discarded because the reply is queued in the channel before the replay that follows, which is 33 beats long against a queue of at most 16; that ordering is argued from the RTL, and no assertion checks it; on cee0685 `late_reply` hit the fault in 4 of 90 reads, since the stale reply must land in one cycle, and the bench derives its clock phases from the run's name and seed, so a renamed entry could miss it;
 - `short_dwell` runs at `LAGS` 8 only in `make test`, with Icarus, since Verilator takes no parameter below the bench's top; the other runs are run at `LAGS` 16 alone;
 - the latency bounds in the interface document (a report within 600 `ch_clkN` cycles, a marked register within 40 us, a `BEAM_INIT` within 3 us) come from the queue depths and priorities of the RTL and are not checked by the bench;
@@ -69,56 +74,60 @@ Open, and weaknesses found (none of them is a sign-off item):
 - the register file's configuration words at the top are still clocked on every cycle, since each is written under its own enable with fewer than the 8 bits that synthesis gates;
 - the top's clock trees are release 1.0's (about 6 mW of the top's own power): with `sg13g2_buf_4` and `sg13g2_buf_2` they drew 2.6 mW at the tree stage, but leaves of sparse gated subtrees spanning 300 to 650 um broke the 150 ps clock slew limit, and neither sizing their drivers up nor splitting them in the ECO mended it (run 024);
 - the ECO buffers each overloaded net once a round, and a later round, on its own extraction, can add a repeater on the same long net: 42 of the top's 146 overload buffers (184 of 309 in run 023) drive only another overload buffer, 38 of them 54 to 351 um from it and four 7 to 38 um (run 024, not counted again since);
-- the partition's worst clock slew at typical is 147.9 ps at `u_derotator.product_q_sine[11]` (run 026), 2.1 ps under the limit; it was not traced.
+- `STATUS` bit 4 + N falls when the last beat of a register write is handed to the crossing, before its handshake ends, while the interface document says the bit is high while a register is being sent; a stop or reset in those cycles can cut the write, which the replay that follows the restart then repeats, so no wrong value reaches the ports that we know of (seen by the bench in one round of `init_at_rise` on commit 4a32809; the run now reads a window word before each reset);
+- `init_at_rise` places its tries from the restart delay measured in the round before, which holds while the channel has a valid sample on every cycle; it counts the tries that meet the rise of the run state (26 on every seed from 1 to 9) and fails if a case never meets it;
+- the partition's worst clock slew at typical is 147.9 ps at `u_derotator.product_q_sine[11]` (runs 026 and 027), 2.1 ps under the limit; it was not traced.
 
-What sign-off's notes in runs 025 and 026 say it left out, at one level or both: the layout density rules and the kit's extra rules (not run for a release of over 10,000 cells); the antenna rule on the partitions' inputs at the top, since the abstract has no gate areas (the top puts a diode beside each of them, and the stricter deck above ran over the whole GDS); the inside of the SRAMs and of the partition at the top (the partition by its own run); glitch power; extraction corners, which scale the kit's nominal rules by 1.12 and 0.88; and one listed crossing, `u_command_sender*.u_send.req_reg`, taken with its reason and not verified.
+What sign-off's notes in runs 026 and 027 say it left out, at one level or both: the layout density rules and the kit's extra rules (not run for a release of over 10,000 cells); the antenna rule on the partitions' inputs at the top, since the abstract has no gate areas (the top puts a diode beside each of them, and the stricter deck above ran over the whole GDS); the inside of the SRAMs and of the partition at the top (the partition by its own run); glitch power; extraction corners, which scale the kit's nominal rules by 1.12 and 0.88; and one listed crossing, `u_command_sender*.u_send.req_reg`, taken with its reason and not verified.
 
-The surviving mutants of the partition's sign-off in run 026 are `u_dwell.stage_i`, `u_commands.hold_held`, `u_nco.out_valid`, `u_accumulator.macro_valid` and `u_detector.next_frequency` never reset, `held_segments == 0` stuck at 0, `start_now` inverted in commands' epoch of the last TAKEN, `measure_sample` inverted where commands copy the measured error, `u_root_gate.clk` inverted at the root gate's clock pin, and `detector_next_beam == init_beam` stuck at 1 in the beam initialization's wait (26 of 30 and 14 of 20, against bars of 26 and 14).
-Seven of them were run 025's as well: six are equivalent at the block's ports (a reset always comes with clock edges that load `hold_held` and clear the valid flags, the sequencer never sends a descriptor of 0 segments, and no new epoch can reach the channel within two cycles of a dwell start), and `measure_sample` only delays window word 650 by one cycle.
+The surviving mutants of the partition's sign-off in run 027 are `u_dwell.stage_i`, `u_nco.out_valid` and `u_detector.next_frequency` never reset, `held_segments == 0` stuck at 0, `start_now` inverted in commands' epoch of the last TAKEN, `measure_sample` inverted where commands copy the measured error, `u_root_gate.clk` inverted at the root gate's clock pin, and `detector_next_beam == init_beam` stuck at 1 in the beam initialization's wait (27 of 30 and 15 of 20, against bars of 26 and 14).
+The draw is run 026's, since the partition's RTL did not change; `u_commands.hold_held` and `u_accumulator.macro_valid` never reset, which survived run 026's bench, fail on the bench of run 027.
+Five of the survivors were run 025's as well: four are equivalent at the block's ports (a reset always comes with clock edges that load or clear those registers, the sequencer never sends a descriptor of 0 segments, and no new epoch can reach the channel within two cycles of a dwell start), and `measure_sample` only delays window word 650 by one cycle.
 Of the three that came with the draw of run 026, `next_frequency` is read only after it has been loaded, a channel clocked on the falling edge is not told apart by the bench's stimulus or by the crossings, and the beam comparison only holds an initialization back for the ten or so cycles in which a second dwell copy waits while its own dwell still runs, which blocks that beam anyway.
-`u_commands.hold_held` was not in release 1.0's draw, which follows each expression's text and moved with the edits to that file.
-At the top, `u_sequencer.table_loaded` stuck at 0 survives (29 of 30 and 20 of 20): it turns the dwell-table capture's enable on for every cycle, which is release 1.0's design, so no test can tell it apart.
+At the top (28 of 30 and 20 of 20), `u_sequencer.table_loaded` stuck at 0 survives: it turns the dwell-table capture's enable on for every cycle, which is release 1.0's design, so no test can tell it apart.
+`u_channel3.u_dwell.segment_scale` never reset survives there too; the top's draw follows the RTL's text and moved with the command sender's edit in run 027.
+The register is loaded at the first sample of every segment, before the correlators take it at that segment's start, so we argue it is equivalent at the ports; this was read from the RTL and not proven, and no test was added for it.
 The bench's sweeps across a stop and across dwell starts were placed from latencies measured on the RTL and do not check that they still span the cycles that matter.
 
 ## Targets and results
 
-Figures come from run 026 (the layouts of release 1.1, see Status) unless a row names a bench run; its layouts are commit 1b10131's, signed off at 80ede3e. Timing is sign-off's, at slow with 5% OCV for setup and at fast for hold, on extracted parasitics, unless a row says otherwise.
+Figures come from run 027 (the layouts of release 1.2, see Status) unless a row names a bench run; its layouts are commit 87f62c1's with the top's ECO of commit 6242169, signed off at 6242169, and its partition is the same as run 026's. Timing is sign-off's, at slow with 5% OCV for setup and at fast for hold, on extracted parasitics, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| ch_clk setup, partition, 137.5 MHz | WNS >= 0 | +0.440 ns; recovery met | 026 |
-| fab_clk setup, top, 100 MHz | WNS >= 0 | +0.325 ns (all clocks of the top) | 026 |
-| hold at fast and slow | WNS >= 0 | partition +0.059 ns, top +0.055 ns | 026 |
-| flat timing across the hierarchy, kit Liberty | met | met in both modes: setup +0.159 ns and recovery +0.105 ns at slow, hold +0.030 ns and removal +0.113 ns at fast | 026 |
-| clock insertion, port to any flop or SRAM, flat | <= 4.6 ns | 2.914 ns at slow | 026 |
-| clock skew per domain, flat | <= 0.6 ns | 0.492 ns on each ch_clkN, 0.417 ns on fab_clk at slow | 026 |
-| clock slew at register pins, typical | <= 150 ps | partition 147.9 ps (`u_derotator.product_q_sine[11]`), top 99.0 ps | 026 |
-| partition utilization, final layout | 52% +/- 2 | 52.2% (413,184 um2 of cells in 791,462 um2 free of SRAMs) | 026 |
-| gaps between channels 0-1 and 2-3 | <= 25 um | 20.16 and 19.68 um | 026 |
-| die outline | 5:1, at most 5,336,400 um2 | 5,152.32 x 1,035.72 um (4.97:1) | 026 |
-| cells, partition (`LAGS` = 16) | planned 17,000, limit 34,000 | 19,243 at synthesis, hierarchy kept | 026 |
-| cells, top's own logic | planned 14,000, limit 28,000 | 7,939 at synthesis (plan corrected to 7,900) | 026 |
+| ch_clk setup, partition, 137.5 MHz | WNS >= 0 | +0.440 ns; recovery met | 027 |
+| fab_clk setup, top, 100 MHz | WNS >= 0 | +0.208 ns (all clocks of the top) | 027 |
+| hold at fast and slow | WNS >= 0 | partition +0.059 ns, top +0.051 ns | 027 |
+| flat timing across the hierarchy, kit Liberty | met | met in both modes: setup +0.066 ns and recovery +0.108 ns at slow, hold +0.019 ns and removal +0.130 ns at fast | 027 |
+| clock insertion, port to any flop or SRAM, flat | <= 4.6 ns | 2.915 ns at slow | 027 |
+| clock skew per domain, flat | <= 0.6 ns | 0.492 ns on each ch_clkN, 0.456 ns on fab_clk at slow | 027 |
+| clock slew at register pins, typical | <= 150 ps | partition 147.9 ps (`u_derotator.product_q_sine[11]`), top 96.6 ps | 027 |
+| partition utilization, final layout | 52% +/- 2 | 52.2% (413,184 um2 of cells in 791,462 um2 free of SRAMs) | 027 |
+| gaps between channels 0-1 and 2-3 | <= 25 um | 20.16 and 19.68 um | 027 |
+| die outline | 5:1, at most 5,336,400 um2 | 5,152.32 x 1,035.72 um (4.97:1) | 027 |
+| cells, partition (`LAGS` = 16) | planned 17,000, limit 34,000 | 19,243 at synthesis, hierarchy kept | 027 |
+| cells, top's own logic | planned 14,000, limit 28,000 | 7,996 at synthesis (plan corrected to 7,900) | 027 |
 | samples derotated per 1,000 cycles | >= 1000 | 1000 | bench `test=workload` |
 | accumulator updates per complete segment | >= 100% | 100% | bench `test=workload` |
 | restart, stop_req low to stop_ack low | <= 64 cycles | 12 cycles | bench `test=stop_restart` |
 | dwell start error at +/-300 ppm, with TRACK | within the 16 guard samples | at most 4 samples over 20 superframes | bench `test=drift` |
-| scan shift through every chain, 0101 | all chains | partition: 4 chains of 816 to 817 flops; top: 20 chains of 634 to 828 flops | 026 |
-| global route overflow, top (R10) | 0 | 0 | 026 |
-| global route, partition | no overflow | 31 in CUGR's count; detailed route ends with no marker | 026 |
-| static IR drop, partition / top | 2.0% / 1.0% | 0.052% / 0.043% at sign-off, ideal supplies at the pins | 026 |
-| DRC, LVS, antennas | clean | clean at both levels | 026 |
-| electrical limits | met | met at both levels | 026 |
-| power on the workload, partition / block | reported | 17.07 mW / 76.38 mW | 026 |
+| scan shift through every chain, 0101 | all chains | partition: 4 chains of 816 to 817 flops; top: 20 chains of 634 to 828 flops | 027 |
+| global route overflow, top (R10) | 0 | 0 | 027 |
+| global route, partition | no overflow | 31 in CUGR's count; detailed route ends with no marker | 027 |
+| static IR drop, partition / top | 2.0% / 1.0% | 0.052% / 0.050% at sign-off, ideal supplies at the pins | 027 |
+| DRC, LVS, antennas | clean | clean at both levels | 027 |
+| electrical limits | met | met at both levels | 027 |
+| power on the workload, partition / block | reported | 17.07 mW / 76.31 mW | 027 |
 
-Release 1.1's goals, in each level's sign-off configuration and reported by `signoff run`, against release 1.0:
+Release 1.1's goals, in each level's sign-off configuration and reported by `signoff run`, against release 1.0 (release 1.2 keeps them):
 
-| Goal | Bound | Run 023 | Run 024 | Run 025 | Run 026 (release 1.1) |
-|---|---|---|---|---|---|
-| partition power on the workload, typical | at most 19.2 mW | 22.60 mW | 17.13 mW | 17.13 mW | 17.07 mW |
-| partition standard-cell area | under 413,781 um2 | 413,781 um2 | 404,410 um2 | 404,323 um2 | 413,184 um2 |
-| partition utilization by the floorplan's derivation | 50 to 54% | 52.2% | 52.4% | 52.4% | 52.2% |
-| block power on the workload, typical, the top's own trees included | at most 84.0 mW | 98.75 mW | 76.34 mW | 76.58 mW | 76.38 mW |
-| the top's own power (reported, no bound) | | 8.35 mW | 7.83 mW | 8.04 mW | 8.08 mW |
+| Goal | Bound | Run 023 | Run 024 | Run 025 | Run 026 (release 1.1) | Run 027 (release 1.2) |
+|---|---|---|---|---|---|---|
+| partition power on the workload, typical | at most 19.2 mW | 22.60 mW | 17.13 mW | 17.13 mW | 17.07 mW | 17.07 mW |
+| partition standard-cell area | under 413,781 um2 | 413,781 um2 | 404,410 um2 | 404,323 um2 | 413,184 um2 | 413,184 um2 |
+| partition utilization by the floorplan's derivation | 50 to 54% | 52.2% | 52.4% | 52.4% | 52.2% | 52.2% |
+| block power on the workload, typical, the top's own trees included | at most 84.0 mW | 98.75 mW | 76.34 mW | 76.58 mW | 76.38 mW | 76.31 mW |
+| the top's own power (reported, no bound) | | 8.35 mW | 7.83 mW | 8.04 mW | 8.08 mW | 8.01 mW |
 
 ## Building and testing
 
@@ -148,7 +157,7 @@ Each stage is redone when the content of its inputs changes.
 `make handoff` builds the views that chip integration takes, under `build/handoff`, once `make signoff` has run.
 `make handoff-views` builds the same views from the final databases and sign-off's outputs as they stand, and runs no flow stage.
 It stops when sign-off's layout is not the final database of a level, or when a GDS or the partition's abstract is older than that database.
-The views of run 025 come from the databases of both levels that sign-off read.
+The views of run 027 come from the databases of both levels that sign-off read.
 
 | File | Contents |
 |---|---|
@@ -171,7 +180,7 @@ The models are written with a sharp edge at the clock ports instead of the const
 OpenROAD writes a block's supply ports into a timing model as plain input pins, which a chip's timing run would see as two unconstrained inputs on supply nets.
 Each model is therefore rewritten in the session that writes it (`flow/liberty_supplies.tcl`): `VDD` and `VSS` become `pg_pin` groups of type `primary_power` and `primary_ground`, a `voltage_map` sets `VDD` to the corner's voltage (1.08, 1.20 or 1.32 V) and `VSS` to 0 V, and every signal pin names them as its `related_power_pin` and `related_ground_pin`.
 We give supply pins rather than leave them out, because the kit's own SRAM models come in that form, so a chip flow that reads those reads these, and because power-aware checks take a macro's supplies and their voltages from its Liberty, not from its LEF.
-On run 023's models, written before this rewrite, the read-back failed with 19 findings on the supplies; on run 024's and run 025's it passes.
+On run 023's models, written before this rewrite, the read-back failed with 19 findings on the supplies; on the models of run 024 and of every run since it passes (run 027 the last).
 
 The partition's flow views under `build/bhs_channel`, which the top's flow and sign-off read, come from the same command in `flow/abstract.tcl` and still declare `VDD` and `VSS` as plain inputs.
 With supply pins added, they gave the top the same worst slacks in OpenROAD with the partition's abstract (Liberty read after the LEF as in the flow, and before the database as sign-off does) and in OpenSTA with the top's final netlist.
