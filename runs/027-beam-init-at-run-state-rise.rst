@@ -42,8 +42,8 @@ A clean clone of commit 87f62c1 (the mend and the documents), with ``build/`` li
 The partition's synthesis gave the same netlist as run 026's, and its routed database, views and sign-off figures came out the same (setup +0.440 ns, 19,243 cells at synthesis); its timing views are byte for byte those of run 026.
 The top was synthesized again with the mended command sender (7,996 cells against 7,939) and laid out on the same floorplan, so the partition boxes and every pin stay where run 026 put them.
 
-A second clone started from a copy of run 026's build folder, so that the top's layout was ready about an hour sooner.
-Its top sign-off failed the clock slew check, and the first clone's did the same on the same layout:
+A second clone of the same commit started from a copy of run 026's build folder, so that the top was laid out about an hour sooner; it found every partition stage current and gave the same top layout as the first clone would.
+Its top sign-off failed the clock slew check:
 
 .. code-block:: text
 
@@ -53,8 +53,9 @@ Its top sign-off failed the clock slew check, and the first clone's did the same
 The tree builder had left the leaf buffer ``clkbuf_2_0_0__05181_`` (``sg13g2_buf_8``) of a gated subtree about 250 um south of its four registers, and its routed net carried 156 fF, twice that of a net of the same span elsewhere; the next register pin read 108 ps.
 The top's ECO now gives every clock net whose register pins read over 0.19 ns of slew at slow (about 130 ps at typical) a buffer of its driver's cell halfway between the driver and the sinks' centre.
 On this layout it picked that net alone, in the first round, and the four registers read at most 57.7 ps at typical.
+The step was pulled into the first clone before its top reached the ECO stage, and the second clone was stopped.
 
-With that, the top's sign-off passed every check but the record check, where the top's wire length had grown 3.0% over run 026's record (1.3989e6 to 1.4407e6 um).
+With that, the first clone's top sign-off passed every check but the record check, where the top's wire length had grown 3.0% over run 026's record (1.3989e6 to 1.4407e6 um).
 We recorded the top again (``signoff run --record --only``, own ``--out``).
 The project's flat check then missed hold at fast:
 

@@ -20,7 +20,7 @@ The partition's RTL, flow and constraints are run 026's, and its layout came out
 The top's ECO gained two steps that the top's first layout in this run needed: a clock net whose register pins read over 0.19 ns of slew at slow gets a buffer halfway between its driver and its sinks, and hold on the four stop requests is repaired as if they were launched 0.25 ns earlier, which covers the earlier reference that flat timing gives their budget.
 
 Run 027 built both levels with `make -j3 signoff` in a clean clone of commit 87f62c1, with `build/` linked to an empty folder.
-The top's first layout failed sign-off's clock slew check (151.48 ps against 150 ps at one leaf) and then, with the leaf buffered, the record check (wire length 3.0% over run 026's record), and the project's flat check missed hold at fast by 0.027 ns at `u_stop_control1.state[5]`.
+The top's first layout failed sign-off's clock slew check (151.48 ps against 150 ps at one leaf; seen in a second clone that started from a copy of run 026's build folder) and then, with the leaf buffered, the record check (wire length 3.0% over run 026's record), and the project's flat check missed hold at fast by 0.027 ns at `u_stop_control1.state[5]`.
 The two ECO steps, the bench's new run and the top's new record (`signoff run --record --only`, own `--out`) were pulled into the same clone, and at commit 6242169 `make -j3 signoff` ran the top's ECO again and signed off both levels:
 
 ```
