@@ -572,7 +572,7 @@ Open items
 ==========
 
 In run 027 ``signoff run`` passes at both levels in ``make signoff``, and the project's flat timing check passes; no item is open at sign-off.
-The README lists the weaknesses found besides: the mutants that the bench cannot see from the ports, a stricter antenna deck's reading of 235.02 at a gate inside the dwell table's SRAM, and the top's clock trees, which keep release 1.0's settings.
+The README lists the weaknesses found besides: the mutants that the bench cannot see from the ports, a stricter antenna deck's readings of 200 to 205 at three gates, one of them inside the detection log's SRAM, and the top's clock trees, which keep release 1.0's settings.
 
 The flow places the signal pins within their edge regions again on every rebuild, so the positions in *Signal pins* can change, and the abstract of the release is the one to place from.
 Timing figures and the views will change with every rebuild.

@@ -74,7 +74,7 @@ The top's ECO ran again from the routed database, and ``make -j3 signoff`` at co
 
 The top's ECO rounds, each on the extraction of its own result: -1.656 ns (72 endpoints) before the ECO, then +0.174, +0.209, +0.209 and +0.208 ns, hold +0.051 ns at fast in every round.
 The first round buffered the far clock leaf and inserted 10 hold buffers, with the stop requests' hold read at -0.152 ns against the earlier reference; ``ch_clk1``'s hold at the top went from +0.096 to +0.182 ns.
-On the first layout the same rounds had ended at +0.249 ns.
+On the layout before the stop request step the same rounds had ended at +0.249 ns.
 
 Results
 -------
@@ -146,6 +146,26 @@ The stop controller paths that missed on the first layout read +0.212 and +0.238
 Flat setup at slow fell from +0.159 to +0.066 ns, and flat hold at fast from +0.030 to +0.019 ns; neither endpoint was traced.
 Flat clock insertion is at most 2.915 ns at slow (limit 4.6), the skew of each ``ch_clkN`` 0.492 ns and of ``fab_clk`` 0.456 ns (limit 0.6).
 Scan flush passed at both levels (the partition's 4 chains of 816 and 817 flops, the top's 20 chains of 634 to 828), as did the four-state reset check, utilization, keep-outs, pins, gaps, TopMetal2 spacing and the clock gate glitch check at slow and fast.
+
+The stricter antenna deck
+-------------------------
+
+``signoff help closing``'s stricter copy of the kit's antenna deck was run by hand with KLayout on the top's final GDS, which holds the four partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Highest ratios, from Metal4 up
+     - Where
+   * - 205.00 (Metal4 188.9)
+     - a gate inside the detection log's SRAM ``u_merge.u_log.u_macro`` at (2,786.9, 833.9 um)
+   * - 200.46
+     - the partition's gate at (297.6, 322.1 um), as in run 026
+   * - 200.06
+     - ``_10042_`` (``sg13g2_nand2_1``) of the top's own logic at (2,459.2, 887.0 um)
+
+All three are over the rule's 200 and under the 220 that the same text lets stand.
+Run 026's 235.02 and 209.97 inside the dwell table's SRAM are not flagged on this layout; the routes were not traced.
 
 The release run
 ---------------

@@ -69,7 +69,7 @@ Open, and weaknesses found (none of them is a sign-off item):
 - `short_dwell` runs at `LAGS` 8 only in `make test`, with Icarus, since Verilator takes no parameter below the bench's top; the other runs are run at `LAGS` 16 alone;
 - the latency bounds in the interface document (a report within 600 `ch_clkN` cycles, a marked register within 40 us, a `BEAM_INIT` within 3 us) come from the queue depths and priorities of the RTL and are not checked by the bench;
 - the drift run holds a tracked channel's last error to +/-4 samples, while the specification's figures allow 5 (a dead band of 2, 1.2 samples of drift between marks and 2.375 of measurement error), so a correct design could fail it on another seed (over 60 seeds, -4 came 12 times in 120 and 5 never); and its step checks take each correction's direction from the channel's own measured error, so a correction of the right size in the wrong direction is caught only by the guard and last-error checks;
-- the stricter copy of the kit's antenna deck that `signoff help closing` gives (it counts a diode only where the layer itself joins it, and no driver), run by hand outside the flow on run 026's GDS, reads 200.46 from Metal4 up at one gate of the partition (297.6, 322.1 um in the partition), and on the top's final GDS 235.02 and 209.97 at gates inside the dwell table's SRAM (`u_sequencer.u_table.u_macro`); the 235.02 is over the 220 that the same text lets stand, the others over the rule's 200 and under 220; the SRAM's pin and route were not traced;
+- the stricter copy of the kit's antenna deck that `signoff help closing` gives (it counts a diode only where the layer itself joins it, and no driver), run by hand outside the flow on run 027's top GDS with the partitions merged in, reads 205.00 from Metal4 up at a gate inside the detection log's SRAM (`u_merge.u_log.u_macro`), 200.46 at one gate of the partition (297.6, 322.1 um in the partition, as in run 026) and 200.06 at a gate of the top's own logic; all three are over the rule's 200 and under the 220 that the same text lets stand, and none was traced (run 026's 235.02 inside the dwell table's SRAM is not flagged on this layout);
 - the clock trees since run 024 put more neighbouring scan flops on leaves whose clocks arrive over 50 ps apart, so the partition's hold cells for scan shift caused by skew rose from 116 to 243 at the tree stage in run 024, which ended with 699 hold cells against 639 in run 023; stitching the chains after the tree, in the order of clock arrival, was not done;
 - the register file's configuration words at the top are still clocked on every cycle, since each is written under its own enable with fewer than the 8 bits that synthesis gates;
 - the top's clock trees are release 1.0's (about 6 mW of the top's own power): with `sg13g2_buf_4` and `sg13g2_buf_2` they drew 2.6 mW at the tree stage, but leaves of sparse gated subtrees spanning 300 to 650 um broke the 150 ps clock slew limit, and neither sizing their drivers up nor splitting them in the ECO mended it (run 024);
